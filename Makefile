@@ -29,10 +29,10 @@ check-mutants:
 check-flow: bank-gpl flow-checks-bad
 
 # Constraints and taps of every level before routing
-check-early: bank-gpl refill-gpl top-synth
+check-early: bank-gpl refill-gpl top-synth bank-early-abstract refill-early-abstract
 	signoff run signoff/wqu_bank.toml --early build/wqu_bank/4_1_gpl.odb -j 4 --out $(CI_OUT)/wqu_bank-early
 	signoff run signoff/wqu_refill.toml --early build/wqu_refill/4_1_gpl.odb -j 4 --out $(CI_OUT)/wqu_refill-early
-	signoff run signoff/wqu.toml --early build/wqu/1_synth.v -j 4 --out $(CI_OUT)/wqu-early
+	signoff run signoff/wqu.toml --early build/wqu/1_synth.v -D views=early -j 4 --out $(CI_OUT)/wqu-early
 
 # Floorplan and scan targets on the placed bank, and the check's bad input
 check-floorplan: bank-check floorplan-check-bad

@@ -20,10 +20,23 @@ RTL_wqu_bank := $(BANK_RTL) $(COMMON_RTL)
 RTL_wqu_refill := $(wildcard $(WQU_ROOT)/rtl/refill/*.sv) $(COMMON_RTL)
 RTL_wqu := $(wildcard $(WQU_ROOT)/rtl/top/*.sv) $(COMMON_RTL)
 
-PARTITION_VIEWS = $(foreach p,wqu_bank wqu_refill,$(BUILD)/$p/$p.lef $(BUILD)/$p/$p_slow.lib)
+PARTITION_VIEWS = $(foreach p,wqu_bank wqu_refill,$(BUILD)/$p/$p.lef $(BUILD)/$p/$p_slow.lib $(BUILD)/$p/$p_fast.lib)
+EARLY_VIEWS = $(foreach p,wqu_bank wqu_refill,$(BUILD)/$p/early/$p.lef $(BUILD)/$p/early/$p_slow.lib)
 VIEWS_wqu := $(PARTITION_VIEWS)
+SYNTH_VIEWS_wqu := $(EARLY_VIEWS)
 
 COMMON_TCL := $(FLOW_DIR)/common.tcl
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+PYTHON_EXE ?= python3
+CELL_LEFS := $(foreach vt,L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+CELL_GDS := $(foreach vt,L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+MACRO_LEFS_wqu_bank := $(foreach m,fakeregfile_128x64 fakeram7_128x64 fakeram_256x64,$(PLATFORM_DIR)/lef/$(m).lef)
+MACRO_LEFS_wqu_refill := $(foreach m,fakeram7_256x34 fakeregfile_64x64 fakeram7_64x256,$(PLATFORM_DIR)/lef/$(m).lef)
+MACRO_LEFS_wqu := $(foreach p,wqu_bank wqu_refill,$(BUILD)/$p/$p.lef)
+GDS_VIEWS_wqu := $(foreach p,wqu_bank wqu_refill,$(BUILD)/$p/6_final.gds)
+
+# Detailed routing takes its own thread count; runs repeat only at a fixed one.
+export ROUTE_THREADS ?= 6
 
 # $(1) level, $(2) script, $(3) result
 define openroad_stage
@@ -34,10 +47,10 @@ endef
 
 # $(1) short name, $(2) level
 define level_rules
-$(BUILD)/$(2)/.synth.inputs: $$(VIEWS_$(2)) FORCE
+$(BUILD)/$(2)/.synth.inputs: $$(SYNTH_VIEWS_$(2)) FORCE
 	@mkdir -p $(BUILD)/$(2)/reports
 	@printf '%s\n' "$(ORFS_ARGS)" > $(BUILD)/$(2)/.synth.args
-	@$(STAMP) $$@ $$(RTL_$(2)) $$(VIEWS_$(2)) $(FLOW_DIR)/$(2)/config.mk \
+	@$(STAMP) $$@ $$(RTL_$(2)) $$(SYNTH_VIEWS_$(2)) $(FLOW_DIR)/$(2)/config.mk \
 	  $(FLOW_DIR)/synth.mk $(FLOW_DIR)/synth.tcl $(BUILD)/$(2)/.synth.args
 
 $(BUILD)/$(2)/1_synth.v: $(BUILD)/$(2)/.synth.inputs
@@ -79,6 +92,61 @@ $(BUILD)/$(2)/4_place.odb: $(BUILD)/$(2)/.place.inputs
 	$(call openroad_stage,$(2),place,4_place)
 	@cat $(BUILD)/$(2)/reports/place_timing.txt
 
+$(BUILD)/$(2)/.cts.inputs: $(BUILD)/$(2)/4_place.odb $$(VIEWS_$(2)) FORCE
+	@$(STAMP) $$@ $$< $$(VIEWS_$(2)) $(COMMON_TCL) $(FLOW_DIR)/corners.tcl $(FLOW_DIR)/cts.tcl $(FLOW_DIR)/$(2)/settings.tcl \
+	  $(wildcard $(WQU_ROOT)/constraints/$(2)/*.sdc)
+
+$(BUILD)/$(2)/5_1_cts.odb: $(BUILD)/$(2)/.cts.inputs
+	$(call openroad_stage,$(2),cts,5_1_cts)
+
+$(BUILD)/$(2)/.cts_repair.inputs: $(BUILD)/$(2)/5_1_cts.odb FORCE
+	@$(STAMP) $$@ $$< $(COMMON_TCL) $(FLOW_DIR)/corners.tcl $(FLOW_DIR)/cts_repair.tcl $(FLOW_DIR)/report.tcl \
+	  $(FLOW_DIR)/$(2)/settings.tcl $(wildcard $(WQU_ROOT)/constraints/$(2)/*.sdc)
+
+$(BUILD)/$(2)/5_cts.odb: $(BUILD)/$(2)/.cts_repair.inputs
+	$(call openroad_stage,$(2),cts_repair,5_cts)
+	@cat $(BUILD)/$(2)/reports/cts_timing.txt
+
+$(BUILD)/$(2)/.grt.inputs: $(BUILD)/$(2)/5_cts.odb FORCE
+	@$(STAMP) $$@ $$< $(COMMON_TCL) $(FLOW_DIR)/corners.tcl $(FLOW_DIR)/grt.tcl $(FLOW_DIR)/report.tcl \
+	  $(FLOW_DIR)/$(2)/settings.tcl $(wildcard $(WQU_ROOT)/constraints/$(2)/*.sdc)
+
+$(BUILD)/$(2)/6_1_grt.odb: $(BUILD)/$(2)/.grt.inputs
+	$(call openroad_stage,$(2),grt,6_1_grt)
+	@cat $(BUILD)/$(2)/reports/grt_timing.txt
+
+$(BUILD)/$(2)/.route.inputs: $(BUILD)/$(2)/6_1_grt.odb FORCE
+	@$(STAMP) $$@ $$< $(COMMON_TCL) $(FLOW_DIR)/corners.tcl $(FLOW_DIR)/route.tcl $(FLOW_DIR)/$(2)/settings.tcl
+
+$(BUILD)/$(2)/6_2_route.odb: $(BUILD)/$(2)/.route.inputs
+	$(call openroad_stage,$(2),route,6_2_route)
+
+$(BUILD)/$(2)/.final.inputs: $(BUILD)/$(2)/6_2_route.odb FORCE
+	@$(STAMP) $$@ $$< $(COMMON_TCL) $(FLOW_DIR)/corners.tcl $(FLOW_DIR)/final.tcl $(FLOW_DIR)/report.tcl \
+	  $(FLOW_DIR)/$(2)/settings.tcl $(wildcard $(WQU_ROOT)/constraints/$(2)/*.sdc)
+
+$(BUILD)/$(2)/6_final.odb: $(BUILD)/$(2)/.final.inputs
+	$(call openroad_stage,$(2),final,6_final)
+	@cat $(BUILD)/$(2)/reports/final_timing.txt
+
+$(BUILD)/$(2)/6_final.gds: $(BUILD)/$(2)/6_final.odb $$(GDS_VIEWS_$(2))
+	@echo "$(2): GDS"
+	@cd $(BUILD)/$(2) && $(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py \
+	  --template $(PLATFORM_DIR)/KLayout/asap7.lyt --output klayout.lyt --reference-dir . \
+	  --lef-files $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(CELL_LEFS) $$(MACRO_LEFS_$(2)) \
+	  > gds.log 2>&1
+	@cd $(BUILD)/$(2) && GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=$(2) -rd in_def=6_final.def \
+	  -rd in_files="$(CELL_GDS) $$(GDS_VIEWS_$(2))" -rd seal_file= -rd out_file=6_final.gds \
+	  -rd tech_file=klayout.lyt -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py \
+	  >> gds.log 2>&1 || { tail -20 gds.log; rm -f 6_final.gds; exit 1; }
+
+.PHONY: $(1)-cts $(1)-grt $(1)-route $(1)-final $(1)-gds
+$(1)-cts: $(BUILD)/$(2)/5_cts.odb
+$(1)-grt: $(BUILD)/$(2)/6_1_grt.odb
+$(1)-route: $(BUILD)/$(2)/6_2_route.odb
+$(1)-final: $(BUILD)/$(2)/6_final.odb
+$(1)-gds: $(BUILD)/$(2)/6_final.gds
+
 .PHONY: $(1)-synth $(1)-floorplan $(1)-pdn $(1)-gpl $(1)-place $(1)-check
 $(1)-synth: $(BUILD)/$(2)/1_synth.v
 $(1)-floorplan: $(BUILD)/$(2)/2_floorplan.odb
@@ -94,20 +162,36 @@ $(eval $(call level_rules,bank,wqu_bank))
 $(eval $(call level_rules,refill,wqu_refill))
 $(eval $(call level_rules,top,wqu))
 
-# Timing views of a placed partition for the top, one corner a session
+# Timing views of a partition for the top, one corner a session. The early
+# views come from the placed partition and serve the top's synthesis and its
+# early sign-off; the top's layout uses the views of the routed partition.
 define abstract_rules
-$(BUILD)/$(2)/.abstract.inputs: $(BUILD)/$(2)/4_place.odb FORCE
+$(BUILD)/$(2)/.abstract.inputs: $(BUILD)/$(2)/6_final.odb FORCE
 	@$(STAMP) $$@ $$< $(COMMON_TCL) $(FLOW_DIR)/abstract.tcl $(wildcard $(WQU_ROOT)/constraints/$(2)/*.sdc)
 
 $(BUILD)/$(2)/$(2).lef $(foreach c,slow typical fast,$(BUILD)/$(2)/$(2)_$(c).lib) &: $(BUILD)/$(2)/.abstract.inputs
-	@for corner in slow typical fast; do \
-	  echo "$(2): $$$$corner view"; \
-	  cd $(WQU_ROOT) && LEVEL=$(2) CORNER=$$$$corner openroad -exit -no_init -threads 4 $(FLOW_DIR)/abstract.tcl \
-	    > $(BUILD)/$(2)/abstract_$$$$corner.log 2>&1 || { tail -30 $(BUILD)/$(2)/abstract_$$$$corner.log; exit 1; }; \
-	done
+	$(call abstract_views,$(2),final,$(BUILD)/$(2))
 
-.PHONY: $(1)-abstract
+$(BUILD)/$(2)/.early_abstract.inputs: $(BUILD)/$(2)/4_place.odb FORCE
+	@$(STAMP) $$@ $$< $(COMMON_TCL) $(FLOW_DIR)/abstract.tcl $(wildcard $(WQU_ROOT)/constraints/$(2)/*.sdc)
+
+$(BUILD)/$(2)/early/$(2).lef $(foreach c,slow typical fast,$(BUILD)/$(2)/early/$(2)_$(c).lib) &: $(BUILD)/$(2)/.early_abstract.inputs
+	$(call abstract_views,$(2),early,$(BUILD)/$(2)/early)
+
+.PHONY: $(1)-abstract $(1)-early-abstract
 $(1)-abstract: $(BUILD)/$(2)/$(2).lef
+$(1)-early-abstract: $(BUILD)/$(2)/early/$(2).lef
+endef
+
+# $(1) level, $(2) early or final, $(3) folder
+define abstract_views
+	@mkdir -p $(3)
+	@for corner in slow typical fast; do \
+	  echo "$(1): $(2) $$$$corner view"; \
+	  cd $(WQU_ROOT) && LEVEL=$(1) CORNER=$$$$corner VIEWS=$(2) VIEW_DIR=$(3) \
+	    openroad -exit -no_init -threads 4 $(FLOW_DIR)/abstract.tcl \
+	    > $(3)/abstract_$(2)_$$$$corner.log 2>&1 || { tail -30 $(3)/abstract_$(2)_$$$$corner.log; exit 1; }; \
+	done
 endef
 
 $(eval $(call abstract_rules,bank,wqu_bank))
@@ -149,3 +233,18 @@ flow-checks-bad: $(BUILD)/wqu_bank/4_1_gpl.odb
 
 .PHONY: FORCE
 FORCE:
+
+# Hand-off views of every level, gathered in one folder
+HANDOFF := $(BUILD)/handoff
+.PHONY: handoff
+handoff: $(foreach l,wqu_bank wqu_refill wqu,$(BUILD)/$(l)/6_final.gds) bank-abstract refill-abstract
+	@for level in wqu_bank wqu_refill wqu; do \
+	  mkdir -p $(HANDOFF)/$$level; \
+	  cp $(BUILD)/$$level/6_final.gds $(BUILD)/$$level/6_final.v $(BUILD)/$$level/6_final.spef \
+	    $(BUILD)/$$level/6_final.def $(HANDOFF)/$$level/; \
+	  cp $(WQU_ROOT)/constraints/$$level/*.sdc $(HANDOFF)/$$level/; \
+	done
+	@for level in wqu_bank wqu_refill; do \
+	  cp $(BUILD)/$$level/$$level.lef $(BUILD)/$$level/$${level}_*.lib $(HANDOFF)/$$level/; \
+	done
+	@echo "hand-off views in $(HANDOFF)"

@@ -3,6 +3,11 @@ include = "signoff/wqu.limits.toml"
 design = "design.json"
 patience = 4
 
+# The partitions' views: "." for the routed ones, "early" for those of the
+# placed partitions, which the early sign-off of the synthesized top reads.
+[vars]
+views = "."
+
 [files]
 synth = "build/wqu/1_synth.v"
 odb = "build/wqu/6_final.odb"
@@ -18,15 +23,15 @@ sdc = ["constraints/wqu/shift.sdc"]
 
 [[macro]]
 name = "wqu_bank"
-lef = "build/wqu_bank/wqu_bank.lef"
+lef = "build/wqu_bank/$views/wqu_bank.lef"
 gds = "build/wqu_bank/6_final.gds"
-lib = { slow = "build/wqu_bank/wqu_bank_slow.lib", fast = "build/wqu_bank/wqu_bank_fast.lib", typical = "build/wqu_bank/wqu_bank_typical.lib" }
+lib = { slow = "build/wqu_bank/$views/wqu_bank_slow.lib", fast = "build/wqu_bank/$views/wqu_bank_fast.lib", typical = "build/wqu_bank/$views/wqu_bank_typical.lib" }
 
 [[macro]]
 name = "wqu_refill"
-lef = "build/wqu_refill/wqu_refill.lef"
+lef = "build/wqu_refill/$views/wqu_refill.lef"
 gds = "build/wqu_refill/6_final.gds"
-lib = { slow = "build/wqu_refill/wqu_refill_slow.lib", fast = "build/wqu_refill/wqu_refill_fast.lib", typical = "build/wqu_refill/wqu_refill_typical.lib" }
+lib = { slow = "build/wqu_refill/$views/wqu_refill_slow.lib", fast = "build/wqu_refill/$views/wqu_refill_fast.lib", typical = "build/wqu_refill/$views/wqu_refill_typical.lib" }
 
 [[macro]]
 name = "fakeregfile_128x64"
@@ -57,6 +62,11 @@ scheme = "reset"
 from = ["rst_n", "ring_rst_n"]
 modes = ["func"]
 reason = "asynchronous reset pins, each synchronized in its own domain"
+
+[[allow]]
+what = "constant_output"
+names = ["axi_araddr[0]", "axi_araddr[1]", "axi_araddr[2]", "axi_araddr[3]", "axi_araddr[4]", "axi_arlen", "axi_arsize", "axi_arburst"]
+reason = "reads are single aligned 32-byte beats, so the burst fields and the low address bits are fixed by the AXI interface"
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

@@ -42,6 +42,11 @@ model = ["rtl/models/fakeram7_128x64.sv"]
 name = "fakeram_256x64"
 model = ["rtl/models/fakeram_256x64.sv"]
 
+[[allow]]
+what = "constant_output"
+names = ["axi_araddr[0]", "axi_araddr[1]", "axi_araddr[2]", "axi_araddr[3]", "axi_araddr[4]", "axi_arlen", "axi_arsize", "axi_arburst"]
+reason = "reads are single aligned 32-byte beats, so the burst fields and the low address bits are fixed by the AXI interface; the top drives its own ports with the same constants"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -1,5 +1,5 @@
 # Work queue unit, top level. The partitions are hardened macros: synthesis
-# takes them as black boxes from the Liberty views of their placed layouts.
+# takes them as black boxes from the early views of their placed layouts.
 WQU_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
 
 export DESIGN_NAME = wqu
@@ -12,7 +12,7 @@ export SYNTH_HDL_FRONTEND = slang
 export SDC_FILE = $(WQU_ROOT)/constraints/wqu/flow.sdc
 export ABC_CLOCK_PERIOD_IN_PS = 1111
 
-export ADDITIONAL_LEFS = $(foreach p,$(PARTITIONS),$(WQU_ROOT)/build/$(p)/$(p).lef)
-export ADDITIONAL_LIBS = $(foreach p,$(PARTITIONS),$(WQU_ROOT)/build/$(p)/$(p)_slow.lib)
+export ADDITIONAL_LEFS = $(foreach p,$(PARTITIONS),$(WQU_ROOT)/build/$(p)/early/$(p).lef)
+export ADDITIONAL_LIBS = $(foreach p,$(PARTITIONS),$(WQU_ROOT)/build/$(p)/early/$(p)_slow.lib)
 
 include $(WQU_ROOT)/flow/synth.mk

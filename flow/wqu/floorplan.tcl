@@ -4,9 +4,9 @@
 # bank master has its interface on the north edge with the lanes to the east.
 place_macro -macro_name u_refill -location {59.94 2.16} -orientation R0
 place_macro -macro_name u_bank0 -location {2.16 69.12} -orientation R0
-place_macro -macro_name u_bank1 -location {123.12 69.12} -orientation MY
+place_macro -macro_name u_bank1 -location {122.04 69.12} -orientation MY
 place_macro -macro_name u_bank2 -location {2.16 213.12} -orientation MX
-place_macro -macro_name u_bank3 -location {123.12 213.12} -orientation R180
+place_macro -macro_name u_bank3 -location {122.04 213.12} -orientation R180
 
 # GPC ports 0 to 3 west and 4 to 7 east, beside the band; AXI south under the
 # refill; ring, clocks, resets and scan north.

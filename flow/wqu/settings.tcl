@@ -20,6 +20,15 @@ set scan_chain_limit 600
 set scan_skip {}
 set scan_not_last {*_sync/meta*}
 
-# The refill drives these AXI outputs from tie cells, so its timing view has
-# no arc to them. They are constants by the AXI interface.
-set unconstrained_waived {axi_araddr?[0-4]? axi_arlen* axi_arsize* axi_arburst*}
+set unconstrained_waived {}
+
+# Clock tree and repair
+set clock_min_layer M5
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set macro_clock_names {}
+set setup_margin 10
+set hold_margin 10
+
+# Global route
+set routing_adjustment 0.25

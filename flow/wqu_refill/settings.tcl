@@ -20,3 +20,14 @@ set scan_skip {}
 set scan_not_last {}
 
 set unconstrained_waived {}
+
+# Clock tree and repair
+set clock_min_layer M5
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set macro_clock_names {clk}
+set setup_margin 10
+set hold_margin 10
+
+# Global route
+set routing_adjustment 0.25

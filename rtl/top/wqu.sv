@@ -77,6 +77,7 @@ module wqu (
   logic         ring_side_rst_n;
   logic [4:0]   init_done;
   logic         init_ready;
+  logic [47:0]  refill_araddr;
 
   logic [7:0]   gpc_req_valid;
   logic [7:0]   gpc_req_ready;
@@ -478,11 +479,11 @@ module wqu (
     .fill_wr_data    (refill_fill_wr_data),
     .axi_arvalid     (axi_arvalid),
     .axi_arready     (axi_arready),
-    .axi_araddr      (axi_araddr),
+    .axi_araddr      (refill_araddr),
     .axi_arid        (axi_arid),
-    .axi_arlen       (axi_arlen),
-    .axi_arsize      (axi_arsize),
-    .axi_arburst     (axi_arburst),
+    .axi_arlen       (),
+    .axi_arsize      (),
+    .axi_arburst     (),
     .axi_rvalid      (axi_rvalid),
     .axi_rready      (axi_rready),
     .axi_rdata       (axi_rdata),
@@ -538,6 +539,14 @@ module wqu (
     .cfg_rsp_error (cfg_rsp_error),
     .cfg_rsp_rdata (cfg_rsp_rdata)
   );
+
+  // Fixed AXI read fields
+  // Reads are single 32-byte beats. The constants are driven here rather than
+  // through the refill, whose timing view has no arc from its tie cells.
+  assign axi_araddr = {refill_araddr[47:5], 5'd0};
+  assign axi_arlen = 8'd0;
+  assign axi_arsize = 3'd5;
+  assign axi_arburst = 2'd1;
 
   assign scan_out[68:56] = 13'd0;
 

@@ -1,0 +1,39 @@
+# Stage 6.1: global route and repair on its parasitics
+source [file dirname [info script]]/common.tcl
+source $root/flow/corners.tcl
+load_database_corners $build/5_cts.odb
+set ::clock_tree_built 1
+read_flow_sdc
+set_propagated_clock [all_clocks]
+set_layer_parasitics
+set_routing_layers -signal $min_layer-$max_layer -clock $clock_min_layer-$max_layer
+set_global_routing_layer_adjustment $min_layer-$max_layer $routing_adjustment
+
+pin_access
+global_route -congestion_report_file $build/reports/grt_congestion.rpt -congestion_iterations 100
+estimate_parasitics -global_routing
+
+set_max_fanout 32 [current_design]
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $build/reports/grt_congestion_repair.rpt
+
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_passes 50
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 20
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $build/reports/grt_congestion_timing.rpt
+check_placement -verbose
+global_connect
+check_supplies
+
+# The kit's technology LEF has no antenna rules, so this finds nothing to
+# repair; it runs to show that.
+check_antennas -report_file $build/reports/grt_antennas.txt
+estimate_parasitics -global_routing
+
+set stage grt
+source $root/flow/report.tcl
+save 6_1_grt
