@@ -54,6 +54,7 @@ package wqu_model_pkg;
   event ring_tick;
   logic core_rst_n /*verilator public_flat_rw*/ = 0;
   logic ring_async_n /*verilator public_flat_rw*/ = 1;
+  logic test_mode_pin /*verilator public_flat_rw*/ = 0;
   bit ring_rst_busy /*verilator public_flat_rw*/ = 1;
   real clk_period_ns /*verilator public_flat_rw*/ = 1.111;
 
@@ -210,6 +211,8 @@ package wqu_model_pkg;
   int axi_outstanding /*verilator public_flat_rw*/ = 0;
   longint unsigned last_axi_cycle /*verilator public_flat_rw*/ = 0;
   longint unsigned axi_reads_total /*verilator public_flat_rw*/ = 0;
+  longint unsigned axi_beats_total /*verilator public_flat_rw*/ = 0;
+  longint unsigned last_r_cycle /*verilator public_flat_rw*/ = 0;
 
   // register writes whose outcome a reset left open
   logic [31:0] reg_alt [logic [15:0]];
@@ -967,6 +970,8 @@ package wqu_model_pkg;
   function automatic void on_r(int id, bit error);
     int q;
     last_axi_cycle = cycle;
+    last_r_cycle = cycle;
+    axi_beats_total++;
     if (!rd_valid[id]) begin
       fail($sformatf("bench: read data for AXI ID %0d, which has no read outstanding", id));
       return;

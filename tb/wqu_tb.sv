@@ -11,7 +11,7 @@ module wqu_tb;
   logic rst_n;
   logic ring_rst_n;
   logic scan_en = 0;
-  logic test_mode = 0;
+  logic test_mode;
   logic [68:0] scan_in = '0;
   logic [68:0] scan_out;
 
@@ -42,6 +42,7 @@ module wqu_tb;
   logic ring_drive_n;
 
   assign rst_n = core_rst_n;
+  assign test_mode = test_mode_pin;
   assign ring_rst_n = ring_async_n & ring_drive_n;
 
   wqu dut (

@@ -16,6 +16,17 @@ package wqu_test_pkg;
     int ring_accesses = 0;
     int ring_not_ready = 0;
 
+    // The sweep tallies are members because Verilator loses some updates of a
+    // task's own variables made across a wait.
+    int sweep_passes;
+    int sweep_staged;
+    int sweep_later;
+
+    // port 1's claims in the response lane cases, three to banks 1 to 3 and
+    // then the pair to one queue of bank 0
+    int lane_ids [5];
+    logic [111:0] lane_rsp [2];
+
     // ------------------------------------------------------------------ basics
     task wait_pin(bit level);
       while (core_rst_n != level) @(clk_tick);
@@ -1274,9 +1285,91 @@ package wqu_test_pkg;
       end
     endtask
 
+    // the pair goes out gap cycles after port 1's third claim, and ports 0
+    // and 2 send extra claims each to the same queue with it
+    task lane_pair(int q, int gap, int extra, string what);
+      logic [111:0] r [2];
+      int t;
+
+      t = 0;
+      while (!acc_cycle.exists(lane_ids[2]) && t < 500) begin
+        @(clk_tick);
+        t++;
+      end
+      clk_wait(gap);
+      for (int p = 0; p < 3; p += 2) repeat (extra) void'(push_req(p, OP_CLAIM, q, 1));
+      lane_ids[3] = push_req(1, OP_CLAIM, q, 1, 0, 1);
+      lane_ids[4] = push_req(1, OP_CLAIM, q, 1, 0, 1);
+      wait_rsp(lane_ids[3], r[0]);
+      wait_rsp(lane_ids[4], r[1]);
+      lane_rsp = r;
+      if (sdiff(r[1][95:64], r[0][95:64]) <= 0 || rsp_cycle[lane_ids[4]] <= rsp_cycle[lane_ids[3]])
+        fail($sformatf("%s: second response (old %h, cycle %0d) not behind the first (old %h, cycle %0d)",
+                       what, r[1][95:64], rsp_cycle[lane_ids[4]], r[0][95:64], rsp_cycle[lane_ids[3]]));
+      for (int k = 0; k < 3; k++) begin
+        wait_rsp(lane_ids[k], r[0]);
+        expect_rsp(r[0], ST_OK, 1, r[0][95:64], what);
+      end
+    endtask
+
+    // model case: response lanes
+    // Port 1 claims from banks 1 to 3 and then twice from queue 0 in bank 0,
+    // while ports 0 and 2 claim from banks 1 to 3. Its second response from
+    // bank 0 must not overtake the first in the top's lane buffers.
+    task response_lanes();
+      for (int q = 0; q < 4; q++) begin
+        q_taken[q] = 1;
+        setup_queue(q, 4, 0, 4);
+      end
+      for (int gap = 0; gap <= 8; gap++) begin
+        string what;
+        for (int q = 0; q < 4; q++)
+          if (q_cf[q] != 0) write_cursor(q, 1, 0);
+        for (int q = 1; q < 4; q++) begin
+          lane_ids[q - 1] = push_req(1, OP_CLAIM, q, 1, 0, 1);
+          void'(push_req(0, OP_CLAIM, q, 1));
+          void'(push_req(2, OP_CLAIM, q, 1));
+        end
+        what = $sformatf("two claims of port 1 to queue 0, %0d idle cycles behind its others", gap);
+        lane_pair(0, gap, 0, what);
+        expect_rsp(lane_rsp[0], ST_OK, 1, 0, {what, ", first"});
+        expect_rsp(lane_rsp[1], ST_OK, 1, 1, {what, ", second"});
+        wait_idle();
+      end
+    endtask
+
+    // The bank moves a port's next response into the other lane only when
+    // another port's response takes the first lane, so the sequence above
+    // keeps the pair in one lane. Here ports 0 and 2 join the pair's queue,
+    // and the other ports keep claiming from all four banks, so that the lane
+    // buffers back up and the pair can be split between the two lanes.
+    task response_lanes_loaded();
+      int qs [5];
+
+      for (int k = 0; k < 5; k++) begin
+        qs[k] = pick_queue(k % 4);
+        setup_queue(qs[k], 65536, 0, 65536);
+      end
+      for (int gap = 0; gap <= 8; gap++) begin
+        traffic_q = {qs[1], qs[2], qs[3], qs[4]};
+        traffic_ports = 8'hFD;
+        traffic_pct = 100;
+        traffic_mode = TRAFFIC_CLAIM1;
+        clk_wait(30);
+        for (int k = 1; k < 4; k++) lane_ids[k - 1] = push_req(1, OP_CLAIM, qs[k], 1, 0, 1);
+        lane_pair(qs[0], gap, 4, $sformatf("two claims of port 1 to queue %0d in a busy bank, %0d idle cycles behind its others", qs[0], gap));
+        traffic_mode = TRAFFIC_OFF;
+        if (lane_rsp[0][110:109] != ST_OK || lane_rsp[1][110:109] != ST_OK)
+          fail($sformatf("queue %0d: claims of the pair not granted", qs[0]));
+        wait_idle();
+      end
+    endtask
+
     // Per-port order within a queue under a busy window, on every bank.
     task test_order();
       sweep_queues(384, 128);
+      response_lanes();
+      response_lanes_loaded();
       bank_rates();
       for (int b = 0; b < BANKS; b++) mixed_groups(b, 16);
       for (int b = 0; b < BANKS; b++) order_on_bank(b, 12, 15, 600);
@@ -1316,12 +1409,335 @@ package wqu_test_pkg;
       axi_default();
     endtask
 
+    // --------------------------------------------------------- fill buffer
+    // The fill cases below repeat one request sequence with the line's R beat
+    // one cycle later each pass. The read answers a fixed time after its AR and
+    // the claim under test leaves a fixed time after that AR, so the sweep puts
+    // the line's arrival on every cycle around that claim.
+    localparam int SWEEP_DELAY = 6;
+    localparam int SWEEP_LIMIT = 40;
+
+    task axi_fixed(int latency);
+      axi_arready_pct = 100;
+      axi_rvalid_pct = 100;
+      axi_lat_min = latency;
+      axi_lat_max = latency;
+    endtask
+
+    task wait_ar(longint unsigned reads_before, string what);
+      int t;
+      t = 0;
+      while (axi_reads_total == reads_before) begin
+        @(clk_tick);
+        t++;
+        if (t > 200) begin
+          fail($sformatf("%s: no line read within 200 cycles", what));
+          return;
+        end
+      end
+    endtask
+
+    // A publish whose descriptors reach memory only after the R beat of the
+    // read under way, so that this read returns the older ones. The beat's
+    // cycle comes back in r_cycle.
+    task publish_late(int port, int q, int n, longint unsigned beats_before, output longint unsigned r_cycle,
+                      input string what);
+      logic [31:0] from;
+      int t;
+      from = q_pw[q];
+      q_pw[q] += n;
+      void'(push_req(port, OP_PUBLISH, q, n));
+      t = 0;
+      while (axi_beats_total == beats_before && t < 1000) begin
+        @(clk_tick);
+        t++;
+      end
+      if (axi_beats_total == beats_before) fail($sformatf("%s: the line read never returned", what));
+      r_cycle = last_r_cycle;
+      fill_descs(q, from, from + n);
+    endtask
+
+    // The claim under test must be staged in the early passes and unstaged in
+    // the late ones, or the sweep never reached the cycle that matters.
+    function void sweep_done(bit reached, string what);
+      if (!reached) fail($sformatf("%s: the R beat never came 12 cycles past the claim in %0d passes", what, sweep_passes));
+      if (sweep_staged == 0 || sweep_staged == sweep_passes)
+        fail($sformatf("%s: the claim was staged in %0d of %0d passes, so the sweep missed the line's arrival", what, sweep_staged, sweep_passes));
+      if (sweep_later == 0) fail($sformatf("%s: the next line was never staged", what));
+      info($sformatf("%s: %0d passes, claim staged in %0d", what, sweep_passes, sweep_staged));
+    endfunction
+
+    // model case: fill claim same cycle
+    // Line 0 completes while the claim of index 3 is in B4. The claim's clear
+    // must win over the line's valid bits, or slot 3 stays valid into line 1.
+    task fill_claim_same_cycle(int q);
+      logic [111:0] r;
+      logic [31:0] c;
+      longint unsigned reads;
+      longint unsigned beats;
+      longint unsigned r_cycle;
+      int id;
+      bit reached;
+      string what;
+
+      what = "claim in the cycle of a line completion";
+      sweep_passes = 0;
+      sweep_staged = 0;
+      sweep_later = 0;
+      reached = 0;
+      for (int latency = 0; latency < SWEEP_LIMIT && !reached; latency++) begin
+        axi_fixed(latency);
+        c = q_cf[q];
+        reads = axi_reads_total;
+        beats = axi_beats_total;
+        void'(push_publish(0, q, 4));
+        repeat (3) void'(push_req(0, OP_CLAIM, q, 1));
+        wait_ar(reads, what);
+        clk_wait(SWEEP_DELAY);
+        id = push_req(0, OP_CLAIM, q, 1, 0, 1);
+        publish_late(0, q, 4, beats, r_cycle, what);
+        wait_rsp(id, r);
+        expect_rsp(r, ST_OK, 1, c + 3, what);
+        if (r[111]) sweep_staged++;
+        for (int i = 0; i < 4; i++) begin
+          if (i < 2) clk_wait(latency + 30);
+          gpc_do(0, OP_CLAIM, q, 1, r);
+          expect_rsp(r, ST_OK, 1, c + 4 + 32'(i), what);
+          if (r[111]) sweep_later++;
+        end
+        wait_axi_quiet(20);
+        sweep_passes++;
+        reached = r_cycle >= acc_cycle[id] + 12;
+      end
+      sweep_done(reached, what);
+    endtask
+
+    // model case: fill consumed at completion
+    // The claim of index 0 reaches B4 between the first word of line 0 and its
+    // completion. The valid bits must follow the consumed mask at completion.
+    task fill_consumed_at_completion(int q);
+      logic [111:0] r;
+      logic [31:0] c;
+      longint unsigned reads;
+      longint unsigned beats;
+      longint unsigned r_cycle;
+      int id;
+      bit reached;
+      string what;
+
+      what = "claim while a line is being written";
+      sweep_passes = 0;
+      sweep_staged = 0;
+      sweep_later = 0;
+      reached = 0;
+      for (int latency = 0; latency < SWEEP_LIMIT && !reached; latency++) begin
+        axi_fixed(latency);
+        c = q_cf[q];
+        reads = axi_reads_total;
+        beats = axi_beats_total;
+        void'(push_publish(0, q, 4));
+        wait_ar(reads, what);
+        clk_wait(SWEEP_DELAY);
+        id = push_req(0, OP_CLAIM, q, 1, 0, 1);
+        repeat (3) void'(push_req(0, OP_CLAIM, q, 1));
+        publish_late(0, q, 4, beats, r_cycle, what);
+        wait_rsp(id, r);
+        expect_rsp(r, ST_OK, 1, c, what);
+        if (r[111]) sweep_staged++;
+        clk_wait(latency + 30);
+        gpc_do(0, OP_CLAIM, q, 1, r);
+        expect_rsp(r, ST_OK, 1, c + 4, what);
+        if (r[111]) sweep_later++;
+
+        // back to a line start for the next pass
+        gpc_do(0, OP_CLAIM, q, 3, r);
+        wait_axi_quiet(20);
+        sweep_passes++;
+        reached = r_cycle >= acc_cycle[id] + 12;
+      end
+      sweep_done(reached, what);
+    endtask
+
+    // model case: fill pending until written
+    // Line 0 is asked for with slots 0 and 1 consumed, and the claim of indices
+    // 2 and 3 is decided while the line waits in the fill buffer. Fill-pending
+    // must hold until the line is written so that the claim marks its slots.
+    task fill_pending_until_written(int q);
+      logic [111:0] r;
+      logic [31:0] c;
+      longint unsigned reads;
+      longint unsigned beats;
+      longint unsigned r_cycle;
+      int id;
+      bit reached;
+      string what;
+
+      what = "claim while a line waits in the fill buffer";
+      sweep_passes = 0;
+      sweep_staged = 0;
+      sweep_later = 0;
+      reached = 0;
+      for (int latency = 0; latency < SWEEP_LIMIT && !reached; latency++) begin
+        axi_fixed(latency);
+        c = q_cf[q];
+        reads = axi_reads_total;
+        beats = axi_beats_total;
+        void'(push_publish(0, q, 2));
+        void'(push_req(0, OP_CLAIM, q, 2));
+        void'(push_publish(0, q, 2));
+        wait_ar(reads, what);
+        clk_wait(SWEEP_DELAY);
+        id = push_req(0, OP_CLAIM, q, 2, 0, 1);
+        publish_late(0, q, 4, beats, r_cycle, what);
+        wait_rsp(id, r);
+        expect_rsp(r, ST_OK, 2, c + 2, what);
+        if (r[111]) sweep_staged++;
+        for (int i = 0; i < 4; i++) begin
+          if (i < 2) clk_wait(latency + 30);
+          gpc_do(0, OP_CLAIM, q, 1, r);
+          expect_rsp(r, ST_OK, 1, c + 4 + 32'(i), what);
+          if (r[111]) sweep_later++;
+        end
+        wait_axi_quiet(20);
+        sweep_passes++;
+        reached = r_cycle >= acc_cycle[id] + 12;
+      end
+      sweep_done(reached, what);
+    endtask
+
+    // model case: fill credits
+    // Lines 0 and 1 fail. Both error completions must return their fill
+    // credit, or line 2 never leaves the refill engine.
+    task fill_credits(int q);
+      logic [111:0] r;
+      logic [31:0] c;
+      logic [31:0] errors_before;
+      logic [31:0] errors_after;
+      longint unsigned reads;
+      int st;
+      string what;
+
+      what = "line after two failed reads";
+      axi_fast();
+      c = q_cf[q];
+      reg_read(ADDR_REFILL + 16'd1, errors_before, st);
+      axi_err_queue = q;
+      axi_err_count = 2;
+      for (int line = 0; line < 3; line++) begin
+        reads = axi_reads_total;
+        gpc_publish(0, q, 4, r);
+        expect_rsp(r, ST_OK, 4, c + 32'(4 * line), what);
+        wait_line(reads, what);
+        if (line < 2) begin
+          gpc_do(0, OP_CLAIM, q, 4, r);
+          expect_rsp(r, ST_OK, 4, c + 32'(4 * line), what);
+        end
+      end
+      clk_wait(20 - LINE_SETTLE);
+      gpc_do(0, OP_CLAIM, q, 1, r);
+      expect_rsp(r, ST_OK, 1, c + 8, what);
+      expect_staged(r, 1, what);
+      gpc_do(0, OP_CLAIM, q, 3, r);
+      axi_err_queue = -1;
+      if (axi_err_count != 0) fail($sformatf("%s: %0d of the two failed reads never happened", what, axi_err_count));
+      reg_read(ADDR_REFILL + 16'd1, errors_after, st);
+      if (errors_after - errors_before != 2)
+        fail($sformatf("%s: AXI error counter went from %0d to %0d, expected two more", what, errors_before, errors_after));
+    endtask
+
+    // A line request that waits in front of the fetch cursors while a cursor
+    // write invalidates its queue is read when it gets through, after a second
+    // cursor write has already emptied the slots it would fill. The bank then
+    // asks for the same line again and must get a dropped completion, not a
+    // second read. Three rounds on one bank use up its two fill credits unless
+    // every dropped completion returns its own.
+    task dropped_lines(int b, int fillers [$], int rounds);
+      int qp;
+      logic [111:0] r;
+      logic [31:0] drops_before;
+      logic [31:0] drops_after;
+      int unsigned reads;
+      int st;
+      string what;
+
+      qp = pick_queue(b);
+      setup_queue(qp, 256, 0, 256);
+      wait_axi_quiet(50);
+      what = $sformatf("queue %0d, line asked for again after a cursor write", qp);
+      reg_read(ADDR_REFILL + 16'd2, drops_before, st);
+      for (int round = 0; round < rounds; round++) begin
+        logic [31:0] c;
+        c = q_cf[qp];
+
+        // reads of other banks back up from AR into the refill intake
+        axi_fast();
+        axi_arready_pct = 0;
+        foreach (fillers[i]) line_trigger(fillers[i], i % PORTS);
+        wait_idle();
+        clk_wait(20);
+
+        // the first write asks for the line of C, the second empties the slots
+        reads = q_reads[qp];
+        write_cursor(qp, 1, c);
+        write_cursor(qp, 0, q_pf[qp]);
+        axi_arready_pct = 100;
+        for (int t = 0; t < 200 && q_reads[qp] == reads; t++) @(clk_tick);
+        wait_axi_quiet(30);
+        if (q_reads[qp] != reads + 1)
+          fail($sformatf("%s: %0d line reads after the cursor writes, expected one", what, q_reads[qp] - reads));
+
+        gpc_do(b, OP_CLAIM, qp, 1, r);
+        expect_rsp(r, ST_OK, 1, c, what);
+        expect_staged(r, 0, what);
+        clk_wait(40);
+        if (q_reads[qp] != reads + 1) fail($sformatf("%s: the line was read again", what));
+
+        // the claim that leaves the line asks for the next one
+        gpc_do(b, OP_CLAIM, qp, 3, r);
+        clk_wait(60);
+        gpc_do(b, OP_CLAIM, qp, 1, r);
+        expect_rsp(r, ST_OK, 1, c + 4, what);
+        expect_staged(r, 1, {what, ", next line"});
+
+        // the next round starts with the line after that one read and written
+        reads = q_reads[qp];
+        gpc_do(b, OP_CLAIM, qp, 3, r);
+        for (int t = 0; t < 200 && q_reads[qp] == reads; t++) @(clk_tick);
+        wait_axi_quiet(30);
+      end
+      reg_read(ADDR_REFILL + 16'd2, drops_after, st);
+      if (drops_after - drops_before != rounds)
+        fail($sformatf("%s: dropped counter went from %0d to %0d in %0d rounds", what, drops_before, drops_after, rounds));
+      axi_default();
+    endtask
+
     // AXI errors, slow and reordered reads, and a backlog on one bank.
     task test_axi();
       int qs [$];
       int flood [$];
       int backlog [$];
+      int fillers [$];
+      int probe_bank;
       logic [111:0] r;
+
+      // fill buffer cases on queue 0, depth 4
+      q_taken[0] = 1;
+      setup_queue(0, 4, 0, 0);
+      fill_claim_same_cycle(0);
+      fill_consumed_at_completion(0);
+      fill_pending_until_written(0);
+      fill_credits(0);
+      axi_default();
+
+      // dropped completions, with two queues of each other bank to fill the refill pipeline
+      probe_bank = urand(4);
+      for (int i = 0; i < 6; i++) begin
+        int q;
+        q = pick_queue((probe_bank + 1 + i % 3) % 4);
+        setup_queue(q, 256, 0, 256);
+        fillers.push_back(q);
+      end
+      dropped_lines(probe_bank, fillers, 3);
 
       for (int b = 0; b < BANKS; b++) failed_line(b);
 
@@ -1622,13 +2038,15 @@ package wqu_test_pkg;
       reg_check(ADDR_ID);
       reg_check(reg_of(scratch, 1));
 
-      // both together, from random offsets
+      // both together, from random offsets, the last pair in scan test mode,
+      // where the reset pins bypass their synchronizers
       for (int i = 0; i < 3; i++) begin
         int id;
         int port;
         logic [31:0] v;
         traffic_mode = TRAFFIC_RANDOM;
         clk_wait(urange(300, 800));
+        test_mode_pin = i == 2;
         fork
           core_reset(16);
           begin
@@ -1643,6 +2061,7 @@ package wqu_test_pkg;
           end
         join
         check_first_request(id, port);
+        test_mode_pin = 0;
         v = rand32();
         reg_wr(reg_of(scratch, 3), v);
         reg_check(reg_of(scratch, 3));
