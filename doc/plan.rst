@@ -414,20 +414,80 @@ pipeline at the smallest size where requests collide: depth 4, two ports, one or
 two queues, two AXI IDs, and cursors that wrap at 32, 16 or 8. The message model
 checks that every index is granted once, that a staged descriptor is the one
 published for its index, that one port's responses for one queue arrive in
-order, and that fill-pending can always clear. The pipeline model compares every
-B3 decision with a reference that decides requests in window order. Both pass
-in six runs of at most about 130 s each.
+order, and that fill-pending can always clear. The pipeline model steps one bank
+from B1 to B5 cycle by cycle and compares every B3 decision with a reference
+that decides requests in window order. It checks the same ownership and data
+rules on its own decisions and slots. Both models also fail on a state that has
+no way forward.
 
-They found five faults in the first slot and lane rules, and the rules above are
-the fixed ones. Fill-pending must stay set until the line is written, or a
-claim decided while the line waits in the fill buffer leaves a stale slot valid.
-An error or dropped completion must use a fill buffer entry and a credit, or two
-of them exhaust the credits. Valid bits are set only when the last word is
-written, and a claim in that cycle wins, or a slot taken meanwhile stays valid.
-Responses for one port must not overtake through the top's lane buffers, which
-the lane buffer entries' ordering handles (Response path). Each counterexample
-is kept as a directed case in tests/cases (model_*.txt).
+The pipeline model follows the cursor loop as built. The cursor SRAM is written
+from the cursor register one cycle after B3, so B2 takes the cursors from the
+register in B4 or B5 when its queue matches, and B3 takes them from the register
+in B4 when the group just ahead was of its own queue. In that position a publish
+always replays, and a claim group replays unless the update ahead left at least
+PLENTY entries (256 in the bank). A replay keeps the group in B3 for one more
+cycle, where it takes the resolved cursor register. B2 holds its group and reads
+the cursor SRAM for it again, and the window issues nothing. A cursor write of C
+issues only into an empty B2, so it never needs the B3 bypass. The bank grants a
+group that goes straight on in full without a compare, which is safe because
+four claims of at most 63 never exceed 256. Depth 4 never leaves 256 entries, so
+the runs scale PLENTY down, but never below the largest group total of their
+request kinds.
 
-The models leave out the window's two lanes, configuration entries other than
-cursor restarts, disabled queues and the response buffer in the pipeline model,
-and check liveness only as reachability, not under fairness.
+Stalls are bounded by invariants rather than left to reachability: a group
+replays at most once, and the window waits at most three cycles for the cursor
+loop. Three is a cursor write at the head that waits through a replay, then for
+the held group to leave B2, then for that group's own replay. A stall that could
+repeat for ever under some input therefore fails the run.
+
+================ ============================================================= ========= =====
+run              settings                                                      states    time
+================ ============================================================= ========= =====
+messages-refill  one queue, cursors wrap at 32, refill, a restart and a reset    356,414  16 s
+messages-order   one queue, wrap at 16, response order path, no refill            97,788   4 s
+messages-queues  two queues, wrap at 16, refill, no restarts                   1,702,150 137 s
+pipeline-slots   window 3, groups of 3, queue 0 only, slots, PLENTY 256        2,677,211 189 s
+pipeline-plenty  window 3, groups of 2, queue 0 only, slots, PLENTY 4          1,899,677 125 s
+pipeline-cursors window 4, groups of 4, two queues, no slots, PLENTY 4         2,821,862 104 s
+pipeline-bypass  window 3, groups of 3, two queues and cursor writes, PLENTY 3 1,372,068  51 s
+================ ============================================================= ========= =====
+
+Times are wall clock with four threads on a shared machine under load, about
+12 minutes for all seven runs. In pipeline-slots every group behind its own
+queue replays, as in the bank at depth 4. pipeline-plenty lets claim groups go
+straight on, so that claims of one queue reach B4 back to back. The two-queue
+runs use claims of one entry, for which revisions a0 and b0 grant alike.
+pipeline-cursors leaves out cursor writes, because with them it grows to 6.2
+million states and about five and a half minutes here. pipeline-bypass checks
+them at window 3.
+
+The models found five faults in the first slot and lane rules, and the rules
+above are the fixed ones. Fill-pending must stay set until the line is written,
+or a claim decided while the line waits in the fill buffer leaves a stale slot
+valid. An error or dropped completion must use a fill buffer entry and a credit,
+or two of them exhaust the credits. Valid bits are set only when the last word
+is written, and a claim in that cycle wins, or a slot taken meanwhile stays
+valid. Responses for one port must not overtake through the top's lane buffers,
+which the lane buffer entries' ordering handles (Response path). Each
+counterexample is kept as a directed case in tests/cases (model_*.txt).
+
+With the replay added, the pipeline model found nothing, and all four pipeline
+runs pass. Six changes to the model show that its checks reach the new paths,
+and each of them fails pipeline-bypass within eleven cycles. Without the second
+SRAM read for the held group, a claim behind the replay misses the publish of
+its queue three groups ahead (a publish to queue 0, two claims to queue 1, then
+a claim to queue 0). B3 also decides a claim unlike the reference when PLENTY is
+below the largest group total, when claim groups never replay, or without the
+bypass from B5. A replay that leaves the bypass flag set replays again, and a
+cursor write allowed to issue behind a group reaches B3 right behind its own
+queue.
+
+The pipeline model leaves out the window's two lanes and the B0 pair's part in
+the pick, and ports, so it merges claims that the bank keeps apart for a port's
+order. It also leaves out configuration reads, queue configuration writes
+(whose one-cycle hold of B1 is a cycle without issue, which the model chooses
+freely, as it does for the response buffer credit), disabled queues, the
+response buffer, and cursor writes to a queue with slots, which the message
+model covers. It decides with exact arithmetic, so the subset-sum compare, the
+base-plus-step cursor register and its 32-bit adds are left to simulation. The
+message model checks liveness only as reachability, not under fairness.

@@ -4,7 +4,7 @@ MODEL_THREADS := 4
 MODEL_CC := cc -O2 -mcx16 -pthread
 
 # Each run checks one model file with some of its constants set as listed.
-MODEL_RUNS := messages-refill messages-order messages-queues pipeline-slots pipeline-cursors pipeline-bypass
+MODEL_RUNS := messages-refill messages-order messages-queues pipeline-slots pipeline-plenty pipeline-cursors pipeline-bypass
 
 messages-refill.file := wqu_messages
 messages-refill.set := QUEUES=1 CURSORS=32 ORDER_PATH=false REFILL=true RING_QUEUES=1 RESETS=1
@@ -13,11 +13,13 @@ messages-order.set := QUEUES=1 CURSORS=16 ORDER_PATH=true REFILL=false
 messages-queues.file := wqu_messages
 messages-queues.set := QUEUES=2 PLAIN_FROM=1 CURSORS=16 RING_QUEUES=0 RESETS=0
 pipeline-slots.file := wqu_pipeline
-pipeline-slots.set := WINDOW=3 GROUP=3 KINDS=7 SLOTS=true REPLAY=false
+pipeline-slots.set := WINDOW=3 GROUP=3 KINDS=7 SLOTS=true PLENTY=256
+pipeline-plenty.file := wqu_pipeline
+pipeline-plenty.set := WINDOW=3 GROUP=2 KINDS=7 SLOTS=true PLENTY=4
 pipeline-cursors.file := wqu_pipeline
-pipeline-cursors.set := WINDOW=4 GROUP=4 KINDS=51 SLOTS=false REPLAY=true
+pipeline-cursors.set := WINDOW=4 GROUP=4 KINDS=51 SLOTS=false PLENTY=4
 pipeline-bypass.file := wqu_pipeline
-pipeline-bypass.set := WINDOW=3 GROUP=3 KINDS=51 SLOTS=false REPLAY=false
+pipeline-bypass.set := WINDOW=3 GROUP=3 KINDS=115 SLOTS=false PLENTY=3
 
 .PHONY: model model-tools
 

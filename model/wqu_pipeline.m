@@ -1,4 +1,4 @@
--- Aracari-WQU bank pipeline cycle by cycle: window, cursor loop with bypass, descriptor slots, fill buffer
+-- Aracari-WQU bank pipeline cycle by cycle: window, cursor loop with bypass and replay, descriptor slots, fill buffer
 
 const
   DEPTH: 4;
@@ -13,18 +13,21 @@ const
   SLOTS: true;
   NORMALIZE: true;
 
-  -- A group that follows an update of its own queue waits a cycle in B3 and
-  -- re-reads its cursors, because every update here leaves fewer than 256
-  -- entries available. Off, the model takes the B4 bypass instead, as a
-  -- queue with plenty available does.
-  REPLAY: true;
+  -- A claim group right behind an update of its own queue goes straight on when
+  -- that update left PLENTY entries or more. The bank's 256 is never reached at
+  -- depth 4, so runs scale it down, but never below the largest group total of
+  -- their request kinds.
+  PLENTY: 256;
 
   -- readings of the plan; false is the reading that failed
   CLAIM_WINS_OVER_FILL: true;
   VALID_NEEDS_CLEAR_CONSUMED: true;
 
-  -- false leaves out the bypass from B5, which the lost update check must catch
+  -- Each false leaves out a part of the bypass that the lost update check must
+  -- catch: the B2 bypass from the cursor register in B5, and the second cursor
+  -- SRAM read for the group that a replay holds in B2.
   BYPASS_B5: true;
+  REREAD: true;
 
 type
   queue_t: 0..1;
@@ -35,14 +38,15 @@ type
   count_t: 1..2;
   amount_t: 0..DEPTH;
   position_t: 0..GROUP-1;
-  input_t: 0..6;
+  input_t: 0..7;
 
-  op_t: enum { CLAIM, PUBLISH };
+  op_t: enum { CLAIM, PUBLISH, CURSOR_WRITE };
 
   entry_t: record
     op: op_t;
     queue: queue_t;
     count: count_t;
+    value: cursor_t;
     expected_old: cursor_t;
     expected_granted: amount_t;
   end;
@@ -52,16 +56,22 @@ type
     c: cursor_t;
   end;
 
+  -- Only some fields are defined in each stage: read in B2, before and bypass in
+  -- B3, after, plenty and the decisions in B4, after in B5.
   group_t: record
     valid: boolean;
     queue: queue_t;
     op: op_t;
     size: 1..GROUP;
     count: array[position_t] of count_t;
+    value: cursor_t;
     expected_old: array[position_t] of cursor_t;
     expected_granted: array[position_t] of amount_t;
+    read: cursors_t;
     before: cursors_t;
+    bypass: boolean;
     after: cursors_t;
+    plenty: boolean;
     old: array[position_t] of cursor_t;
     granted: array[position_t] of amount_t;
   end;
@@ -82,6 +92,10 @@ var
   b4: group_t;
   b5: group_t;
   cursor_sram: array[queue_t] of cursors_t;
+
+  -- progress
+  held: 0..2;
+  waited: 0..4;
 
   -- descriptor slots of queue 0, queue 1 has cursors only
   valid: array[slot_t] of boolean;
@@ -115,12 +129,12 @@ begin
   g.valid := false;
 end;
 
--- one request taking effect on cursors x
-procedure apply(op: op_t; n: count_t; var x: cursors_t; var old: cursor_t; var granted: amount_t);
+-- one claim or publish taking effect on cursors x
+procedure apply(op: op_t; n: count_t; whole: boolean; var x: cursors_t; var old: cursor_t; var granted: amount_t);
 begin
   if op = CLAIM then
     old := x.c;
-    if n <= available(x) then
+    if whole | n <= available(x) then
       granted := n;
     elsif REVISION_B0 then
       granted := available(x);
@@ -139,8 +153,17 @@ begin
   end;
 end;
 
+-- A ring write of C drops every entry between the old C and the new one. The
+-- model always writes C = P, which drops everything available.
+procedure write_c(value: cursor_t; var x: cursors_t; var old: cursor_t; var dropped: amount_t);
+begin
+  old := x.c;
+  dropped := available(x);
+  x.c := value;
+end;
+
 -- B1: the oldest entry and up to GROUP - 1 younger claims to its queue, with
--- no publish to that queue between them
+-- no publish or cursor write to that queue between them
 procedure pick(var g: group_t);
 var
   taken: array[0..WINDOW-1] of boolean;
@@ -154,15 +177,19 @@ begin
   g.valid := true;
   g.queue := window[0].queue;
   g.op := window[0].op;
-  g.count[0] := window[0].count;
+  if g.op = CURSOR_WRITE then
+    g.value := window[0].value;
+  else
+    g.count[0] := window[0].count;
+  end;
   g.expected_old[0] := window[0].expected_old;
   g.expected_granted[0] := window[0].expected_granted;
   taken[0] := true;
   size := 1;
-  blocked := window[0].op = PUBLISH;
+  blocked := window[0].op != CLAIM;
   for i: 1..WINDOW-1 do
     if i < entries & !blocked & window[i].queue = g.queue then
-      if window[i].op = PUBLISH then
+      if window[i].op != CLAIM then
         blocked := true;
       elsif size < GROUP then
         g.count[size] := window[i].count;
@@ -190,40 +217,85 @@ begin
   entries := kept;
 end;
 
--- B3: bypass every cursor write still in flight, then decide in age order
+-- B2: take the cursor register in B4 or B5 over the SRAM data, which raced their
+-- writes, and flag a match with B3 for the bypass in B3
+procedure settle(var g: group_t);
+begin
+  if b4.valid & b4.queue = g.queue then
+    g.before := b4.after;
+  elsif BYPASS_B5 & b5.valid & b5.queue = g.queue then
+    g.before := b5.after;
+  else
+    g.before := g.read;
+  end;
+  undefine g.read;
+  g.bypass := b3.valid & b3.queue = g.queue;
+end;
+
+-- B3: decide in age order on the B2 cursors, or grant a claim group whole on
+-- the cursor register when it goes straight on behind its own queue
 procedure update(var g: group_t);
 var
   x: cursors_t;
   index: cursor_t;
 begin
-  if b4.valid & b4.queue = g.queue then
+  if g.bypass then
+    assert g.op != CURSOR_WRITE "a cursor write right behind its own queue";
+    assert g.op != PUBLISH "a publish decides on stale cursors";
+    assert b4.valid & b4.queue = g.queue "B3 bypass without an update ahead";
     x := b4.after;
-  elsif BYPASS_B5 & b5.valid & b5.queue = g.queue then
-    x := b5.after;
   else
     x := g.before;
   end;
   g.before := x;
   for i: position_t do
     if i < g.size then
-      apply(g.op, g.count[i], x, g.old[i], g.granted[i]);
+      if g.op = CURSOR_WRITE then
+        write_c(g.value, x, g.old[i], g.granted[i]);
+      else
+        apply(g.op, g.count[i], g.bypass, x, g.old[i], g.granted[i]);
+      end;
       assert g.old[i] = g.expected_old[i] & g.granted[i] = g.expected_granted[i]
         "cursor update lost or taken twice";
       for j: 0..DEPTH-1 do
         if j < g.granted[i] then
           index := (g.old[i] + j) % CURSORS;
-          if g.op = CLAIM then
-            assert published[g.queue][index] "index granted twice or never published";
-            published[g.queue][index] := false;
-          else
+          if g.op = PUBLISH then
             assert !published[g.queue][index] "index published twice";
             published[g.queue][index] := true;
+          else
+            assert published[g.queue][index] "index granted twice or never published";
+            published[g.queue][index] := false;
           end;
         end;
       end;
     end;
   end;
   g.after := x;
+  g.plenty := available(x) >= PLENTY;
+end;
+
+-- A publish right behind an update of its own queue replays, and so does a
+-- claim group unless that update left plenty available. A cursor write never
+-- replays, because it never issues right behind another group. A claim group
+-- flagged with no update ahead also replays, so that a flag that never clears
+-- shows up as a second replay.
+function replay(): boolean;
+begin
+  if b3.valid & b3.bypass then
+    if b3.op = CLAIM then
+      return !b4.valid | !b4.plenty;
+    elsif b3.op = PUBLISH then
+      return true;
+    end;
+  end;
+  return false;
+end;
+
+-- A cursor write issues only into an empty B2.
+function issuable(): boolean;
+begin
+  return entries > 0 & !replay() & !(window[0].op = CURSOR_WRITE & b2.valid);
 end;
 
 -- A queue behaves the same when all its cursors move together, by whole lines
@@ -242,6 +314,9 @@ procedure shift_group(var g: group_t; q: queue_t; shift: cursor_t);
 begin
   if g.valid then
     if g.queue = q then
+      shift_cursor(g.value, shift);
+      shift_cursor(g.read.p, shift);
+      shift_cursor(g.read.c, shift);
       shift_cursor(g.before.p, shift);
       shift_cursor(g.before.c, shift);
       shift_cursor(g.after.p, shift);
@@ -277,6 +352,7 @@ begin
       for i: 0..WINDOW-1 do
         if i < entries then
           if window[i].queue = q then
+            shift_cursor(window[i].value, shift);
             shift_cursor(window[i].expected_old, shift);
           end;
         end;
@@ -312,6 +388,8 @@ begin
   clear_group(b3);
   clear_group(b4);
   clear_group(b5);
+  held := 0;
+  waited := 0;
   for q: queue_t do
     cursor_sram[q].p := 0;
     cursor_sram[q].c := 0;
@@ -335,37 +413,34 @@ begin
 end;
 
 -- Inputs of one cycle: a new request (0 none, or one of the kinds below whose
--- bit input - 1 is set in KINDS), whether the window issues, a completion for
--- the line request (0 none, 1 line, 2 error), and the descriptor SRAMs that B4
--- reads of other queues take (bit s for SRAM s).
+-- bit input - 1 is set in KINDS), whether the window issues when it can (the
+-- response buffer has room), a completion for the line request (0 none, 1 line,
+-- 2 error), and the descriptor SRAMs that B4 reads of other queues take (bit s
+-- for SRAM s).
 procedure request_kind(input: input_t; var entry: entry_t);
 begin
   switch input
-    case 1: entry.op := CLAIM;   entry.queue := 0; entry.count := 1;
-    case 2: entry.op := PUBLISH; entry.queue := 0; entry.count := 2;
-    case 3: entry.op := CLAIM;   entry.queue := 0; entry.count := 2;
-    case 4: entry.op := PUBLISH; entry.queue := 0; entry.count := 1;
-    case 5: entry.op := CLAIM;   entry.queue := 1; entry.count := 1;
-    case 6: entry.op := PUBLISH; entry.queue := 1; entry.count := 1;
+    case 1: entry.op := CLAIM;        entry.queue := 0; entry.count := 1;
+    case 2: entry.op := PUBLISH;      entry.queue := 0; entry.count := 2;
+    case 3: entry.op := CLAIM;        entry.queue := 0; entry.count := 2;
+    case 4: entry.op := PUBLISH;      entry.queue := 0; entry.count := 1;
+    case 5: entry.op := CLAIM;        entry.queue := 1; entry.count := 1;
+    case 6: entry.op := PUBLISH;      entry.queue := 1; entry.count := 1;
+    case 7: entry.op := CURSOR_WRITE; entry.queue := 1; entry.value := reference[1].p;
   end;
-end;
-
-function replay(): boolean;
-begin
-  return REPLAY & b3.valid & b4.valid & b3.queue = b4.queue;
 end;
 
 ruleset input: input_t; issue: boolean; arrival: 0..2; busy: 0..3 do
   rule "clock"
     (input = 0 | entries < WINDOW & ((KINDS >> (input - 1)) & 1) = 1)
-    & (issue | entries > 0)
-    & (!replay() | !issue | entries = 0)
+    & (!issue | issuable())
     & (arrival = 0 | requested & !fill.valid)
     & (busy = 0 | fill.valid & !fill.failed)
   ==>
   var
     entry: entry_t;
     group: group_t;
+    replaying: boolean;
     read: array[sram_t] of boolean;
     clear_valid: array[slot_t] of boolean;
     set_valid: array[slot_t] of boolean;
@@ -378,6 +453,7 @@ ruleset input: input_t; issue: boolean; arrival: 0..2; busy: 0..3 do
     index: cursor_t;
     line: line_t;
   begin
+    replaying := replay();
     for i: slot_t do
       clear_valid[i] := false;
       set_valid[i] := false;
@@ -391,7 +467,7 @@ ruleset input: input_t; issue: boolean; arrival: 0..2; busy: 0..3 do
     ask := false;
 
     -- B4: slot check and descriptor reads for queue 0
-    if b4.valid & b4.queue = 0 then
+    if SLOTS & b4.valid & b4.queue = 0 then
       if b4.op = CLAIM then
         for i: position_t do
           if i < b4.size & b4.granted[i] >= 1 then
@@ -416,7 +492,7 @@ ruleset input: input_t; issue: boolean; arrival: 0..2; busy: 0..3 do
         end;
       end;
       line := line_of(b4.after.c);
-      if SLOTS & (forall i: slot_t do !valid[i] | clear_valid[i] end) & !pending & !(hold & !clear_hold)
+      if (forall i: slot_t do !valid[i] | clear_valid[i] end) & !pending & !(hold & !clear_hold)
          & (b4.after.p + CURSORS - 4 * line) % CURSORS >= 4 then
         ask := true;
       end;
@@ -489,50 +565,88 @@ ruleset input: input_t; issue: boolean; arrival: 0..2; busy: 0..3 do
       end;
     end;
 
-    -- B1 to B3. The 1R1W cursor SRAM returns the data from before the
-    -- write of this cycle.
-    if replay() then
-      b3.before := cursor_sram[b3.queue];
-      b5 := b4;
-      clear_group(b4);
+    -- progress counters
+    if entries > 0 & !issuable() then
+      if waited < 4 then
+        waited := waited + 1;
+      end;
     else
-      if issue & entries > 0 then
-        clear_group(group);
+      waited := 0;
+    end;
+    if replaying then
+      if held < 2 then
+        held := held + 1;
+      end;
+    else
+      held := 0;
+    end;
+
+    -- B1 to B4. The 1R1W cursor SRAM returns the word from before the write
+    -- of this cycle, which comes from the cursor register in B4.
+    clear_group(group);
+    if replaying then
+      b3.before := b4.after;
+      b3.bypass := false;
+      if REREAD & b2.valid then
+        b2.read := cursor_sram[b2.queue];
+      end;
+    else
+      if issue then
         pick(group);
-        group.before := cursor_sram[group.queue];
-      else
-        clear_group(group);
+        group.read := cursor_sram[group.queue];
       end;
       if b3.valid then
         update(b3);
-        cursor_sram[b3.queue] := b3.after;
       end;
-      b5 := b4;
+      if b2.valid then
+        settle(b2);
+      end;
+    end;
+    if b4.valid then
+      cursor_sram[b4.queue] := b4.after;
+    end;
+    b5 := b4;
+    if replaying then
+      clear_group(b4);
+    else
       b4 := b3;
       b3 := b2;
       b2 := group;
     end;
-    -- Keep in B4 and B5 only what the next cycle reads: the new cursors for
-    -- the bypass, and the decisions of a queue 0 group for the slot check.
+
+    -- Keep only what the next cycle reads: B3 reads its own cursors, or the
+    -- register in B4 and its plenty flag, B2 reads B4 or B5, and the slot check
+    -- reads the decisions of a queue 0 claim group in B4.
+    if b3.valid then
+      if b3.bypass then
+        undefine b3.before;
+      end;
+    end;
     if b4.valid then
+      undefine b4.count;
+      undefine b4.value;
       undefine b4.expected_old;
       undefine b4.expected_granted;
-      if b4.queue = 1 then
+      undefine b4.bypass;
+      if !(b3.valid & b3.bypass & b3.op = CLAIM) then
+        undefine b4.plenty;
+      end;
+      if !SLOTS | b4.queue = 1 then
         undefine b4.op;
+      end;
+      if isundefined(b4.op) | b4.op != CLAIM then
         undefine b4.size;
-        undefine b4.count;
         undefine b4.before;
         undefine b4.old;
         undefine b4.granted;
       end;
     end;
-    if b5.valid & b3.valid & b5.queue = b3.queue & !(b4.valid & b4.queue = b3.queue) then
-      undefine b5.op;
-      undefine b5.size;
-      undefine b5.count;
-      undefine b5.before;
-      undefine b5.old;
-      undefine b5.granted;
+    if b5.valid & b2.valid & BYPASS_B5 & b5.queue = b2.queue & !(b4.valid & b4.queue = b2.queue) then
+      group := b5;
+      clear_group(b5);
+      b5.valid := true;
+      b5.queue := group.queue;
+      b5.after := group.after;
     else
       clear_group(b5);
     end;
@@ -541,7 +655,11 @@ ruleset input: input_t; issue: boolean; arrival: 0..2; busy: 0..3 do
     if input != 0 then
       -- the reference decides every request in the order it arrives
       request_kind(input, entry);
-      apply(entry.op, entry.count, reference[entry.queue], entry.expected_old, entry.expected_granted);
+      if entry.op = CURSOR_WRITE then
+        write_c(entry.value, reference[entry.queue], entry.expected_old, entry.expected_granted);
+      else
+        apply(entry.op, entry.count, false, reference[entry.queue], entry.expected_old, entry.expected_granted);
+      end;
       window[entries] := entry;
       entries := entries + 1;
     end;
@@ -567,7 +685,7 @@ end;
 
 invariant "the cursor SRAM matches the reference when nothing is in flight"
   forall q: queue_t do
-    (b2.valid & b2.queue = q) | (b3.valid & b3.queue = q)
+    (b2.valid & b2.queue = q) | (b3.valid & b3.queue = q) | (b4.valid & b4.queue = q)
     | (exists i: 0..WINDOW-1 do i < entries & window[i].queue = q end)
     | cursor_sram[q] = reference[q]
   end;
@@ -578,19 +696,46 @@ invariant "available entries stay within the depth"
 invariant "a line is pending exactly while it is requested"
   pending = requested;
 
+-- Any stall that could repeat for ever breaks one of these bounds.
+invariant "a group replays at most once"
+  held <= 1;
+
+invariant "the window waits at most three cycles for the cursor loop"
+  waited <= 3;
+
 function staging(i: position_t): boolean;
 begin
   return b4.valid & b4.queue = 0 & b4.op = CLAIM & i < b4.size & b4.granted[i] >= 1 & valid[b4.old[i] % 4];
 end;
 
+function has_kind(input: input_t): boolean;
+begin
+  return ((KINDS >> (input - 1)) & 1) = 1;
+end;
+
 cover "a merged group of the window's size"
   b3.valid & b3.size = GROUP;
 
-cover "B3 takes the cursors from B4, or replays"
-  b3.valid & b4.valid & b4.queue = b3.queue;
+cover "B2 takes the cursors from B4"
+  b2.valid & b4.valid & b4.queue = b2.queue;
 
-cover "B3 takes the cursors from B5"
-  b3.valid & b5.valid;
+cover "B2 takes the cursors from B5"
+  b2.valid & b5.valid;
+
+cover "a claim group goes straight on behind its own queue"
+  PLENTY > DEPTH | b3.valid & b3.bypass & b3.op = CLAIM & !replay();
+
+cover "a claim group replays"
+  PLENTY = 0 | b3.valid & b3.bypass & b3.op = CLAIM & replay();
+
+cover "a publish replays"
+  b3.valid & b3.bypass & b3.op = PUBLISH;
+
+cover "a replay holds a group of the same queue in B2"
+  replay() & b2.valid & b2.queue = b3.queue;
+
+cover "a cursor write waits for B2 to empty"
+  !has_kind(7) | entries > 0 & window[0].op = CURSOR_WRITE & b2.valid;
 
 cover "a claim in B4 finds its slot valid"
   !SLOTS | exists i: position_t do staging(i) end;
