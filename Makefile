@@ -5,10 +5,10 @@ export FLOW_HOME
 LEVELS := wqu_bank wqu_refill wqu
 CI_OUT := build/ci
 
-.PHONY: help test check-function check-mutants check-flow check-early check-floorplan signoff
+.PHONY: help test check-function check-coverage check-mutants check-flow check-early check-floorplan signoff
 
 help:
-	@echo "make test        the CI checks (function, flow through global placement, early sign-off, floorplan)"
+	@echo "make test        the CI checks (function, coverage, mutants, flow through global placement, early sign-off, floorplan)"
 	@echo "make model       the Murphi protocol models"
 	@echo "make signoff     every level to GDS and a full sign-off run (hours)"
 
@@ -19,6 +19,12 @@ help:
 check-function:
 	for level in $(LEVELS); do \
 	  signoff run signoff/$$level.toml --only lock,design,bench --out $(CI_OUT)/$$level-function || exit 1; \
+	done
+
+# Line and branch coverage of the bench at every level
+check-coverage:
+	for level in $(LEVELS); do \
+	  signoff run signoff/$$level.toml --only coverage --out $(CI_OUT)/$$level-coverage || exit 1; \
 	done
 
 check-mutants:
@@ -37,4 +43,10 @@ check-early: bank-gpl refill-gpl top-synth bank-early-abstract refill-early-abst
 # Floorplan and scan targets on the placed bank, and the check's bad input
 check-floorplan: bank-check floorplan-check-bad
 
-test: check-function check-mutants check-flow check-early check-floorplan
+test: check-function check-coverage check-mutants check-flow check-early check-floorplan
+
+# Every level to GDS, then a full sign-off run of each, partitions first
+signoff: handoff
+	for level in wqu_bank wqu_refill wqu; do \
+	  signoff run signoff/$$level.toml -j 4 --out build/signoff/$$level; \
+	done

@@ -381,23 +381,23 @@ band and its own register's setup or clock-to-output; the partition keeps its
 input or output logic. The table gives each partition port's external delay, so
 the partition keeps 1,111 ps less that figure.
 
-================================== ============ ========= ==========================================
-partition port                     direction    external  path at the top
-================================== ============ ========= ==========================================
-bank ``req*_valid``, ``req*_data`` in           600 ps    lane arbiter register to bank B0
-bank ``req*_ready``                out          650 ps    bank flop to the lane arbiters and ports
-bank ``rsp*_valid``, ``rsp*_data`` out          600 ps    bank B5 register to the centre lane buffer
-bank ``rsp*_ready``                in           350 ps    lane buffer room flop to the bank's B5
-bank ``fill_req_*`` out, ready in  out / in     400 / 350 fill slice at the top
-bank ``fill_wr_*``                 in           550 ps    fill bus register at the top, across a bank
-bank ``fill_wr_credit``            out          400 ps    credit register at the top
-``cfg_req_*`` in, ``cfg_rsp_*`` out in / out    450 / 550 station core side
-refill ``fill_req*`` in, ready out in / out     400 / 500 fill slices at the top
-refill ``fill_wr_*`` out, credit in out / in    400 / 350 fill bus registers at the top
-refill ``axi_*``                   in and out   600 ps    straight to the top's pins (550 ps there)
-``rst_n``, ``scan_en``             in           300 ps    reset pipeline and scan enable tree
-``scan_in``, ``scan_out``          in / out     500 ps    chain ends at the top
-================================== ============ ========= ==========================================
+=================================== ========== ========= ===========================================
+partition port                      direction  external  path at the top
+=================================== ========== ========= ===========================================
+bank ``req*_valid``, ``req*_data``  in         600 ps    lane arbiter register to bank B0
+bank ``req*_ready``                 out        650 ps    bank flop to the lane arbiters and ports
+bank ``rsp*_valid``, ``rsp*_data``  out        600 ps    bank B5 register to the centre lane buffer
+bank ``rsp*_ready``                 in         350 ps    lane buffer room flop to the bank's B5
+bank ``fill_req_*`` out, ready in   out / in   400 / 350 fill slice at the top
+bank ``fill_wr_*``                  in         550 ps    fill bus register at the top, across a bank
+bank ``fill_wr_credit``             out        400 ps    credit register at the top
+``cfg_req_*`` in, ``cfg_rsp_*`` out in / out   450 / 550 station core side
+refill ``fill_req*`` in, ready out  in / out   400 / 500 fill slices at the top
+refill ``fill_wr_*`` out, credit in out / in   400 / 350 fill bus registers at the top
+refill ``axi_*``                    in and out 600 ps    straight to the top's pins (550 ps there)
+``rst_n``, ``scan_en``              in         300 ps    reset pipeline and scan enable tree
+``scan_in``, ``scan_out``           in / out   500 ps    chain ends at the top
+=================================== ========== ========= ===========================================
 
 The top's own ports take the specification's budgets: 500 ps on the GPC ports,
 550 ps on AXI and 4 ns on the ring, each counted from the mean clock arrival at
