@@ -14,6 +14,7 @@ help:
 
 -include flow/flow.mk
 -include model/model.mk
+-include checks/sim/sim.mk
 
 # Function: lock, design.json and the testbench at every level
 check-function:
