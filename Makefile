@@ -15,6 +15,7 @@ help:
 -include flow/flow.mk
 -include model/model.mk
 -include checks/sim/sim.mk
+-include checks/sta/sta.mk
 
 # Function: lock, design.json and the testbench at every level
 check-function:

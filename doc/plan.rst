@@ -365,6 +365,19 @@ cells of a bank, and a window of 4 would save about 1,300 cells a bank, or 5,000
 in all. So ``WINDOW`` stays at 8, where both throughput goals are met, and the
 planned size is corrected to about 155,000 cells. Nothing was padded or cut.
 
+The outlines are set for about 52% at the start. The clock tree, hold
+buffers and repair then add cells, mostly hold buffers on the scan chains, so
+the utilization after routing is held to a ceiling rather than a target. Past
+about 70% the partitions' M2 and M3 crowd around the SRAM pin edges and
+detailed routing stops converging, so that is the limit.
+
+============== =================
+level          utilization limit
+============== =================
+``wqu_bank``   70% after routing
+``wqu_refill`` 70% after routing
+============== =================
+
 Inside a bank the four SRAMs sit along the west and south edges with their pin
 edges facing the logic and halos for hold buffers. The B3 update logic is placed
 with extra padding, which keeps its region at a lower density for the b0 ECO.
@@ -405,6 +418,44 @@ the port registers. The crossings between ``clk`` and ``ring_clk`` are bounded
 to one core period (1,111 ps) with the clock latencies ignored, and their hold
 checks are removed, because both ends are two-flop synchronizers or data held
 stable by the four-phase handshake.
+
+Clock trees and routing
+-----------------------
+
+Each partition builds its own tree from its ``clk`` pin with a BUFx12f root and
+BUFx4, BUFx8 and BUFx12f buffers, clustering at most 20 sinks within 40 um. The
+tree's wires are estimated and routed on M5 and M6, whose resistance is about a
+third of the platform's default clock estimate, and the root nets carry a
+non-default rule of double spacing. The SRAMs' clock pins are taken off the
+clock net before the tree is built and each is then hung on the nearest leaf
+net. Left on the net, the builder gives them a macro tree of their own that
+clocks them well ahead of the flops, which costs hold buffers on every SRAM
+output path.
+
+The top builds its tree from the ``clk`` pin on the north edge. The partitions'
+clock pins are sinks of that tree, and their views give the builder each
+partition's own insertion delay (the clock tree path arcs of the timing model),
+so that the top's flops and the partitions' flops are clocked together. The
+flat skew check measures the result across the hierarchy.
+
+After the tree the port budgets are taken again against the tree's mean
+arrival. Setup is repaired at the slow corner with a 10 ps margin, and hold at
+both corners with a 10 ps margin, because hold inside a partition reads a few
+picoseconds worse in flat timing than alone. Scan paths are repaired for hold
+in the same pass, since the flow leaves ``scan_en`` free. Most hold buffers sit
+on the chains, which are stitched by location and so join flops of different
+leaf clusters.
+
+Partitions route on M2 to M6 and the top on M2 to M7, with M8 and M9 used for
+power only. The kit's technology LEF carries no antenna rules, so antenna
+checks have nothing to find and no diodes are inserted.
+
+The top's synthesis and its early sign-off use views of the placed partitions
+(ideal clocks, placement parasitics). The top's layout from the clock tree on
+uses the views of the routed partitions, written from their extracted
+parasitics with the tree built, one corner a session, from an SDC without a
+driving cell. Both sets of views block M1 to M6 over the whole partition, so
+the top's routing sees the same obstructions from either.
 
 Protocol models
 ---------------
