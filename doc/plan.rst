@@ -367,9 +367,9 @@ planned size is corrected to about 155,000 cells. Nothing was padded or cut.
 
 The outlines are set for about 52% at the start. The clock tree, hold
 buffers and repair then add cells, mostly hold buffers on the scan chains, so
-the utilization after routing is held to a ceiling rather than a target. Past
-about 70% the partitions' M2 and M3 crowd around the SRAM pin edges and
-detailed routing stops converging, so that is the limit.
+the utilization after routing is held to a ceiling rather than a target. We
+keep it under 70% to leave the detailed router room on M2 and M3, which are
+already the most crowded layers around the SRAM pin edges.
 
 ============== =================
 level          utilization limit
