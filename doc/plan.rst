@@ -378,6 +378,24 @@ level          utilization limit
 ``wqu_refill`` 70% after routing
 ============== =================
 
+The outline at 52% follows from the placed cell areas of run r02. A bank
+places 4,690 um2 of cells, which need 9,019 um2 of free core at 52%. Its four
+SRAMs with their 2.16 um halos keep out 2,663 um2, so the core is 11,682 um2,
+or 108.1 um square, and with the 1.08 um margins the bank is 110.16 um square
+on the 1.08 um grid. The refill places 1,359 um2 of cells (2,613 um2 free at
+52%) beside 3,194 um2 of SRAMs and halos. It keeps its 56.16 um height, set by
+the line buffer, so a width of 110.16 um gives 51.4%. The top then grows by
+the bank's extra 2.16 um in each row and column:
+
+============================ ====================================================
+dimension                    derivation
+============================ ====================================================
+die width, 236.52 um         2.16 + 110.16 + 11.88 channel + 110.16 + 2.16 margin
+die height, 328.32 um        refill row to 69.12, bank row 110.16, band 36,
+                             bank row 110.16, 2.88 margin
+die area, 77,654 um2         236.52 x 328.32
+============================ ====================================================
+
 Inside a bank the four SRAMs sit along the west and south edges with their pin
 edges facing the logic and halos for hold buffers. The B3 update logic is placed
 with extra padding, which keeps its region at a lower density for the b0 ECO.
