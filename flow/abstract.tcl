@@ -6,13 +6,22 @@ set corner $::env(CORNER)
 set views $::env(VIEWS)
 set view_dir $::env(VIEW_DIR)
 
-# Early views time the placed partition with ideal clocks
+# Early views time the placed partition with ideal clocks, and the global
+# route's views its built tree on estimated wires.
 if {$views eq "early"} {
   read_db $build/4_place.odb
   read_timing_libraries $corner
   read_flow_sdc abstract
   set_layer_parasitics
   estimate_parasitics -placement
+} elseif {$views eq "grt"} {
+  read_db $build/6_1_grt.odb
+  read_timing_libraries $corner
+  set ::clock_tree_built 1
+  read_flow_sdc abstract
+  set_propagated_clock [all_clocks]
+  set_layer_parasitics
+  estimate_parasitics -global_routing
 } else {
   read_db $build/6_final.odb
   read_timing_libraries $corner

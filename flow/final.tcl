@@ -1,13 +1,14 @@
 # Stage 6.3: fill, extraction, final reports and the hand-off views
 source [file dirname [info script]]/common.tcl
 source $root/flow/corners.tcl
-load_database_corners $build/6_2_route.odb
+load_database_corners $build/6_3_eco.odb
 set ::clock_tree_built 1
 read_flow_sdc
 set_propagated_clock [all_clocks]
 
-filler_placement {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L
-  DECAPx2_ASAP7_75t_L DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# Fillers only: decap cells placed after routing can break spacing to the
+# wires beside them.
+filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 check_placement -verbose
 global_connect
 check_supplies
@@ -20,6 +21,12 @@ if {[file exists $drc_report]} {
 }
 puts "final: $drc_count routing violations left"
 
+# Extraction drops the router's patches, so the database and DEF are
+# written first.
+save 6_final
+write_def $build/6_final.def
+write_verilog -remove_cells {FILLER* DECAP* TAPCELL*} $build/6_final.v
+
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build/6_final.spef
 foreach corner {slow fast} {
@@ -31,7 +38,3 @@ source $root/flow/report.tcl
 set summary [open $reports/final_timing.txt a]
 puts $summary "routing violations $drc_count"
 close $summary
-
-save 6_final
-write_def $build/6_final.def
-write_verilog -remove_cells {FILLER* DECAP* TAPCELL*} $build/6_final.v

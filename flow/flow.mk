@@ -32,7 +32,7 @@ CELL_LEFS := $(foreach vt,L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_22012
 CELL_GDS := $(foreach vt,L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 MACRO_LEFS_wqu_bank := $(foreach m,fakeregfile_128x64 fakeram7_128x64 fakeram_256x64,$(PLATFORM_DIR)/lef/$(m).lef)
 MACRO_LEFS_wqu_refill := $(foreach m,fakeram7_256x34 fakeregfile_64x64 fakeram7_64x256,$(PLATFORM_DIR)/lef/$(m).lef)
-MACRO_LEFS_wqu := $(foreach p,wqu_bank wqu_refill,$(BUILD)/$p/$p.lef)
+MACRO_LEFS_wqu := $(foreach p,wqu_bank wqu_refill,$(BUILD)/$p/final/$p.lef)
 GDS_VIEWS_wqu := $(foreach p,wqu_bank wqu_refill,$(BUILD)/$p/6_final.gds)
 
 # Detailed routing takes its own thread count; runs repeat only at a fixed one.
@@ -121,7 +121,14 @@ $(BUILD)/$(2)/.route.inputs: $(BUILD)/$(2)/6_1_grt.odb FORCE
 $(BUILD)/$(2)/6_2_route.odb: $(BUILD)/$(2)/.route.inputs
 	$(call openroad_stage,$(2),route,6_2_route)
 
-$(BUILD)/$(2)/.final.inputs: $(BUILD)/$(2)/6_2_route.odb FORCE
+$(BUILD)/$(2)/.eco.inputs: $(BUILD)/$(2)/6_2_route.odb FORCE
+	@$(STAMP) $$@ $$< $(COMMON_TCL) $(FLOW_DIR)/corners.tcl $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/$(2)/settings.tcl \
+	  $(wildcard $(WQU_ROOT)/constraints/$(2)/*.sdc)
+
+$(BUILD)/$(2)/6_3_eco.odb: $(BUILD)/$(2)/.eco.inputs
+	$(call openroad_stage,$(2),eco,6_3_eco)
+
+$(BUILD)/$(2)/.final.inputs: $(BUILD)/$(2)/6_3_eco.odb FORCE
 	@$(STAMP) $$@ $$< $(COMMON_TCL) $(FLOW_DIR)/corners.tcl $(FLOW_DIR)/final.tcl $(FLOW_DIR)/report.tcl \
 	  $(FLOW_DIR)/$(2)/settings.tcl $(wildcard $(WQU_ROOT)/constraints/$(2)/*.sdc)
 
@@ -164,13 +171,21 @@ $(eval $(call level_rules,top,wqu))
 
 # Timing views of a partition for the top, one corner a session. The early
 # views come from the placed partition and serve the top's synthesis and its
-# early sign-off; the top's layout uses the views of the routed partition.
+# early sign-off. The top's layout takes the views of the globally routed
+# partition, with its tree built, so that it need not wait for detailed
+# routing. Sign-off and hand-off take the views of the routed partition.
 define abstract_rules
 $(BUILD)/$(2)/.abstract.inputs: $(BUILD)/$(2)/6_final.odb FORCE
 	@$(STAMP) $$@ $$< $(COMMON_TCL) $(FLOW_DIR)/abstract.tcl $(wildcard $(WQU_ROOT)/constraints/$(2)/*.sdc)
 
-$(BUILD)/$(2)/$(2).lef $(foreach c,slow typical fast,$(BUILD)/$(2)/$(2)_$(c).lib) &: $(BUILD)/$(2)/.abstract.inputs
-	$(call abstract_views,$(2),final,$(BUILD)/$(2))
+$(BUILD)/$(2)/final/$(2).lef $(foreach c,slow typical fast,$(BUILD)/$(2)/final/$(2)_$(c).lib) &: $(BUILD)/$(2)/.abstract.inputs
+	$(call abstract_views,$(2),final,$(BUILD)/$(2)/final)
+
+$(BUILD)/$(2)/.grt_abstract.inputs: $(BUILD)/$(2)/6_1_grt.odb FORCE
+	@$(STAMP) $$@ $$< $(COMMON_TCL) $(FLOW_DIR)/abstract.tcl $(wildcard $(WQU_ROOT)/constraints/$(2)/*.sdc)
+
+$(BUILD)/$(2)/$(2).lef $(foreach c,slow typical fast,$(BUILD)/$(2)/$(2)_$(c).lib) &: $(BUILD)/$(2)/.grt_abstract.inputs
+	$(call abstract_views,$(2),grt,$(BUILD)/$(2))
 
 $(BUILD)/$(2)/.early_abstract.inputs: $(BUILD)/$(2)/4_place.odb FORCE
 	@$(STAMP) $$@ $$< $(COMMON_TCL) $(FLOW_DIR)/abstract.tcl $(wildcard $(WQU_ROOT)/constraints/$(2)/*.sdc)
@@ -178,12 +193,13 @@ $(BUILD)/$(2)/.early_abstract.inputs: $(BUILD)/$(2)/4_place.odb FORCE
 $(BUILD)/$(2)/early/$(2).lef $(foreach c,slow typical fast,$(BUILD)/$(2)/early/$(2)_$(c).lib) &: $(BUILD)/$(2)/.early_abstract.inputs
 	$(call abstract_views,$(2),early,$(BUILD)/$(2)/early)
 
-.PHONY: $(1)-abstract $(1)-early-abstract
-$(1)-abstract: $(BUILD)/$(2)/$(2).lef
+.PHONY: $(1)-abstract $(1)-grt-abstract $(1)-early-abstract
+$(1)-abstract: $(BUILD)/$(2)/final/$(2).lef
+$(1)-grt-abstract: $(BUILD)/$(2)/$(2).lef
 $(1)-early-abstract: $(BUILD)/$(2)/early/$(2).lef
 endef
 
-# $(1) level, $(2) early or final, $(3) folder
+# $(1) level, $(2) early, grt or final, $(3) folder
 define abstract_views
 	@mkdir -p $(3)
 	@for corner in slow typical fast; do \
@@ -245,6 +261,6 @@ handoff: $(foreach l,wqu_bank wqu_refill wqu,$(BUILD)/$(l)/6_final.gds) bank-abs
 	  cp $(WQU_ROOT)/constraints/$$level/*.sdc $(HANDOFF)/$$level/; \
 	done
 	@for level in wqu_bank wqu_refill; do \
-	  cp $(BUILD)/$$level/$$level.lef $(BUILD)/$$level/$${level}_*.lib $(HANDOFF)/$$level/; \
+	  cp $(BUILD)/$$level/final/$$level.lef $(BUILD)/$$level/final/$${level}_*.lib $(HANDOFF)/$$level/; \
 	done
 	@echo "hand-off views in $(HANDOFF)"

@@ -47,6 +47,11 @@ what = "constant_output"
 names = ["axi_araddr[0]", "axi_araddr[1]", "axi_araddr[2]", "axi_araddr[3]", "axi_araddr[4]", "axi_arlen", "axi_arsize", "axi_arburst"]
 reason = "reads are single aligned 32-byte beats, so the burst fields and the low address bits are fixed by the AXI interface; the top drives its own ports with the same constants"
 
+[[allow]]
+what = "unread_input"
+names = ["axi_rlast", "axi_rresp[0]", "cfg_req_wdata"]
+reason = "every read is one beat, so RLAST carries nothing; RRESP 0 and 1 are both a good line, so only bit 1 is read; the refill's registers are read-only counters, so the ring's write data goes unread"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

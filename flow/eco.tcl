@@ -1,0 +1,39 @@
+# Stage 6.3: ECO on the routed database
+# Every input port that fans out to more than one cell gets a buffer of its
+# own next to the pin, so that the block's boundary is a single known load.
+# The placement stage left these few unbuffered.
+source [file dirname [info script]]/common.tcl
+source $root/flow/corners.tcl
+load_database_corners $build/6_2_route.odb
+set_thread_count $::env(ROUTE_THREADS)
+set ::clock_tree_built 1
+read_flow_sdc
+set_propagated_clock [all_clocks]
+set_layer_parasitics
+set_routing_layers -signal $min_layer-$max_layer -clock $clock_min_layer-$max_layer
+
+set clock_ports [get_ports [get_property [all_clocks] sources]]
+set buffered {}
+foreach port [get_ports -filter "direction==input"] {
+  if {[lsearch $clock_ports $port] >= 0} continue
+  set name [get_full_name $port]
+  set net [get_nets $name]
+  set loads [get_pins -of_objects $net -filter "direction==input"]
+  if {[llength $loads] < 2} continue
+  set box [[[ord::get_db_block] findBTerm $name] getBBox]
+  set location [list [ord::dbu_to_microns [$box xCenter]] [ord::dbu_to_microns [$box yCenter]]]
+  set label [string map {[ _ ] _} $name]
+  insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net $net -location $location \
+    -buffer_name port_buffer_$label -net_name ${label}_buffered
+  lappend buffered $name
+}
+puts "eco: [llength $buffered] input ports buffered: $buffered"
+
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $build/reports/eco_congestion.rpt
+detailed_route -output_drc $build/reports/route_drc.rpt -droute_end_iter 64 -verbose 1
+check_placement -verbose
+global_connect
+check_supplies
+save 6_3_eco
