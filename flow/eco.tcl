@@ -12,11 +12,16 @@ set_propagated_clock [all_clocks]
 set_layer_parasitics
 set_routing_layers -signal $min_layer-$max_layer -clock $clock_min_layer-$max_layer
 
-set clock_ports [get_ports [get_property [all_clocks] sources]]
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_ports [get_full_name $source]
+  }
+}
 set buffered {}
 foreach port [get_ports -filter "direction==input"] {
-  if {[lsearch $clock_ports $port] >= 0} continue
   set name [get_full_name $port]
+  if {$name in $clock_ports} continue
   set net [get_nets $name]
   set loads [get_pins -of_objects $net -filter "direction==input"]
   if {[llength $loads] < 2} continue
