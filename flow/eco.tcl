@@ -12,6 +12,17 @@ set_propagated_clock [all_clocks]
 set_layer_parasitics
 set_routing_layers -signal $min_layer-$max_layer -clock $clock_min_layer-$max_layer
 
+# The router redoes the whole block even for a few new nets, which takes
+# about as long as the first route. ECO_PORT_BUFFERS=0 keeps the routed
+# database as it is.
+if {[info exists ::env(ECO_PORT_BUFFERS)] && !$::env(ECO_PORT_BUFFERS)} {
+  puts "eco: port buffers left out"
+  save 6_3_eco
+  exit
+}
+
+global_route -start_incremental
+
 set clock_ports {}
 foreach clock [all_clocks] {
   foreach source [get_property $clock sources] {
@@ -34,8 +45,28 @@ foreach port [get_ports -filter "direction==input"] {
 }
 puts "eco: [llength $buffered] input ports buffered: $buffered"
 
-global_route -start_incremental
+# Only the new buffers move: the routed cells are locked while they are
+# legalized, so no existing wire is left off its pins.
+set block [ord::get_db_block]
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && ![string match port_buffer_* [$inst getName]]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
 detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+foreach name $buffered {
+  set label [string map {[ _ ] _} $name]
+  foreach net [list [$block findNet $name] [$block findNet ${label}_buffered]] {
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+}
 global_route -end_incremental -congestion_report_file $build/reports/eco_congestion.rpt
 detailed_route -output_drc $build/reports/route_drc.rpt -droute_end_iter 64 -verbose 1
 check_placement -verbose
