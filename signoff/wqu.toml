@@ -3,10 +3,10 @@ include = "signoff/wqu.limits.toml"
 design = "design.json"
 patience = 4
 
-# The partitions' views: "." for the routed ones, "early" for those of the
+# The partitions' views: "final" for the routed ones, "early" for those of the
 # placed partitions, which the early sign-off of the synthesized top reads.
 [vars]
-views = "."
+views = "final"
 
 [files]
 synth = "build/wqu/1_synth.v"
