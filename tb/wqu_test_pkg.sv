@@ -22,6 +22,10 @@ package wqu_test_pkg;
     int sweep_staged;
     int sweep_later;
 
+    // first and last cycle of a read burst in open_ar
+    longint unsigned burst_first;
+    longint unsigned burst_last;
+
     // port 1's claims in the response lane cases, three to banks 1 to 3 and
     // then the pair to one queue of bank 0
     int lane_ids [5];
@@ -971,6 +975,28 @@ package wqu_test_pkg;
       if (staged_after == 0) fail($sformatf("queue %0d: nothing staged after C passed %h", q, boundary));
     endtask
 
+    // A claim that takes C into the next line must lead to a read of that
+    // line, also where the line number carries far. The fetch cursor compare
+    // works on groups of bits, so the carries end in the upper half of groups
+    // of 4, 8, 16 and 32 bits.
+    task line_carries(int q);
+      int carry_bits [8] = '{2, 6, 10, 14, 18, 22, 26, 28};
+      logic [111:0] r;
+      logic [31:0] c;
+      string what;
+      foreach (carry_bits[i]) begin
+        c = (32'd4 << carry_bits[i]) - 32'd4;
+        what = $sformatf("claim into line %h", (c >> 2) + 1);
+        setup_queue(q, 16, c, c + 32'd8, 0, 0, 1);
+        wait_axi_quiet(30);
+        probe_read(i % PORTS, q, 4, what);
+        wait_axi_quiet(30);
+        gpc_do((i + 1) % PORTS, OP_CLAIM, q, 1, r);
+        expect_rsp(r, ST_OK, 1, c + 32'd4, what);
+        expect_staged(r, 1, what);
+      end
+    endtask
+
     // Cursor wrap, one-at-a-time streaming, a line fetched mid-line.
     task test_stream();
       int qw;
@@ -1065,6 +1091,9 @@ package wqu_test_pkg;
         gpc_do(5, OP_CLAIM, qm, 3, r);
         expect_rsp(r, ST_OK, 3, c + 5, "claim of the rest");
       end
+
+      // carries of the line number
+      line_carries(pick_queue(urand(4)));
 
       // both boundaries where line bit 29 flips, on every bank
       for (int b = 0; b < BANKS; b++) begin
@@ -1645,6 +1674,30 @@ package wqu_test_pkg;
         fail($sformatf("%s: AXI error counter went from %0d to %0d, expected two more", what, errors_before, errors_after));
     endtask
 
+    // Lets out n line reads that were held back at AR while their requests
+    // waited in the refill engine, from banks on both fetch cursor SRAMs. The
+    // intake takes one request a cycle, so the reads must leave within n + 2
+    // cycles.
+    task open_ar(int n, string what);
+      longint unsigned reads;
+      int t;
+      reads = axi_reads_total;
+      burst_first = 0;
+      burst_last = 0;
+      axi_arready_pct = 100;
+      t = 0;
+      while (axi_reads_total < reads + longint'(n) && t < 500) begin
+        @(clk_tick);
+        t++;
+        if (burst_first == 0 && axi_reads_total != reads) burst_first = cycle;
+      end
+      burst_last = cycle;
+      if (axi_reads_total < reads + longint'(n))
+        fail($sformatf("%s: only %0d of %0d held reads issued within 500 cycles", what, axi_reads_total - reads, n));
+      else if (burst_last - burst_first + 1 > longint'(n + 2))
+        fail($sformatf("%s: %0d held reads took %0d cycles to issue, expected at most %0d", what, n, burst_last - burst_first + 1, n + 2));
+    endtask
+
     // A line request that waits in front of the fetch cursors while a cursor
     // write invalidates its queue is read when it gets through, after a second
     // cursor write has already emptied the slots it would fill. The bank then
@@ -1680,7 +1733,7 @@ package wqu_test_pkg;
         reads = q_reads[qp];
         write_cursor(qp, 1, c);
         write_cursor(qp, 0, q_pf[qp]);
-        axi_arready_pct = 100;
+        open_ar(fillers.size() + 1, what);
         for (int t = 0; t < 200 && q_reads[qp] == reads; t++) @(clk_tick);
         wait_axi_quiet(30);
         if (q_reads[qp] != reads + 1)
@@ -1711,12 +1764,82 @@ package wqu_test_pkg;
       axi_default();
     endtask
 
+    // A line request below a valid fetch cursor is dropped. The line after C is
+    // read first: the bank asks for it when C is written one line ahead, the
+    // request waits in front of the fetch cursors until C has been written
+    // back, and its completion finds every slot consumed. The bank then asks
+    // for the line of C, one below the fetch cursor. The two line numbers first
+    // differ at bit low_bit.
+    task line_behind(int b, int fillers [$], int low_bit);
+      int qp;
+      logic [111:0] r;
+      logic [29:0] ahead;
+      logic [31:0] c;
+      logic [31:0] drops_before;
+      logic [31:0] drops_after;
+      int unsigned reads;
+      int st;
+      string what;
+
+      qp = pick_queue(b);
+      ahead = (30'(rand32()) & ~((30'd2 << low_bit) - 30'd1)) | (30'd1 << low_bit);
+      c = {ahead - 30'd1, 2'b00};
+      setup_queue(qp, 256, c, c + 32'd64);
+      wait_axi_quiet(50);
+      what = $sformatf("queue %0d, line %h asked for below the fetch cursor", qp, ahead - 30'd1);
+      reg_read(ADDR_REFILL + 16'd2, drops_before, st);
+
+      // reads of other banks back up from AR into the refill intake
+      axi_fast();
+      axi_arready_pct = 0;
+      foreach (fillers[i]) line_trigger(fillers[i], i % PORTS);
+      wait_idle();
+      clk_wait(20);
+
+      // the line ahead is read after both writes
+      reads = q_reads[qp];
+      write_cursor(qp, 1, c + 32'd4);
+      write_cursor(qp, 1, c);
+      open_ar(fillers.size() + 1, what);
+      for (int t = 0; t < 200 && q_reads[qp] == reads; t++) @(clk_tick);
+      wait_axi_quiet(30);
+      if (q_reads[qp] != reads + 1)
+        fail($sformatf("%s: %0d line reads after the cursor writes, expected one", what, q_reads[qp] - reads));
+
+      // the line of C is dropped
+      gpc_do(b, OP_CLAIM, qp, 1, r);
+      expect_rsp(r, ST_OK, 1, c, what);
+      expect_staged(r, 0, what);
+      clk_wait(60);
+      if (q_reads[qp] != reads + 1) fail($sformatf("%s: the line was read", what));
+      reg_read(ADDR_REFILL + 16'd2, drops_after, st);
+      if (drops_after - drops_before != 1)
+        fail($sformatf("%s: dropped counter went from %0d to %0d, expected one more", what, drops_before, drops_after));
+
+      // the completion reached the queue, so the line after the fetch cursor is read and staged
+      gpc_do(b, OP_CLAIM, qp, 3, r);
+      clk_wait(60);
+      probe_read(b, qp, 4, what);
+      wait_axi_quiet(30);
+      gpc_do(b, OP_CLAIM, qp, 1, r);
+      expect_rsp(r, ST_OK, 1, c + 32'd8, what);
+      expect_staged(r, 1, {what, ", two lines on"});
+      axi_default();
+    endtask
+
+    // fillers of every bank but b
+    function void fillers_for(int b, int all [$], output int picked [$]);
+      picked.delete();
+      foreach (all[i]) if (qbank(all[i]) != b) picked.push_back(all[i]);
+    endfunction
+
     // AXI errors, slow and reordered reads, and a backlog on one bank.
     task test_axi();
       int qs [$];
       int flood [$];
       int backlog [$];
       int fillers [$];
+      int others [$];
       int probe_bank;
       logic [111:0] r;
 
@@ -1729,15 +1852,22 @@ package wqu_test_pkg;
       fill_credits(0);
       axi_default();
 
-      // dropped completions, with two queues of each other bank to fill the refill pipeline
+      // dropped completions, with two queues of every bank to fill the refill pipeline
       probe_bank = urand(4);
-      for (int i = 0; i < 6; i++) begin
+      for (int i = 0; i < 8; i++) begin
         int q;
-        q = pick_queue((probe_bank + 1 + i % 3) % 4);
+        q = pick_queue((probe_bank + 1 + i) % 4);
         setup_queue(q, 256, 0, 256);
         fillers.push_back(q);
       end
-      dropped_lines(probe_bank, fillers, 3);
+      fillers_for(probe_bank, fillers, others);
+      dropped_lines(probe_bank, others, 3);
+
+      // lines below the fetch cursor, once in each fetch cursor SRAM
+      fillers_for((probe_bank + 1) % 4, fillers, others);
+      line_behind((probe_bank + 1) % 4, others, 2);
+      fillers_for((probe_bank + 2) % 4, fillers, others);
+      line_behind((probe_bank + 2) % 4, others, 3);
 
       for (int b = 0; b < BANKS; b++) failed_line(b);
 
