@@ -100,15 +100,21 @@ second reading of the plan and the requirements, in which nothing was run.
        skew.
      - medium
      - The top's leaves are delayed to the partitions' pin-to-register latency
-       from their abstracts.
-     - flat skew script (not yet run)
+       from their abstracts. The top's tree takes that latency from the
+       partitions' timing views (their clock tree path arcs), and after its
+       tree the top's mean latency was 563 ps against about 255 ps inside a
+       partition (runs r06, r08).
+     - flat skew script (``check-clock-tree``), which needs every level's
+       final netlist and has not run yet
    * - F12
      - An AXI output from a refill register clocked at 400 ps seemed to reach its
        pin 14 ps before the 550 ps budget, counting from the block pin.
      - medium, not a fault
      - None. Port budgets count from the mean clock arrival at the port
        registers, to which the neighbours' trees are balanced.
-     - AXI port budgets in the refill's and the top's timing runs (not yet run)
+     - AXI port budgets in the refill's sign-off run (run r06: sdc and slack
+       passed, with the budgets counted from the mean arrival of the routed
+       tree); the top's run has not been made yet
    * - R1
      - Depth 8, empty. Publish 2, claim 2, publish 6. Line 0 is requested with
        C = 2 and returns with all four slots valid. Claim 2 takes 2 and 3, and

@@ -305,7 +305,7 @@ clock        pin      func       shift      reaches
 in its own domain at the top by two flops that assert at once and release on a
 clock edge. The core reset then passes through two more pipeline flops to each
 partition's ``rst_n``, which partitions use as a synchronous reset. The
-pipeline flops also assert at once with the synchronizer, so a partition's
+pipeline flops are reset by the pin as the synchronizer is, so a partition's
 reset is held from the first clock edge whatever state the pipeline powered up
 in. They have asynchronous resets and so stay off the scan chains. In scan test
 (``test_mode`` at 1) the synchronizers are bypassed so that the reset pins

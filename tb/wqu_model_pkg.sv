@@ -52,7 +52,7 @@ package wqu_model_pkg;
   // pins and clock edges shared with the test sequences
   event clk_tick;
   event ring_tick;
-  logic core_rst_n /*verilator public_flat_rw*/ = 0;
+  logic core_rst_n /*verilator public_flat_rw*/ = 1;
   logic ring_async_n /*verilator public_flat_rw*/ = 1;
   logic test_mode_pin /*verilator public_flat_rw*/ = 0;
   bit ring_rst_busy /*verilator public_flat_rw*/ = 1;

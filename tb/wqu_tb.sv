@@ -155,6 +155,14 @@ module wqu_tb;
     info($sformatf("test %s, seed %0d, clk %0.3f ns, ring_clk phase %0.3f ns", test_name, seed, clk_period_ns, ring_phase_ns));
 
     fork
+      // Power-on reset
+      // A simulator applies an asynchronous reset on its edge only, so the
+      // pin starts high and falls before the first clock edge. From a random
+      // start the synchronizers would otherwise wait for a clock.
+      begin
+        #0.1;
+        core_rst_n = 0;
+      end
       forever begin
         #(real'(hi_ps) / 1000.0) clk = 1;
         #(real'(lo_ps) / 1000.0) clk = 0;

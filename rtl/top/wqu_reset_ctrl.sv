@@ -20,15 +20,15 @@ module wqu_reset_ctrl (
   );
 
   // Two stages so that the reset can reach the partitions and the top within a cycle each
-  // They assert with the synchronizer, so that the partitions' synchronous
-  // resets are held from the first clock edge whatever state the pipeline
-  // powered up in.
-  always_ff @(posedge clk or negedge core_sync_n) begin
-    if (!core_sync_n) begin
+  // They assert with the pin, as the synchronizer does, so that the
+  // partitions' synchronous resets are held from the first clock edge
+  // whatever state the pipeline powered up in.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       core_pipe_n <= 1'b0;
       core_rst_n <= 1'b0;
     end else begin
-      core_pipe_n <= 1'b1;
+      core_pipe_n <= core_sync_n;
       core_rst_n <= core_pipe_n;
     end
   end
