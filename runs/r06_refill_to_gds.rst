@@ -79,11 +79,28 @@ Causes and what was done:
 * Gate simulation: from a random start, the top's two reset pipeline flops
   could come up released, so the partitions ran a cycle or two with their
   power-up state before the reset arrived, and a bank assertion fired. The
-  pipeline now asserts with the synchronizer. Seen fixed in the RTL bench;
-  the gate runs are repeated in the next sign-off run.
-* Mutants: five survivors in the refill's own draw. Bench stimulus for them is
-  being added.
+  pipeline flops are now reset by the pin like the synchronizer, and the
+  bench's power-on reset falls before the first clock edge, since a simulator
+  applies an asynchronous reset only on its edge.
+* Mutants: five survivors in the refill's own draw. Bench cases for them were
+  added (reads held at AR, lines behind a valid fetch cursor, carries across
+  line bits, a fourth drop); three of the rest are equivalent at the ports and
+  one changes only the order of fill completions across banks, which the
+  specification leaves free.
 * Record: no ``runs/signoff.csv`` row yet; it is written once the level
   passes.
+
+A second run on the same layout, after those changes to the allow list and
+the bench, gave::
+
+    PASS  structure    7 of 7
+    PASS  mutants      2 of 2
+    FAIL  gatesim      0 of 24 (the first reset pipeline change, which the
+                       synchronizer's own random start still defeated)
+    FAIL  ir, electrical as above
+    SIGNOFF FAIL wqu_refill: 24 passed; failed: gatesim, ir, electrical, record
+
+With the pipeline reset by the pin, ``signoff run signoff/wqu_refill.toml
+--only gatesim`` passed 24 of 24 on the same netlists.
 
 Not run here: the flat checks (they need every level's final netlist).
