@@ -2,9 +2,12 @@ Runs
 ====
 
 Each run names the commit it was made from. Slack is setup slack at SS
-(0.63 V, 100 C) with ideal clocks, scan flops, inferred clock gates, 5% OCV
-(10% on the SRAMs) and 35 ps setup uncertainty. Hold, overflow and DRC are not
-measured before clock tree synthesis and routing, so they read "not run".
+(0.63 V, 100 C) with scan flops, inferred clock gates, 5% OCV (10% on the
+SRAMs) and 35 ps setup uncertainty, with ideal clocks up to placement and the
+built tree after it. Hold is the worst hold slack at SS or FF from the clock
+tree on. Rows marked sign-off are the figures of a ``signoff run``; the others
+are the flow's own reports. Hold, overflow and DRC are not measured before the
+stages that give them, so they read "not run".
 
 ===== ============================ ============= =========== ======== ======== ======== ======= ============ ===========================
 run   level                        stage         WNS (ps)    TNS (ps) hold     overflow DRC     area (um2)   record
@@ -16,6 +19,14 @@ r02   ``wqu_bank``                 placement     +7.7        0        not run  n
 r02   ``wqu_refill``               placement     +7.6        0        not run  not run  not run 6,007 core   r02_partition_placement.rst
 r03   ``wqu``                      placement     +0.7        0        not run  not run  not run 74,384 core  r03_top_placement.rst
 r05   all levels                   RTL bench     \-          \-       \-       \-       \-      \-           r05_function.rst
+r06   ``wqu_refill``               clock tree    +28.5       0        +10.0    not run  not run 6,007 core   r06_refill_to_gds.rst
+r06   ``wqu_refill``               global route  +12.2       0        +10.1    0        not run 6,007 core   r06_refill_to_gds.rst
+r06   ``wqu_refill``               sign-off      +46.3       0        +2.6     0        0       6,368 die    r06_refill_to_gds.rst
+r07   ``wqu_bank``                 clock tree    +15.2       0        +9.4     not run  not run 11,202 core  r07_bank_to_gds.rst
+r07   ``wqu_bank``                 global route  +13.7       0        +9.4     0        not run 11,202 core  r07_bank_to_gds.rst
+r07   ``wqu_bank``                 routed        +6.9        0        \-4.3    0        0       11,202 core  r07_bank_to_gds.rst
+r08   ``wqu``                      placement     +40.1       0        not run  not run  not run 74,384 core  r08_top_clock_tree.rst
+r08   ``wqu``                      clock tree    \-7.3       \-19.1   +10.0    not run  not run 74,384 core  r08_top_clock_tree.rst
 ===== ============================ ============= =========== ======== ======== ======== ======= ============ ===========================
 
 The top's synthesis area includes the five partitions as macros.

@@ -42,6 +42,11 @@ model = ["rtl/models/fakeregfile_64x64.sv"]
 name = "fakeram7_64x256"
 model = ["rtl/models/fakeram7_64x256.sv"]
 
+[[allow]]
+what = "unread_input"
+names = ["req0_data[2]", "req0_data[3]", "req1_data[2]", "req1_data[3]"]
+reason = "request bits 3:2 are the queue's low bits, which pick the bank (queue q is served by bank q[1:0]), so every request that reaches a bank carries that bank's own number there"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -1,0 +1,56 @@
+r07: bank partition to GDS and its sign-off run
+===============================================
+
+Commit ``c09cf39`` for the clock tree through detailed routing, and
+``c08eab0`` for the last stages, made with ``make bank-final`` and then
+``ECO_PORT_BUFFERS=0 make bank-gds bank-abstract``. One master serves all four
+banks.
+
+Clock tree and repair
+---------------------
+
+The tree follows the refill's (run r06): BUFx12f root, the gated branches each
+with their own subtree, and the four SRAM clock pins hung on the nearest
+leaves. Hold repair found 3,371 endpoints short at the fast corner and put in
+2,714 buffers for 5,510 flops, mostly on the scan chains, and utilization rose
+from 54.9% to 62.0%. The cursor loop lost 45 ps to the propagated clock and
+the route but kept a wide margin.
+
+==================== ========== ========== ============ ============ ===================
+stage                setup (ps) hold (ps)  cursor loop  utilization  latency (ps)
+==================== ========== ========== ============ ============ ===================
+placement (r02)      +7.7       not run    +198.4       54.9%        ideal
+clock tree, repaired +15.2      +9.4       +174.5       62.0%        244.8
+global route         +13.7      +9.4       +139.2       62.1%        249.6
+routed, extracted    +6.9       -4.3       +153.0       62.1%        228.8
+==================== ========== ========== ============ ============ ===================
+
+Setup and hold are the flow's own figures at SS and FF. The hold figure after
+extraction is one scan path inside the slot state
+(``u_slots/fb_data_q[1][71]`` to ``u_slots/slot_pending_q[57]``); the next
+path has +7.3 ps. At the slow corner the flops' clock arrivals spread from
+about 105 to 250 ps, which is the bank's own skew and the main cost in hold
+buffers.
+
+Detailed route
+--------------
+
+Detailed routing took 2 hours 57 minutes on six threads (15.9 CPU hours), and
+converged in eight iterations: 13,210, 1,966, 1,581, 76, 6, 6, 0 violations
+and a clean last pass. The layout has 37,817 cells with the hold buffers, and
+no routing violation is left.
+
+Sign-off
+--------
+
+See the sign-off section below, written from ``signoff run
+signoff/wqu_bank.toml`` on this layout.
+
+Own checks on the final netlist
+-------------------------------
+
+``checks/sim/scan_shift.py --runs wqu_bank wqu_refill`` on the final netlists
+shifted every chain: the twelve bank chains (eleven of 459 flops, inverted,
+and one of 456) and the eight refill chains of 276 passed, in 25 s.
+``make check-utilization`` gave 62.1% for the bank and 57.4% for the refill,
+both within the 70% ceiling.

@@ -10,7 +10,7 @@ one top level (`wqu`) with two hardened partitions, `wqu_bank` (placed four
 times) and `wqu_refill` (placed once), with 20 SRAMs, closed in ASAP7 at
 900 MHz (1.111 ns at SS, 0.63 V, 100 C).
 
-![Placed top level](runs/pictures/wqu_place.png)
+![Routed bank partition](runs/pictures/wqu_bank_final.png)
 
 The specification is in `doc/`: the interface document (Aracari-WQU
 interface), the design plan (Aracari-WQU design plan) and the design review
@@ -19,31 +19,49 @@ table (Aracari-WQU design review). Run records and the runs table are in
 
 ## Status
 
-This is the trial netlist: the whole design at full size, taken through
-placement at every level. Nothing is signed off yet. Closed so far: the
-testbench on the RTL at every level (`signoff run --only lock,design,bench`),
-the mutant bars, the early constraint checks of both partitions, and placed
-timing within the trial target at every level. Open: clock trees, routing,
-GDS and the full sign-off runs; the top's 18 constant AXI outputs, which the
-early check finds unconstrained (listed in `signoff/pending`); the 12.96 um
-channel between the banks of a row, over the 12 um limit (run r03); and the
-Murphi models' findings, which are not yet folded into the specification.
+This is the first full pass: the partitions are taken to GDS and through a
+full sign-off run, and the top through its clock tree. Nothing is signed off
+yet. Closed so far: the testbench, coverage and mutant bars on the RTL at every
+level, the early checks of every level, placed timing within the trial target,
+both partitions routed with no violation and with slack met at every corner
+in the refill's run, and the own checks that can run on the partitions alone
+(scan shift through every partition chain, utilization). Open, each listed in
+`signoff/pending` or below with its run:
+
+* the top's global route, which did not finish in this pass (run r08), so the
+  top has no GDS, no sign-off run, and the flat timing, clock tree,
+  four-state and Vt share checks have not run;
+* the refill's static IR drop, 1.24% against 1% at its 64x64 register file,
+  which needs SRAM straps of its own (run r06);
+* unbuffered multi-load inputs at both partitions, which the next pass buffers
+  before placement (runs r06, r07);
+* the bank's sign-off items in run r07.
+
+The top's layout in this pass was started from the RTL before the last change
+to the reset pipeline (commit ``bd57469``); the next pass rebuilds it.
 
 ## Targets and results
 
 | target | limit | result | run |
 |---|---|---|---|
-| hot-queue claims per 1,000 cycles (`bench_hot_claims_per_kcycle`) | at least 1,990 | 2,000 | r05 |
-| uniform claims per 1,000 cycles (`bench_uniform_claims_per_kcycle`) | at least 3,980 | 4,883 | r05 |
-| uncontended claim latency (`bench_claim_latency_cycles`) | at most 12 cycles | 11 cycles | r05 |
-| mutants caught, all / control | 85% / 70% | 27 of 30 / 19 of 20 (90% / 95%) | r05 |
-| placed worst setup slack at SS, `wqu_bank` | no worse than -55 ps | +7.7 ps | r02 |
-| cursor loop setup slack at SS, `wqu_bank` | 100 ps at sign-off | +198.4 ps (placed, ideal clock) | r02 |
-| placed worst setup slack at SS, `wqu_refill` | no worse than -55 ps | +7.6 ps | r02 |
-| placed worst setup slack at SS, `wqu` | no worse than -55 ps | +0.7 ps | r03 |
-| cells, whole block | about 113,000 planned | 173,182 (53% over; planned size corrected) | r01 |
-| partition utilization at start | 52% | bank 54.9%, refill 48.3% | r02, r02 |
-| hold, clock insertion delay, skew, IR drop, DRC, LVS, Vt share | see the specification | not run yet | |
+| hot-queue claims per 1,000 cycles (`bench_hot_claims_per_kcycle`) | at least 1,990 | 2,000 | r05, r06 |
+| uniform claims per 1,000 cycles (`bench_uniform_claims_per_kcycle`) | at least 3,980 | 4,883 | r05, r06 |
+| uncontended claim latency (`bench_claim_latency_cycles`) | at most 12 cycles | 11 cycles | r05, r06 |
+| mutants caught, top draw, all / control | 85% / 70% | 27 of 30 / 20 of 20 | r05 |
+| mutants caught, refill draw, all / control | 85% / 70% | 28 of 30 / 18 of 20 | r06 |
+| line and branch coverage, top / bank / refill | 90% | 99.4 / 98.7%, 99.9 / 99.6%, 99.2 / 99.1% | r06 |
+| placed worst setup slack at SS, every level | no worse than -55 ps | bank +7.7, refill +7.6, top +40.1 ps | r02, r08 |
+| sign-off setup / hold slack, `wqu_refill`, every corner and mode | at least 0 | +46.3 / +2.6 ps | r06 |
+| routed setup / hold slack (flow's own), `wqu_bank` | at least 0 | +6.9 / -4.3 ps | r07 |
+| cursor loop setup slack at SS, `wqu_bank` | 100 ps at sign-off | +153.0 ps (routed, flow's own) | r07 |
+| routing violations, bank / refill | 0 | 0 / 0 | r07, r06 |
+| static IR drop, `wqu_refill` | at most 1% | 1.24% (open) | r06 |
+| partition utilization after routing | at most 70% | bank 62.1%, refill 57.4% | r07, r06 |
+| partition clock latency at SS (mean) | feeds the top's budget | bank 228.8 ps, refill 254.9 ps | r07, r06 |
+| cells, whole block | about 113,000 planned | 173,182 at synthesis (planned size corrected) | r01 |
+| outline at 52% partition utilization | to be derived | 236.52 x 328.32 um (77,654 um2) | r02, plan |
+| scan shift, partition chains | every chain | 20 of 20 pass | r07 |
+| flat timing, insertion delay, skew, four-state, Vt share | see the specification | not run (no top layout) | r08 |
 
 ## Tools
 
@@ -57,8 +75,8 @@ also needs the Debian package `rumur`.
 
     make test
 
-It runs `signoff run --only lock,design,bench` on every level, the mutants on
-the top, the flow through global placement of `wqu_bank` with the checks that
+It runs `signoff run --only lock,design,bench` and `--only coverage` on every
+level, the mutants on the top, the flow through global placement of `wqu_bank` with the checks that
 stop it (an unconstrained endpoint, a constraint that matches nothing, an
 illegal macro, an unconnected supply) and their bad-input cases, `signoff run
 --early` on every level, and the floorplan check with its bad-input case. CI
