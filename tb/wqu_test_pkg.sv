@@ -456,10 +456,10 @@ package wqu_test_pkg;
       expect_rsp(r, ST_OK, n, p, what);
     endtask
 
-    // One queue from reset through five lines, one request at a time. Alone in
+    // One queue from reset through six lines, one request at a time. Alone in
     // the block, its staging follows from the slot rules: a claim made while
-    // its line is being read is unstaged, and one made after the line has
-    // arrived is staged.
+    // its line is being read is unstaged, one made after the line has arrived
+    // is staged, and one in a line whose read failed is unstaged.
     task sweep_queue(int q);
       longint unsigned reads;
       int port;
@@ -494,18 +494,37 @@ package wqu_test_pkg;
         sweep_claim((port + line) % PORTS, q, 1, 1, what);
         sweep_claim((port + line + 4) % PORTS, q, 3, 1, what);
       end
+
+      // The read of line 5 fails. Its claims stay unstaged, and the hold bit
+      // keeps the bank from asking for the line again until C has left it.
+      // The refill engine would drop a second request at the fetch cursor,
+      // so only its dropped counter can show one.
+      axi_err_queue = q;
+      axi_err_count = 1;
+      reads = axi_reads_total;
+      sweep_publish(port, q, 4, what);
+      wait_line(reads, what);
+      if (axi_err_count != 0) fail($sformatf("%s: line 5 was never read", what));
+      axi_err_queue = -1;
+      sweep_claim((port + 1) % PORTS, q, 1, 0, what);
+      sweep_claim((port + 2) % PORTS, q, 3, 0, what);
     endtask
 
     // Sweep count queues from reset at base 0, one at a time, with the depth
-    // write of the next queue under way meanwhile. Then every cursor is read
-    // back through claims and publishes of 0, so a write that strayed into
-    // another queue shows up.
+    // write of the next queue under way meanwhile. No line is asked for twice,
+    // so the refill engine drops nothing. Then every cursor is read back
+    // through claims and publishes of 0, so a write that strayed into another
+    // queue shows up.
     task sweep_queues(int first, int count);
       int ids [$];
       logic [31:0] want [$];
       logic [111:0] r;
+      logic [31:0] drops_before;
+      logic [31:0] drops_after;
+      int st;
 
       axi_fast();
+      reg_read(ADDR_REFILL + 16'd2, drops_before, st);
       reg_wr(reg_of(first, 2), 32'd16);
       for (int q = first; q < first + count; q++) begin
         q_taken[q] = 1;
@@ -516,6 +535,11 @@ package wqu_test_pkg;
         join
       end
       base0_queue = -1;
+
+      reg_read(ADDR_REFILL + 16'd2, drops_after, st);
+      if (drops_after != drops_before)
+        fail($sformatf("queues %0d to %0d: %0d line requests dropped during the sweep, expected none",
+                       first, first + count - 1, drops_after - drops_before));
 
       for (int q = first; q < first + count; q++) begin
         ids.push_back(push_req(q % PORTS, OP_CLAIM, q, 0, 0, 1));
@@ -1394,11 +1418,40 @@ package wqu_test_pkg;
       end
     endtask
 
+    // A few ports claim at full rate from one queue in each bank. Their
+    // answers come back from all four banks at once, so the port arbiters and
+    // lane buffers hold up the banks and each response buffer runs full and
+    // wraps while younger groups are written behind its oldest entries. Every
+    // answer must still reach its port once, intact and in order. With all
+    // eight ports the lane pairs limit the rate instead, and the buffers stay
+    // well short of full.
+    task response_backlog(logic [7:0] ports, int cycles);
+      int qs [$];
+
+      for (int b = 0; b < BANKS; b++) begin
+        int q;
+        logic [31:0] c;
+        q = pick_queue(b);
+        c = rand32();
+        setup_queue(q, 65536, c, c + 65536);
+        qs.push_back(q);
+      end
+      traffic_q = qs;
+      traffic_ports = ports;
+      traffic_pct = 100;
+      traffic_mode = TRAFFIC_CLAIM1;
+      clk_wait(cycles);
+      traffic_mode = TRAFFIC_OFF;
+      wait_idle();
+    endtask
+
     // Per-port order within a queue under a busy window, on every bank.
     task test_order();
       sweep_queues(384, 128);
       response_lanes();
       response_lanes_loaded();
+      response_backlog(8'h0F, 1500);
+      response_backlog(8'hE0, 1500);
       bank_rates();
       for (int b = 0; b < BANKS; b++) mixed_groups(b, 16);
       for (int b = 0; b < BANKS; b++) order_on_bank(b, 12, 15, 600);
