@@ -43,8 +43,41 @@ no routing violation is left.
 Sign-off
 --------
 
-See the sign-off section below, written from ``signoff run
-signoff/wqu_bank.toml`` on this layout.
+``signoff run signoff/wqu_bank.toml`` on this layout took 43 minutes::
+
+    FAIL  slack        fail hold/func/FF: -0.004316 ns (at least 0),
+                       u_slots/fb_data_q[1][71]$_DFFE_PP_/QN to
+                       u_slots/slot_pending_q[57]$_DFF_P_/SI; 1 of 11459
+                       endpoints miss (and the same in shift)
+    FAIL  electrical   fail port_buffers: 1 ports meet logic with no buffer
+                       or pad between: fill_req_ready
+    FAIL  structure    fail unread_input: req0_data[2], req0_data[3],
+                       req1_data[2], req1_data[3]
+    FAIL  mutants      fail all: 83.333 % (at least 85), 25 of 30 caught
+    PASS  ir, drc, lvs, routing, gatesim (24 of 24), equiv, rtl, crossings
+    SIGNOFF FAIL wqu_bank: 23 passed; failed: mutants, structure, slack,
+                 electrical, record
+
+Its figures: setup slack 6.9 ps, hold slack -4.3 ps, 35.0 mW on the
+workload, 5,252 um2 of cells, 228.5 mm of wire. Setup passed at every corner
+and mode, and the cursor loop keeps its margin.
+
+Causes and what was done:
+
+* Hold: the one path is a scan hop in the slot state, repaired on estimated
+  wires with a 10 ps margin that extraction used up. Both flops are LVT
+  already, so no Vt swap slows it. A routed hold ECO costs another full route
+  here (run r06), so it is left open for the next pass, which also stitches
+  the chains by leaf after the tree and so needs far fewer hold buffers.
+* Port buffers: ``fill_req_ready`` fans out to three cells, with the same
+  cause as the refill's. Open.
+* Unread inputs: request bits 3:2 are the queue's low bits, which pick the
+  bank, so a bank never reads them. Listed under ``[[allow]]`` with that
+  reason; ``signoff run --only structure`` then passed.
+* Mutants: two survivors were real gaps (a response buffer past eight
+  entries, and a failed line's repeated request). The bench now catches
+  both, and ``signoff run --only mutants`` gave 27 of 30 and 20 of 20. The
+  other three are equivalent at the ports by reading, not by proof.
 
 Own checks on the final netlist
 -------------------------------

@@ -25,6 +25,7 @@ r06   ``wqu_refill``               sign-off      +46.3       0        +2.6     0
 r07   ``wqu_bank``                 clock tree    +15.2       0        +9.4     not run  not run 11,202 core  r07_bank_to_gds.rst
 r07   ``wqu_bank``                 global route  +13.7       0        +9.4     0        not run 11,202 core  r07_bank_to_gds.rst
 r07   ``wqu_bank``                 routed        +6.9        0        \-4.3    0        0       11,202 core  r07_bank_to_gds.rst
+r07   ``wqu_bank``                 sign-off      +6.9        0        \-4.3    0        0       11,664 die   r07_bank_to_gds.rst
 r08   ``wqu``                      placement     +40.1       0        not run  not run  not run 74,384 core  r08_top_clock_tree.rst
 r08   ``wqu``                      clock tree    \-7.3       \-19.1   +10.0    not run  not run 74,384 core  r08_top_clock_tree.rst
 ===== ============================ ============= =========== ======== ======== ======== ======= ============ ===========================

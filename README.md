@@ -35,7 +35,8 @@ in the refill's run, and the own checks that can run on the partitions alone
   which needs SRAM straps of its own (run r06);
 * unbuffered multi-load inputs at both partitions, which the next pass buffers
   before placement (runs r06, r07);
-* the bank's sign-off items in run r07.
+* the bank's one hold miss, -4.3 ps on a scan path at the fast corner
+  (run r07).
 
 The top's layout in this pass was started from the RTL before the last change
 to the reset pipeline (commit ``bd57469``); the next pass rebuilds it.
@@ -49,11 +50,15 @@ to the reset pipeline (commit ``bd57469``); the next pass rebuilds it.
 | uncontended claim latency (`bench_claim_latency_cycles`) | at most 12 cycles | 11 cycles | r05, r06 |
 | mutants caught, top draw, all / control | 85% / 70% | 27 of 30 / 20 of 20 | r05 |
 | mutants caught, refill draw, all / control | 85% / 70% | 28 of 30 / 18 of 20 | r06 |
+| mutants caught, bank draw, all / control | 85% / 70% | 27 of 30 / 20 of 20 | r07 |
 | line and branch coverage, top / bank / refill | 90% | 99.4 / 98.7%, 99.9 / 99.6%, 99.2 / 99.1% | r06 |
 | placed worst setup slack at SS, every level | no worse than -55 ps | bank +7.7, refill +7.6, top +40.1 ps | r02, r08 |
 | sign-off setup / hold slack, `wqu_refill`, every corner and mode | at least 0 | +46.3 / +2.6 ps | r06 |
-| routed setup / hold slack (flow's own), `wqu_bank` | at least 0 | +6.9 / -4.3 ps | r07 |
-| cursor loop setup slack at SS, `wqu_bank` | 100 ps at sign-off | +153.0 ps (routed, flow's own) | r07 |
+| sign-off setup / hold slack, `wqu_bank`, every corner and mode | at least 0 | +6.9 / -4.3 ps (one scan path at FF, open) | r07 |
+| cursor loop setup slack at SS, `wqu_bank` | 100 ps at sign-off | +153.0 ps (routed, the flow's extracted report) | r07 |
+| static IR drop, `wqu_bank` | at most 1% | passed | r07 |
+| DRC and LVS (metal traced to pins), bank / refill | clean | passed / passed | r07, r06 |
+| power on the workload, bank / refill | recorded | 35.0 / 28.3 mW | r07, r06 |
 | routing violations, bank / refill | 0 | 0 / 0 | r07, r06 |
 | static IR drop, `wqu_refill` | at most 1% | 1.24% (open) | r06 |
 | partition utilization after routing | at most 70% | bank 62.1%, refill 57.4% | r07, r06 |
