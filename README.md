@@ -76,6 +76,9 @@ with the ASAP7 platform (`FLOW_HOME`, default `/opt/orfs/flow`), OpenROAD,
 Yosys (with `read_slang`), Verilator, Icarus Verilog and KLayout. `make model`
 also needs the Debian package `rumur`.
 
+`ECO_PORT_BUFFERS=0` keeps the routed database through the ECO stage; this
+pass used it at both partitions (runs r06, r07).
+
 ## Test command
 
     make test
@@ -92,5 +95,12 @@ runs it through `.ci/run`.
 | command | what it does |
 |---|---|
 | `make bank-place`, `make refill-place`, `make top-place` | one level through detailed placement, under `build/LEVEL/` |
+| `make bank-cts`, `-grt`, `-route`, `-final`, `-gds` (and `refill-`, `top-`) | one level through its clock tree, global route, detailed route, the routed ECO, fill and extraction, and GDS |
+| `make bank-abstract`, `make refill-abstract` | the routed partition's LEF and Liberty views, one corner a session (`-grt-abstract` and `-early-abstract` for the earlier views) |
+| `make handoff` | GDS, DEF, netlist, SPEF, SDC, LEF and Liberty of every level in `build/handoff/` |
+| `make signoff` | the hand-off views, then a full `signoff run` of each level, partitions first (hours) |
+| `make check-scan-shift`, `check-four-state` | shift through every scan chain, and a four-state reset simulation, on the final netlists |
+| `make check-flat-timing`, `check-clock-tree`, `check-utilization`, `check-vt-share` | flat timing across the hierarchy, insertion delay and skew, partition utilization and the SLVT share |
+| `make check-...-bad` | each own check on its bad input from `tests/cases/`, which it must reject |
 | `make model` | the Murphi models of the claim protocol and the bank pipeline |
 | `python3 rtl/gen_srams.py` | writes the SRAM wrappers and macro models (committed) |
