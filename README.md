@@ -76,9 +76,6 @@ with the ASAP7 platform (`FLOW_HOME`, default `/opt/orfs/flow`), OpenROAD,
 Yosys (with `read_slang`), Verilator, Icarus Verilog and KLayout. `make model`
 also needs the Debian package `rumur`.
 
-`ECO_PORT_BUFFERS=0` keeps the routed database through the ECO stage; this
-pass used it at both partitions (runs r06, r07).
-
 ## Test command
 
     make test
@@ -104,3 +101,6 @@ runs it through `.ci/run`.
 | `make check-...-bad` | each own check on its bad input from `tests/cases/`, which it must reject |
 | `make model` | the Murphi models of the claim protocol and the bank pipeline |
 | `python3 rtl/gen_srams.py` | writes the SRAM wrappers and macro models (committed) |
+
+`ECO_PORT_BUFFERS=0` keeps the routed database through the ECO stage; this
+pass used it at both partitions (runs r06, r07).
