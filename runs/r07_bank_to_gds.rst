@@ -74,6 +74,8 @@ Causes and what was done:
 * Unread inputs: request bits 3:2 are the queue's low bits, which pick the
   bank, so a bank never reads them. Listed under ``[[allow]]`` with that
   reason; ``signoff run --only structure`` then passed.
+* Record: ``signoff run --only placement,routing,slack,power --record`` on
+  the same layout wrote the eight main figures to ``runs/signoff.csv``.
 * Mutants: two survivors were real gaps (a response buffer past eight
   entries, and a failed line's repeated request). The bench now catches
   both, and ``signoff run --only mutants`` gave 27 of 30 and 20 of 20. The
