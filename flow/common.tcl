@@ -258,3 +258,32 @@ proc check_supplies {{grid 1}} {
     }
   }
 }
+
+# Every input port that fans out to more than one pin gets a buffer of its
+# own next to the pin, so that the boundary is a single known load. A port
+# with one load, such as one that feeds a partition's pin, is left as it is:
+# the partition buffers it inside. Clock ports are left to the tree builder.
+# Returns the ports that got a buffer.
+proc buffer_fanout_inputs {} {
+  set clock_ports {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      lappend clock_ports [get_full_name $source]
+    }
+  }
+  set buffered {}
+  foreach port [get_ports -filter "direction==input"] {
+    set name [get_full_name $port]
+    if {$name in $clock_ports} continue
+    set net [get_nets $name]
+    set loads [get_pins -of_objects $net -filter "direction==input"]
+    if {[llength $loads] < 2} continue
+    set box [[[ord::get_db_block] findBTerm $name] getBBox]
+    set location [list [ord::dbu_to_microns [$box xCenter]] [ord::dbu_to_microns [$box yCenter]]]
+    set label [string map {[ _ ] _} $name]
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net $net -location $location \
+      -buffer_name port_buffer_$label -net_name ${label}_buffered
+    lappend buffered $name
+  }
+  return $buffered
+}

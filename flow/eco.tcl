@@ -12,9 +12,10 @@ set_propagated_clock [all_clocks]
 set_layer_parasitics
 set_routing_layers -signal $min_layer-$max_layer -clock $clock_min_layer-$max_layer
 
-# The router redoes the whole block even for a few new nets, which takes
-# about as long as the first route. ECO_PORT_BUFFERS=0 keeps the routed
-# database as it is.
+# The placement stage buffers every input, so this normally finds nothing and
+# keeps the routed database as it is. The router redoes the whole block even
+# for a few new nets, which takes about as long as the first route.
+# ECO_PORT_BUFFERS=0 skips the search.
 if {[info exists ::env(ECO_PORT_BUFFERS)] && !$::env(ECO_PORT_BUFFERS)} {
   puts "eco: port buffers left out"
   save 6_3_eco
@@ -23,27 +24,13 @@ if {[info exists ::env(ECO_PORT_BUFFERS)] && !$::env(ECO_PORT_BUFFERS)} {
 
 global_route -start_incremental
 
-set clock_ports {}
-foreach clock [all_clocks] {
-  foreach source [get_property $clock sources] {
-    lappend clock_ports [get_full_name $source]
-  }
-}
-set buffered {}
-foreach port [get_ports -filter "direction==input"] {
-  set name [get_full_name $port]
-  if {$name in $clock_ports} continue
-  set net [get_nets $name]
-  set loads [get_pins -of_objects $net -filter "direction==input"]
-  if {[llength $loads] < 2} continue
-  set box [[[ord::get_db_block] findBTerm $name] getBBox]
-  set location [list [ord::dbu_to_microns [$box xCenter]] [ord::dbu_to_microns [$box yCenter]]]
-  set label [string map {[ _ ] _} $name]
-  insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net $net -location $location \
-    -buffer_name port_buffer_$label -net_name ${label}_buffered
-  lappend buffered $name
-}
+set buffered [buffer_fanout_inputs]
 puts "eco: [llength $buffered] input ports buffered: $buffered"
+if {![llength $buffered]} {
+  global_route -end_incremental
+  save 6_3_eco
+  exit
+}
 
 # Only the new buffers move: the routed cells are locked while they are
 # legalized, so no existing wire is left off its pins.

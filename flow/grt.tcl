@@ -7,7 +7,14 @@ read_flow_sdc
 set_propagated_clock [all_clocks]
 set_layer_parasitics
 set_routing_layers -signal $min_layer-$max_layer -clock $clock_min_layer-$max_layer
-set_global_routing_layer_adjustment $min_layer-$max_layer $routing_adjustment
+# routing_adjustment is one figure for every layer, or layer and figure pairs
+if {[llength $routing_adjustment] == 1} {
+  set_global_routing_layer_adjustment $min_layer-$max_layer $routing_adjustment
+} else {
+  foreach {layer adjustment} $routing_adjustment {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+}
 
 pin_access
 global_route -congestion_report_file $build/reports/grt_congestion.rpt -congestion_iterations 100

@@ -6,6 +6,11 @@ set_layer_parasitics
 set_routing_layers -signal $min_layer-$max_layer -clock M4-$max_layer
 estimate_parasitics -placement
 
+# Input ports with more than one load get a buffer at the pin before repair.
+# The routed ECO used to add these, and then rerouted the whole block.
+set buffered [buffer_fanout_inputs]
+puts "place: [llength $buffered] input ports buffered: $buffered"
+
 # The SDC sets no fanout limit; this one gives scan_en and rst_n buffer trees.
 set_max_fanout 32 [current_design]
 repair_design

@@ -8,10 +8,17 @@ place_macro -macro_name u_bank1 -location {122.04 69.12} -orientation MY
 place_macro -macro_name u_bank2 -location {2.16 213.12} -orientation MX
 place_macro -macro_name u_bank3 -location {122.04 213.12} -orientation R180
 
-# GPC ports 0 to 3 west and 4 to 7 east, beside the band; AXI south under the
-# refill; ring, clocks, resets and scan north.
-set_io_pin_constraint -region left:115-265 -pin_names [port_names {gpc0_* gpc1_* gpc2_* gpc3_*}]
-set_io_pin_constraint -region right:115-265 -pin_names [port_names {gpc4_* gpc5_* gpc6_* gpc7_*}]
+# GPC ports 0 to 3 west and 4 to 7 east, inside the band's height (between
+# the bank rows, 177.12 to 213.12 um), so that every GPC wire enters the band
+# straight. Pins beside the banks had only the 2 um strip at the die edge and
+# M7 over the banks to reach the band, and global routing did not converge
+# there (run r08). The 588 pins of a side take about half of the M4 and M6
+# tracks of that height. AXI south under the refill; the clock at the north
+# centre over the channel between u_bank2 and u_bank3, with the ring, resets
+# and scan beside it.
+set_io_pin_constraint -region left:178-212 -pin_names [port_names {gpc0_* gpc1_* gpc2_* gpc3_*}]
+set_io_pin_constraint -region right:178-212 -pin_names [port_names {gpc4_* gpc5_* gpc6_* gpc7_*}]
 set_io_pin_constraint -region bottom:62-170 -pin_names [port_names {axi_*}]
-set_io_pin_constraint -region top:40-190 -pin_names [port_names {ring_* clk rst_n ring_rst_n scan_* test_mode}]
-place_pins -hor_layers {M4 M6} -ver_layers {M5 M7} -corner_avoidance 2 -min_distance 2 -min_distance_in_tracks
+set_io_pin_constraint -region top:114-118 -pin_names [port_names {clk}]
+set_io_pin_constraint -region top:40-190 -pin_names [port_names {ring_* ring_clk rst_n ring_rst_n scan_* test_mode}]
+place_pins -hor_layers {M4 M6} -ver_layers {M5 M7} -corner_avoidance 2 -min_distance 1 -min_distance_in_tracks

@@ -6,6 +6,8 @@ set die {0 0 113.4 56.16}
 set core {1.08 1.08 112.32 55.08}
 set target_utilization 0.52
 set macro_halo 2.16
+# SRAMs too narrow for the core's 5.4 um M5 strap pitch (partition grid)
+set dense_strap_macros {fakeregfile_64x64 fakeram7_256x34}
 
 set min_layer M2
 set max_layer M6
@@ -27,7 +29,7 @@ set clock_root_buffer BUFx12f_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set macro_clock_names {clk}
 set setup_margin 10
-set hold_margin 10
+set hold_margin 15
 
 # Global route
-set routing_adjustment 0.25
+set routing_adjustment {M2 0.5 M3 0.35 M4 0.25 M5 0.2 M6 0.2}
