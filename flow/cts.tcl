@@ -20,6 +20,23 @@ foreach macro [macro_insts] {
 }
 puts "clock tree: [expr {[llength $macro_clock_pins] / 2}] macro clock pins held off the tree"
 
+# Partitions' clock pins off the tree as well (the top). The tree builder
+# balanced them to the latest register of each partition's view and strung
+# delay buffers ahead of the top's own flops, which then came out past the
+# partitions' flops and past the insertion limit (run r08). They get a branch
+# of their own below.
+set partition_clock_pins {}
+foreach macro [macro_insts] {
+  if {[[$macro getMaster] getName] ni $partitions} continue
+  foreach iterm [$macro getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [[$iterm getMTerm] getName] ni $partition_clock_names} continue
+    lappend partition_clock_pins $iterm $net
+    $iterm disconnect
+  }
+}
+puts "clock tree: [expr {[llength $partition_clock_pins] / 2}] partition clock pins held off the tree"
+
 repair_clock_inverters
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 40 \
@@ -80,6 +97,88 @@ foreach {iterm root} $macro_clock_pins {
   }
   $iterm connect $best
   puts "clock tree: [[$iterm getInst] getName] on [$best getName]"
+}
+
+# Partition branch: a hub buffer at the band centre on the clock port's net,
+# next to the tree's root, and from it a chain of buffers at each partition's
+# clock pin, one buffer at a time until the pin is clocked the partition's
+# mean clock tree path (the middle of its view's min and max) ahead of the
+# mean of the top's own flops. The partitions' flops then land on the top's
+# on average, as the plan's clock section asks.
+proc view_clock_tree_path {partition} {
+  global root
+  set lib [open $root/build/$partition/${partition}_slow.lib]
+  set text [read $lib]
+  close $lib
+  set paths {}
+  foreach kind {min max} {
+    if {![regexp "timing_type : ${kind}_clock_tree_path;\[^\"\]*\"(\[0-9.\]+)\"" $text -> value]} {
+      error "no ${kind}_clock_tree_path in the $partition slow view"
+    }
+    lappend paths $value
+  }
+  return $paths
+}
+
+proc pin_arrival {pin} {
+  set arrival [get_property [get_pins $pin] arrival_max_rise]
+  if {$arrival eq "" || ![string is double $arrival]} {
+    error "no clock arrival at $pin"
+  }
+  return $arrival
+}
+
+if {[llength $partition_clock_pins]} {
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+  set own_sum 0.0
+  set own_count 0
+  foreach pin [all_registers -edge_triggered -clock_pins] {
+    set master [get_property [get_cells -of_objects $pin] ref_name]
+    if {$master in $partitions} continue
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival eq "" || ![string is double $arrival]} continue
+    set own_sum [expr {$own_sum + $arrival}]
+    incr own_count
+  }
+  if {!$own_count} {
+    error "no clocked register of the top's own"
+  }
+  set own_mean [expr {$own_sum / $own_count}]
+  puts [format "clock tree: top's own flops, mean arrival %.1f ps over %d" $own_mean $own_count]
+
+  set names {}
+  foreach {iterm net} $partition_clock_pins {
+    $iterm connect $net
+    lappend names "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  insert_buffer -buffer_cell $clock_root_buffer -load_pins [get_pins $names] \
+    -location $partition_clock_hub -buffer_name clkpart_hub -net_name clkpart_hub_net
+  estimate_parasitics -placement
+  foreach {iterm net} $partition_clock_pins {
+    set inst [$iterm getInst]
+    set pin "[$inst getName]/[[$iterm getMTerm] getName]"
+    set label [string map {[ _ ] _ / _} [$inst getName]]
+    lassign [view_clock_tree_path [[$inst getMaster] getName]] min_path max_path
+    set target [expr {$own_mean - ($min_path + $max_path) / 2.0}]
+    # next to the pin, on the side of the hub
+    set box [$iterm getBBox]
+    set x [ord::dbu_to_microns [$box xCenter]]
+    set y [ord::dbu_to_microns [$box yCenter]]
+    lassign $partition_clock_hub hub_x hub_y
+    set y [expr {$y + ($hub_y > $y ? 3.0 : -3.0)}]
+    set stage 0
+    while {$stage < 16} {
+      insert_buffer -buffer_cell $clock_root_buffer -load_pins [get_pins $pin] -location [list $x $y] \
+        -buffer_name clkpart_${label}_$stage -net_name clkpart_${label}_net$stage
+      estimate_parasitics -placement
+      incr stage
+      set arrival [pin_arrival $pin]
+      if {$arrival >= $target - 10.0} break
+    }
+    puts [format "clock tree: %s at %.1f ps after %d buffers, target %.1f (view's path %.1f to %.1f ps)" \
+      $pin $arrival $stage $target $min_path $max_path]
+  }
 }
 
 set_placement_padding -global -left 0 -right 0

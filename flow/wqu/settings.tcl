@@ -26,6 +26,10 @@ set unconstrained_waived {}
 set clock_min_layer M5
 set clock_root_buffer BUFx12f_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+# The partitions' clock pins hang on a branch of their own from a hub at the
+# band centre (cts.tcl), balanced to the top's own flops by their views.
+set partition_clock_names {clk}
+set partition_clock_hub {116.64 195.12}
 set macro_clock_names {}
 set setup_margin 10
 set hold_margin 10
