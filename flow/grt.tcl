@@ -17,7 +17,7 @@ if {[llength $routing_adjustment] == 1} {
 }
 
 pin_access
-global_route -congestion_report_file $build/reports/grt_congestion.rpt -congestion_iterations 100
+global_route -congestion_report_file $build/reports/grt_congestion.rpt -congestion_iterations 100 -verbose
 estimate_parasitics -global_routing
 
 set_max_fanout 32 [current_design]
