@@ -260,7 +260,7 @@ proc check_supplies {{grid 1}} {
 }
 
 # Every input port that fans out to more than one pin gets a buffer of its
-# own next to the pin, so that the boundary is a single known load. A port
+# own, so that the boundary is a single known load. A port
 # with one load, such as one that feeds a partition's pin, is left as it is:
 # the partition buffers it inside. Clock ports are left to the tree builder.
 # Returns the ports that got a buffer.
@@ -278,8 +278,17 @@ proc buffer_fanout_inputs {} {
     set net [get_nets $name]
     set loads [get_pins -of_objects $net -filter "direction==input"]
     if {[llength $loads] < 2} continue
-    set box [[[ord::get_db_block] findBTerm $name] getBBox]
-    set location [list [ord::dbu_to_microns [$box xCenter]] [ord::dbu_to_microns [$box yCenter]]]
+    # At the centre of its loads: a pin beside a macro may lie further from
+    # any free row than the legalizer moves a cell (DPL-0036 on scan_en).
+    set sum_x 0
+    set sum_y 0
+    foreach load $loads {
+      lassign [[sta::sta_to_db_inst [$load instance]] getLocation] x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set count [llength $loads]
+    set location [list [ord::dbu_to_microns [expr {$sum_x / $count}]] [ord::dbu_to_microns [expr {$sum_y / $count}]]]
     set label [string map {[ _ ] _} $name]
     insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net $net -location $location \
       -buffer_name port_buffer_$label -net_name ${label}_buffered
