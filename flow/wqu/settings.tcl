@@ -35,4 +35,4 @@ set setup_margin 10
 set hold_margin 10
 
 # Global route
-set routing_adjustment 0.25
+set routing_adjustment {M2 0.5 M3 0.35 M4 0.25 M5 0.2 M6 0.2 M7 0.2}
