@@ -120,6 +120,21 @@ proc view_clock_tree_path {partition} {
   return $paths
 }
 
+# A clock buffer named name at x y, driven by net, driving a new net that it
+# returns
+proc add_clock_buffer {name net x y} {
+  global clock_root_buffer
+  set block [ord::get_db_block]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $clock_root_buffer] $name]
+  $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+  $inst setPlacementStatus PLACED
+  set out [odb::dbNet_create $block ${name}_net]
+  $out setSigType CLOCK
+  [$inst findITerm A] connect $net
+  [$inst findITerm Y] connect $out
+  return $out
+}
+
 proc pin_arrival {pin} {
   set arrival [get_property [get_pins $pin] arrival_max_rise]
   if {$arrival eq "" || ![string is double $arrival]} {
@@ -133,7 +148,8 @@ if {[llength $partition_clock_pins]} {
   estimate_parasitics -placement
   set own_sum 0.0
   set own_count 0
-  foreach pin [all_registers -edge_triggered -clock_pins] {
+  set clock [get_clocks [[lindex $partition_clock_pins 1] getName]]
+  foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
     set master [get_property [get_cells -of_objects $pin] ref_name]
     if {$master in $partitions} continue
     set arrival [get_property $pin arrival_max_rise]
@@ -147,13 +163,13 @@ if {[llength $partition_clock_pins]} {
   set own_mean [expr {$own_sum / $own_count}]
   puts [format "clock tree: top's own flops, mean arrival %.1f ps over %d" $own_mean $own_count]
 
-  set names {}
+  # Buffers are added through the database and timed on a fresh estimate
+  # each time: insert_buffer after an estimate stopped with EST-0104.
+  lassign $partition_clock_hub hub_x hub_y
+  set hub_net [add_clock_buffer clkpart_hub [lindex $partition_clock_pins 1] $hub_x $hub_y]
   foreach {iterm net} $partition_clock_pins {
-    $iterm connect $net
-    lappend names "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    $iterm connect $hub_net
   }
-  insert_buffer -buffer_cell $clock_root_buffer -load_pins [get_pins $names] \
-    -location $partition_clock_hub -buffer_name clkpart_hub -net_name clkpart_hub_net
   estimate_parasitics -placement
   foreach {iterm net} $partition_clock_pins {
     set inst [$iterm getInst]
@@ -165,16 +181,17 @@ if {[llength $partition_clock_pins]} {
     set box [$iterm getBBox]
     set x [ord::dbu_to_microns [$box xCenter]]
     set y [ord::dbu_to_microns [$box yCenter]]
-    lassign $partition_clock_hub hub_x hub_y
     set y [expr {$y + ($hub_y > $y ? 3.0 : -3.0)}]
     set stage 0
-    while {$stage < 16} {
-      insert_buffer -buffer_cell $clock_root_buffer -load_pins [get_pins $pin] -location [list $x $y] \
-        -buffer_name clkpart_${label}_$stage -net_name clkpart_${label}_net$stage
+    set arrival [pin_arrival $pin]
+    while {$stage < 16 && $arrival < $target - 10.0} {
+      set driver [$iterm getNet]
+      $iterm disconnect
+      set new [add_clock_buffer clkpart_${label}_$stage $driver $x $y]
+      $iterm connect $new
       estimate_parasitics -placement
       incr stage
       set arrival [pin_arrival $pin]
-      if {$arrival >= $target - 10.0} break
     }
     puts [format "clock tree: %s at %.1f ps after %d buffers, target %.1f (view's path %.1f to %.1f ps)" \
       $pin $arrival $stage $target $min_path $max_path]
