@@ -177,18 +177,39 @@ if {[llength $partition_clock_pins]} {
     set label [string map {[ _ ] _ / _} [$inst getName]]
     lassign [view_clock_tree_path [[$inst getMaster] getName]] min_path max_path
     set target [expr {$own_mean - ($min_path + $max_path) / 2.0}]
-    # next to the pin, on the side of the hub
+    # The branch runs from the hub along the hub's column, then along a row
+    # next to the pin on the hub's side (the channel between u_bank0 and
+    # u_bank1 for the refill), with a buffer every partition_clock_step um.
     set box [$iterm getBBox]
-    set x [ord::dbu_to_microns [$box xCenter]]
-    set y [ord::dbu_to_microns [$box yCenter]]
-    set y [expr {$y + ($hub_y > $y ? 3.0 : -3.0)}]
+    set pin_x [ord::dbu_to_microns [$box xCenter]]
+    set pin_y [ord::dbu_to_microns [$box yCenter]]
+    set end_y [expr {$pin_y + ($hub_y > $pin_y ? 3.0 : -3.0)}]
+    set points [list [list $hub_x $hub_y]]
+    set run_y [expr {abs($end_y - $hub_y)}]
+    set run_x [expr {abs($pin_x - $hub_x)}]
+    set length [expr {$run_y + $run_x}]
+    for {set d $partition_clock_step} {$d < $length} {set d [expr {$d + $partition_clock_step}]} {
+      if {$d <= $run_y} {
+        lappend points [list $hub_x [expr {$hub_y + ($end_y > $hub_y ? $d : -$d)}]]
+      } else {
+        set along [expr {$d - $run_y}]
+        lappend points [list [expr {$hub_x + ($pin_x > $hub_x ? $along : -$along)}] $end_y]
+      }
+    }
     set stage 0
-    set arrival [pin_arrival $pin]
-    while {$stage < 16 && $arrival < $target - 10.0} {
+    foreach point $points {
       set driver [$iterm getNet]
       $iterm disconnect
-      set new [add_clock_buffer clkpart_${label}_$stage $driver $x $y]
-      $iterm connect $new
+      $iterm connect [add_clock_buffer clkpart_${label}_$stage $driver {*}$point]
+      incr stage
+    }
+    estimate_parasitics -placement
+    set arrival [pin_arrival $pin]
+    # then delay buffers next to the pin, one at a time
+    while {$stage < 24 && $arrival < $target - 10.0} {
+      set driver [$iterm getNet]
+      $iterm disconnect
+      $iterm connect [add_clock_buffer clkpart_${label}_$stage $driver $pin_x $end_y]
       estimate_parasitics -placement
       incr stage
       set arrival [pin_arrival $pin]
