@@ -453,16 +453,28 @@ net. Left on the net, the builder gives them a macro tree of their own that
 clocks them well ahead of the flops, which costs hold buffers on every SRAM
 output path.
 
-The top builds its tree from the ``clk`` pin on the north edge. The partitions'
-clock pins are sinks of that tree, and their views give the builder each
-partition's own insertion delay (the clock tree path arcs of the timing model),
-so that the top's flops and the partitions' flops are clocked together. The
+The top's ``clk`` pin sits at the north centre, over the channel between
+``u_bank2`` and ``u_bank3``. The tree builder roots the top's own tree at the
+centre of its sinks, in the band, with the wire from the pin as its trunk, and
+is run obstruction-aware so that no clock buffer falls over a partition. The
+partitions' clock pins are not sinks of that tree. Left on it, the builder
+balanced them to the latest register of each view and strung delay buffers
+ahead of the top's flops, which then came out past the partitions' flops and
+past the 600 ps insertion limit (run r08). They hang instead on a branch of
+their own: a hub buffer at the band centre on the pin's net, and from it one
+chain for each partition, with a buffer every 60 um along the band and, for
+the refill, down the channel between ``u_bank0`` and ``u_bank1``, then delay
+buffers at the pin until the pin is clocked earlier than the mean of the top's
+own flops by the middle of the partition's clock tree path (the view's min and
+max clock tree path arcs at SS). The partitions' flops then land on the top's
+on average, which is what the plan's delayed top leaf level aims at, and the
 flat skew check measures the result across the hierarchy.
 
 After the tree the port budgets are taken again against the tree's mean
 arrival. Setup is repaired at the slow corner with a 10 ps margin, and hold at
-both corners with a 10 ps margin, because hold inside a partition reads a few
-picoseconds worse in flat timing than alone. Scan paths are repaired for hold
+both corners with a 15 ps margin in the partitions and 10 ps at the top, because
+hold inside a partition reads a few picoseconds worse in flat timing than
+alone, and the bank's 10 ps margin was used up by extraction (run r07). Scan paths are repaired for hold
 in the same pass, since the flow leaves ``scan_en`` free. Most hold buffers sit
 on the chains, which are stitched by location and so join flops of different
 leaf clusters.

@@ -38,9 +38,16 @@ foreach macro [macro_insts] {
 puts "clock tree: [expr {[llength $partition_clock_pins] / 2}] partition clock pins held off the tree"
 
 repair_clock_inverters
+# Obstruction-aware trees keep their buffers off the macros (the top): without
+# it, 74 of the top's 887 clock buffers were legalized over 40 um from their
+# loads, into the channels and the die's corners.
+set cts_extra {}
+if {$clock_obstruction_aware} {
+  lappend cts_extra -obstruction_aware
+}
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 40 \
-  -repair_clock_nets -apply_ndr root_only -dont_use_dummy_load
+  -repair_clock_nets -apply_ndr root_only -dont_use_dummy_load {*}$cts_extra
 
 # Each macro clock pin goes on the nearest leaf net of its own clock
 proc leaf_nets {root_net} {

@@ -31,6 +31,7 @@ set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set partition_clock_names {clk}
 set partition_clock_hub {116.64 195.12}
 set partition_clock_step 60
+set clock_obstruction_aware 1
 set macro_clock_names {}
 set setup_margin 10
 set hold_margin 10

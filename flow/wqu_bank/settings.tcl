@@ -37,6 +37,7 @@ set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set partition_clock_names {}
 set partition_clock_hub {}
 set partition_clock_step 0
+set clock_obstruction_aware 0
 set macro_clock_names {clk}
 set setup_margin 10
 set hold_margin 15
