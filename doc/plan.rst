@@ -455,8 +455,7 @@ output path.
 
 The top's ``clk`` pin sits at the north centre, over the channel between
 ``u_bank2`` and ``u_bank3``. The tree builder roots the top's own tree at the
-centre of its sinks, in the band, with the wire from the pin as its trunk, and
-is run obstruction-aware so that no clock buffer falls over a partition. The
+centre of its sinks, in the band, with the wire from the pin as its trunk. The
 partitions' clock pins are not sinks of that tree. Left on it, the builder
 balanced them to the latest register of each view and strung delay buffers
 ahead of the top's flops, which then came out past the partitions' flops and

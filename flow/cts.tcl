@@ -38,9 +38,9 @@ foreach macro [macro_insts] {
 puts "clock tree: [expr {[llength $partition_clock_pins] / 2}] partition clock pins held off the tree"
 
 repair_clock_inverters
-# Obstruction-aware trees keep their buffers off the macros (the top): without
-# it, 74 of the top's 887 clock buffers were legalized over 40 um from their
-# loads, into the channels and the die's corners.
+# clock_obstruction_aware asks the builder to keep its buffers off the
+# macros. At the top it changed nothing: the clock buffers found far from
+# their loads there serve flops that placement spilled out of the band.
 set cts_extra {}
 if {$clock_obstruction_aware} {
   lappend cts_extra -obstruction_aware
