@@ -16,6 +16,44 @@ if {[llength $routing_adjustment] == 1} {
   }
 }
 
+# The tree builder gives every gated subtree's root net, and every delay
+# buffer's net on the way, a non-default rule (180 nets at the top). Where the
+# router runs short it drops them a few at a time and starts again, and at the
+# top that cycle did not end (run r09). With clock_ndr_trunk_only, only the
+# trunk keeps its rule: the clock port's net, the nets of the buffers that
+# repair put on it, and the root net of its tree.
+if {$clock_ndr_trunk_only} {
+  set block [ord::get_db_block]
+  set trunk {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      set name [get_full_name $source]
+      set pending [list [$block findNet $name]]
+      lappend trunk "clknet_0_$name"
+      while {[llength $pending]} {
+        set net [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        if {$net eq "NULL"} continue
+        lappend trunk [$net getName]
+        foreach iterm [$net getITerms] {
+          set inst [$iterm getInst]
+          if {[$iterm isInputSignal] && [string match wire* [$inst getName]]} {
+            lappend pending [[$inst findITerm Y] getNet]
+          }
+        }
+      }
+    }
+  }
+  set dropped 0
+  foreach net [$block getNets] {
+    if {[$net getNonDefaultRule] ne "NULL" && [$net getName] ni $trunk} {
+      $net setNonDefaultRule NULL
+      incr dropped
+    }
+  }
+  puts "grt: non-default rule kept on [llength $trunk] trunk nets ($trunk), taken off $dropped nets"
+}
+
 pin_access
 global_route -congestion_report_file $build/reports/grt_congestion.rpt -congestion_iterations 100 -verbose
 estimate_parasitics -global_routing

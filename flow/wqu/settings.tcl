@@ -37,4 +37,8 @@ set setup_margin 10
 set hold_margin 10
 
 # Global route
-set routing_adjustment {M2 0.5 M3 0.35 M4 0.25 M5 0.2 M6 0.2 M7 0.2}
+set clock_ndr_trunk_only 1
+# The band's horizontal layers carry the crossbar: with M2 at 0.5 its gcells
+# were asked for about 25 tracks against 22, and the router spilled the rest
+# over the banks, where M2 to M6 are blocked (run r09).
+set routing_adjustment {M2 0.2 M3 0.2 M4 0.15 M5 0.15 M6 0.15 M7 0.15}

@@ -36,4 +36,5 @@ set setup_margin 10
 set hold_margin 15
 
 # Global route
+set clock_ndr_trunk_only 0
 set routing_adjustment {M2 0.5 M3 0.35 M4 0.25 M5 0.2 M6 0.2}
