@@ -101,9 +101,11 @@ second reading of the plan and the requirements, in which nothing was run.
      - medium
      - The top's leaves are delayed to the partitions' pin-to-register latency
        from their abstracts. The top's tree takes that latency from the
-       partitions' timing views (their clock tree path arcs), and after its
-       tree the top's mean latency was 563 ps against about 255 ps inside a
-       partition (runs r06, r08).
+       partitions' timing views (their clock tree path arcs). The partitions'
+       pins now hang on a branch of their own, clocked earlier than the top's
+       flops by the middle of each view's clock tree path: top flops 448.5 ps
+       mean, partition pins 224.8 to 234.4 ps against targets of 226.3 and
+       231.6 ps, at placement parasitics (run r09).
      - flat skew script (``check-clock-tree``), which needs every level's
        final netlist and has not run yet
    * - F12

@@ -28,6 +28,11 @@ r07   ``wqu_bank``                 routed        +6.9        0        \-4.3    0
 r07   ``wqu_bank``                 sign-off      +6.9        0        \-4.3    0        0       11,664 die   r07_bank_to_gds.rst
 r08   ``wqu``                      placement     +40.1       0        not run  not run  not run 74,384 core  r08_top_clock_tree.rst
 r08   ``wqu``                      clock tree    \-7.3       \-19.1   +10.0    not run  not run 74,384 core  r08_top_clock_tree.rst
+r09   ``wqu_bank``                 sign-off      +12.3       0        +12.2    0        0       11,664 die   r09_second_pass.rst
+r09   ``wqu_refill``               sign-off      +45.6       0        +9.6     0        0       6,368 die    r09_second_pass.rst
+r09   ``wqu``                      placement     \-0.7       \-0.7     not run  not run  not run 74,384 core  r09_second_pass.rst
+r09   ``wqu``                      clock tree    +1.2        0        \-36.6   not run  not run 74,384 core  r09_second_pass.rst
+r09   ``wqu``                      global route  \-           \-        \-       354,963  not run 74,384 core  r09_second_pass.rst
 ===== ============================ ============= =========== ======== ======== ======== ======= ============ ===========================
 
 The top's synthesis area includes the five partitions as macros.

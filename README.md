@@ -19,27 +19,20 @@ table (Aracari-WQU design review). Run records and the runs table are in
 
 ## Status
 
-This is the first full pass: the partitions are taken to GDS and through a
-full sign-off run, and the top through its clock tree. Nothing is signed off
-yet. Closed so far: the testbench, coverage and mutant bars on the RTL at every
-level, the early checks of every level, placed timing within the trial target,
-both partitions routed with no violation and with slack met at every corner
-in the refill's run, and the own checks that can run on the partitions alone
-(scan shift through every partition chain, utilization). Open, each listed in
-`signoff/pending` or below with its run:
+First full pass, second round. Both partitions are signed off: `signoff run`
+gives SIGNOFF PASS for `wqu_bank` and `wqu_refill` (run r09), with their IR
+drop, hold and port buffers mended since runs r06 and r07. The top is placed
+and has its clock tree, but its global route does not converge (run r09): the
+band's horizontal layers are short of tracks and the router spills wires over
+the banks. Open, each listed in `signoff/pending` or below with its run:
 
-* the top's global route, which did not finish in this pass (run r08), so the
-  top has no GDS, no sign-off run, and the flat timing, clock tree,
-  four-state and Vt share checks have not run;
-* the refill's static IR drop, 1.24% against 1% at its 64x64 register file,
-  which needs SRAM straps of its own (run r06);
-* unbuffered multi-load inputs at both partitions, which the next pass buffers
-  before placement (runs r06, r07);
-* the bank's one hold miss, -4.3 ps on a scan path at the fast corner
-  (run r07).
+* the top's route, GDS and sign-off run;
+* the flat timing, clock tree, four-state and Vt share checks, and the top's
+  scan chains, which need the top's final netlist;
+* the top's hold after its tree, -36.6 ps, on flops placed outside the band
+  (run r09).
 
-The top's layout in this pass was started from the RTL before the last change
-to the reset pipeline (commit ``bd57469``); the next pass rebuilds it.
+RTL freeze is not declared: the top has not been through its route.
 
 ## Targets and results
 
@@ -52,21 +45,21 @@ to the reset pipeline (commit ``bd57469``); the next pass rebuilds it.
 | mutants caught, refill draw, all / control | 85% / 70% | 28 of 30 / 18 of 20 | r06 |
 | mutants caught, bank draw, all / control | 85% / 70% | 27 of 30 / 20 of 20 | r07 |
 | line and branch coverage, top / bank / refill | 90% | 99.4 / 98.7%, 99.9 / 99.6%, 99.2 / 99.1% | r06 |
-| placed worst setup slack at SS, every level | no worse than -55 ps | bank +7.7, refill +7.6, top +40.1 ps | r02, r08 |
-| sign-off setup / hold slack, `wqu_refill`, every corner and mode | at least 0 | +46.3 / +2.6 ps | r06 |
-| sign-off setup / hold slack, `wqu_bank`, every corner and mode | at least 0 | +6.9 / -4.3 ps (one scan path at FF, open) | r07 |
-| cursor loop setup slack at SS, `wqu_bank` | 100 ps at sign-off | +153.0 ps (routed, the flow's extracted report) | r07 |
-| static IR drop, `wqu_bank` | at most 1% | passed | r07 |
-| DRC and LVS (metal traced to pins), bank / refill | clean | passed / passed | r07, r06 |
-| power on the workload, bank / refill | recorded | 35.0 / 28.3 mW | r07, r06 |
-| routing violations, bank / refill | 0 | 0 / 0 | r07, r06 |
-| static IR drop, `wqu_refill` | at most 1% | 1.24% (open) | r06 |
-| partition utilization after routing | at most 70% | bank 62.1%, refill 57.4% | r07, r06 |
-| partition clock latency at SS (mean) | feeds the top's budget | bank 228.8 ps, refill 254.9 ps | r07, r06 |
+| placed worst setup slack at SS, every level | no worse than -55 ps | bank +7.4, refill +0.1, top -0.7 ps | r09 |
+| sign-off verdict, `wqu_refill` / `wqu_bank` | SIGNOFF PASS | PASS / PASS | r09 |
+| sign-off setup / hold slack, `wqu_refill`, every corner and mode | at least 0 | +45.6 / +9.6 ps | r09 |
+| sign-off setup / hold slack, `wqu_bank`, every corner and mode | at least 0 | +12.3 / +12.2 ps | r09 |
+| cursor loop setup slack at SS, `wqu_bank` | 100 ps at sign-off | +160.4 ps (routed, the flow's extracted report) | r09 |
+| static IR drop, `wqu_bank` / `wqu_refill` | at most 1% | passed / passed | r09 |
+| DRC and LVS (metal traced to pins), bank / refill | clean | passed / passed | r09 |
+| power on the workload, bank / refill | recorded | 35.0 / 28.3 mW | r09 |
+| routing violations, bank / refill | 0 | 0 / 0 | r09 |
+| partition utilization after routing | at most 70% | bank 63.0%, refill 60.2% | r09 |
+| partition clock latency at SS (mean) | feeds the top's budget | bank 230.1 ps, refill 257.0 ps | r09 |
 | cells, whole block | about 113,000 planned | 173,182 at synthesis (planned size corrected) | r01 |
 | outline at 52% partition utilization | to be derived | 236.52 x 328.32 um (77,654 um2) | r02, plan |
-| scan shift, partition chains | every chain | 20 of 20 pass | r07 |
-| flat timing, insertion delay, skew, four-state, Vt share | see the specification | not run (no top layout) | r08 |
+| scan shift, partition chains | every chain | 20 of 20 pass on the first-pass netlists; not run on r09's | r07 |
+| flat timing, insertion delay, skew, four-state, Vt share | see the specification | not run (no top layout) | r09 |
 
 ## Tools
 
@@ -102,5 +95,7 @@ runs it through `.ci/run`.
 | `make model` | the Murphi models of the claim protocol and the bank pipeline |
 | `python3 rtl/gen_srams.py` | writes the SRAM wrappers and macro models (committed) |
 
-`ECO_PORT_BUFFERS=0` keeps the routed database through the ECO stage; this
-pass used it at both partitions (runs r06, r07).
+Inputs with several loads are buffered at placement, so the routed ECO stage
+normally finds nothing and keeps the routed database (`ECO_PORT_BUFFERS=0`
+skips its search). `flow/wqu/bumps.tcl` writes the top's bump feed points
+in `signoff/wqu.toml` (generated; rerun it when the top's grid changes).
