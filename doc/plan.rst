@@ -341,12 +341,15 @@ Floorplan
 The block sits in the die's spine, so it is taller than wide, with the GPC
 ports on the long west and east edges, AXI on the south edge, and the ring,
 clocks, resets and scan on the north edge. The refill partition sits at the
-south, where the AXI pins are. The banks form two rows with a 36 um band
+south, where the AXI pins are. The banks form two rows with a 62.6 um band
 between them, which holds the crossbars, lane buffers and port arbiters. Each
 bank's interface edge faces the band. The bank master has its interface on its
 north edge with the lanes toward the east, so ``u_bank0`` (R0) and ``u_bank1``
 (MY) form the row south of the band and ``u_bank2`` (MX) and ``u_bank3`` (R180)
-the row north of it. The band height is set by the 588 GPC pins on each side.
+the row north of it. The 588 GPC pins on each side need about 36 um of the
+band's height. Routing needs more: at 36 um the band's horizontal gcells were
+asked for about 24 tracks against 20 to 22, and the rest spilled over the
+banks (run r09). The band now takes the height that a 1.5:1 outline leaves.
 
 The first synthesis gave the sizes below (cells of the ASAP7 netlist; area in
 um2 of cells and macros). At 0.36 um2 a scan flop the first cut of the plan was
@@ -359,7 +362,7 @@ level          cells   flops area (um2)    outline (um)      utilization at star
 ============== ======= ===== ============= ================= ==========================
 ``wqu_bank``   31,766  5,409 6,051         108 x 108         51% outside macro halos
 ``wqu_refill`` 7,971   2,208 3,646         113.4 x 56.2      48% outside macro halos
-``wqu``        27,451  6,180 (own cells)   233.3 x 324.0     27% of the top's free area
+``wqu``        27,451  6,180 (own cells)   233.3 x 349.9     20% of the top's free area
 ============== ======= ===== ============= ================= ==========================
 
 The whole block is about 155,000 cells (4 x 31,766 + 7,971 + 27,451), 38% over
@@ -381,22 +384,19 @@ level          utilization limit
 ``wqu_refill`` 70% after routing
 ============== =================
 
-The outline at 52% follows from the placed cell areas of run r02. A bank
-places 4,690 um2 of cells, which need 9,019 um2 of free core at 52%. Its four
-SRAMs with their 2.16 um halos keep out 2,663 um2, so the core is 11,682 um2,
-or 108.1 um square, and with the 1.08 um margins the bank is 110.16 um square
-on the 1.08 um grid. The refill places 1,359 um2 of cells (2,613 um2 free at
-52%) beside 3,194 um2 of SRAMs and halos. It keeps its 56.16 um height, set by
-the line buffer, so a width of 110.16 um gives 51.4%. The top then grows by
-the bank's extra 2.16 um in each row and column:
+The outlines follow from the placed cell areas of run r02. A bank places
+4,690 um2 of cells beside four SRAMs, which with their 2.16 um halos keep out
+2,663 um2, and is 108 um square on the 1.08 um grid. The refill places 1,359
+um2 of cells beside 3,194 um2 of SRAMs and halos, and keeps the 56.16 um
+height set by its line buffer at a width of 113.4 um. The top is then:
 
 ============================ ====================================================
 dimension                    derivation
 ============================ ====================================================
-die width, 236.52 um         2.16 + 110.16 + 11.88 channel + 110.16 + 2.16 margin
-die height, 328.32 um        refill row to 69.12, bank row 110.16, band 36,
-                             bank row 110.16, 2.88 margin
-die area, 77,654 um2         236.52 x 328.32
+die width, 233.28 um         2.16 + 108 + 11.88 channel + 108 + 3.24 margin
+die height, 349.92 um        refill row to 69.12 (2.16 + 56.16 + 10.8 channel),
+                             bank row 108, band 62.64, bank row 108, 2.16 margin
+die area, 81,629 um2         233.28 x 349.92, 1.5:1
 ============================ ====================================================
 
 Inside a bank the four SRAMs sit along the west and south edges with their pin

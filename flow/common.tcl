@@ -20,7 +20,7 @@ proc load_libraries {} {
     read_lef $platform/lef/$master.lef
   }
   foreach partition $partitions {
-    read_lef $root/build/$partition/$partition.lef
+    read_lef $root/build/$partition/final/$partition.lef
   }
   read_timing_libraries
 }
@@ -40,7 +40,7 @@ proc read_timing_libraries {{corner slow}} {
     read_liberty $platform/lib/NLDM/$master.lib
   }
   foreach partition $partitions {
-    read_liberty $root/build/$partition/${partition}_$corner.lib
+    read_liberty $root/build/$partition/final/${partition}_$corner.lib
   }
 }
 
@@ -256,6 +256,33 @@ proc check_supplies {{grid 1}} {
     if {[catch {check_power_grid -net $net} message] || $message == 0} {
       error "power grid $net: $message"
     }
+  }
+}
+
+# The router takes the top routing layer over a macro whose obstructions reach
+# the layer below for an unreachable shelf and gives it no capacity, so at the
+# top M7 over the partitions was closed and the wires across them were put on
+# the blocked M3 and M5 (run r10). With route_ceiling_layer the range goes one
+# layer higher and that layer's capacity is taken away, so M7 stays open and
+# no wire is put above it. Detailed routing keeps to max_layer.
+proc global_routing_layers {} {
+  global min_layer max_layer clock_min_layer route_ceiling_layer
+  set_routing_layers -signal $min_layer-$max_layer -clock $clock_min_layer-$max_layer
+  if {[info exists route_ceiling_layer]} {
+    set_routing_layers -signal $min_layer-$route_ceiling_layer -clock $clock_min_layer-$route_ceiling_layer
+    set_global_routing_layer_adjustment $route_ceiling_layer 1.0
+  }
+}
+
+# Legalization after repair. A level may widen the legalizer's reach
+# (max_displacement, x and y in um) where new cells can land far from any
+# free row.
+proc legalize {} {
+  global max_displacement
+  if {[info exists max_displacement]} {
+    detailed_placement -max_displacement $max_displacement
+  } else {
+    detailed_placement
   }
 }
 

@@ -16,7 +16,7 @@ proc load_database_corners {odb} {
       read_liberty -corner $corner $platform/lib/NLDM/$master.lib
     }
     foreach partition $partitions {
-      read_liberty -corner $corner $root/build/$partition/${partition}_$corner.lib
+      read_liberty -corner $corner $root/build/$partition/final/${partition}_$corner.lib
     }
   }
   set_dont_use [get_lib_cells $::flow_dont_use]

@@ -114,7 +114,7 @@ foreach {iterm root} $macro_clock_pins {
 # on average, as the plan's clock section asks.
 proc view_clock_tree_path {partition} {
   global root
-  set lib [open $root/build/$partition/${partition}_slow.lib]
+  set lib [open $root/build/$partition/final/${partition}_slow.lib]
   set text [read $lib]
   close $lib
   set paths {}

@@ -10,7 +10,7 @@ set ::clock_tree_built 1
 read_flow_sdc
 set_propagated_clock [all_clocks]
 set_layer_parasitics
-set_routing_layers -signal $min_layer-$max_layer -clock $clock_min_layer-$max_layer
+global_routing_layers
 
 # The placement stage buffers every input, so this normally finds nothing and
 # keeps the routed database as it is. The router redoes the whole block even
@@ -42,7 +42,7 @@ foreach inst [$block getInsts] {
     lappend locked $inst
   }
 }
-detailed_placement
+legalize
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
@@ -55,7 +55,7 @@ foreach name $buffered {
   }
 }
 global_route -end_incremental -congestion_report_file $build/reports/eco_congestion.rpt
-detailed_route -output_drc $build/reports/route_drc.rpt -droute_end_iter 64 -verbose 1
+detailed_route -bottom_routing_layer $min_layer -top_routing_layer $max_layer -output_drc $build/reports/route_drc.rpt -droute_end_iter 64 -verbose 1
 check_placement -verbose
 global_connect
 check_supplies

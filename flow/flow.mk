@@ -20,7 +20,7 @@ RTL_wqu_bank := $(BANK_RTL) $(COMMON_RTL)
 RTL_wqu_refill := $(wildcard $(WQU_ROOT)/rtl/refill/*.sv) $(COMMON_RTL)
 RTL_wqu := $(wildcard $(WQU_ROOT)/rtl/top/*.sv) $(COMMON_RTL)
 
-PARTITION_VIEWS = $(foreach p,wqu_bank wqu_refill,$(BUILD)/$p/$p.lef $(BUILD)/$p/$p_slow.lib $(BUILD)/$p/$p_fast.lib)
+PARTITION_VIEWS = $(foreach p,wqu_bank wqu_refill,$(BUILD)/$p/final/$p.lef $(BUILD)/$p/final/$p_slow.lib $(BUILD)/$p/final/$p_fast.lib)
 EARLY_VIEWS = $(foreach p,wqu_bank wqu_refill,$(BUILD)/$p/early/$p.lef $(BUILD)/$p/early/$p_slow.lib)
 VIEWS_wqu := $(PARTITION_VIEWS)
 SYNTH_VIEWS_wqu := $(EARLY_VIEWS)
@@ -171,9 +171,11 @@ $(eval $(call level_rules,top,wqu))
 
 # Timing views of a partition for the top, one corner a session. The early
 # views come from the placed partition and serve the top's synthesis and its
-# early sign-off. The top's layout takes the views of the globally routed
-# partition, with its tree built, so that it need not wait for detailed
-# routing. Sign-off and hand-off take the views of the routed partition.
+# early sign-off. The top's layout, sign-off and hand-off take the views of
+# the routed partition. The views of the globally routed partition (make
+# bank-grt-abstract) let a trial top start before detailed routing, but their
+# clock tree paths read 13 to 14 ps longer than the routed ones (run r10), and
+# the top's tree is balanced to those paths.
 define abstract_rules
 $(BUILD)/$(2)/.abstract.inputs: $(BUILD)/$(2)/6_final.odb FORCE
 	@$(STAMP) $$@ $$< $(COMMON_TCL) $(FLOW_DIR)/abstract.tcl $(wildcard $(WQU_ROOT)/constraints/$(2)/*.sdc)

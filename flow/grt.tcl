@@ -6,7 +6,7 @@ set ::clock_tree_built 1
 read_flow_sdc
 set_propagated_clock [all_clocks]
 set_layer_parasitics
-set_routing_layers -signal $min_layer-$max_layer -clock $clock_min_layer-$max_layer
+global_routing_layers
 # routing_adjustment is one figure for every layer, or layer and figure pairs
 if {[llength $routing_adjustment] == 1} {
   set_global_routing_layer_adjustment $min_layer-$max_layer $routing_adjustment
@@ -61,14 +61,14 @@ estimate_parasitics -global_routing
 set_max_fanout 32 [current_design]
 repair_design
 global_route -start_incremental
-detailed_placement
+legalize
 global_route -end_incremental -congestion_report_file $build/reports/grt_congestion_repair.rpt
 
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_passes 50
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 40
 global_route -start_incremental
-detailed_placement
+legalize
 global_route -end_incremental -congestion_report_file $build/reports/grt_congestion_timing.rpt
 check_placement -verbose
 global_connect

@@ -2,13 +2,16 @@
 set macro_masters {}
 set partitions {wqu_bank wqu_refill}
 
-set die {0 0 233.28 324.0}
-set core {1.08 1.08 232.2 322.92}
+set die {0 0 233.28 349.92}
+set core {1.08 1.08 232.2 348.84}
 set macro_halo 2.16
 
 set min_layer M2
 set max_layer M7
-set place_density 0.70
+# The crossbars are mostly wire: at 0.70 the placer packed the band centre to
+# 45 to 65% with the columns beside it empty. At 0.40 the band was routable,
+# but its logic spilled into the channels (run r10).
+set place_density 0.45
 
 set sparse_cells {}
 set sparse_padding 0
@@ -22,6 +25,11 @@ set scan_not_last {*_sync/meta*}
 
 set unconstrained_waived {}
 
+# A hold buffer found no free site within the legalizer's default reach of
+# 500 sites and 100 rows, about 27 um (DPL-0036 after the tree, run r10):
+# beside a partition's pins the nearest free row can be further away.
+set max_displacement {60 60}
+
 # Clock tree and repair
 set clock_min_layer M5
 set clock_root_buffer BUFx12f_ASAP7_75t_L
@@ -29,7 +37,7 @@ set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 # The partitions' clock pins hang on a branch of their own from a hub at the
 # band centre (cts.tcl), balanced to the top's own flops by their views.
 set partition_clock_names {clk}
-set partition_clock_hub {116.64 195.12}
+set partition_clock_hub {116.64 208.44}
 set partition_clock_step 60
 set clock_obstruction_aware 1
 set macro_clock_names {}
@@ -37,6 +45,9 @@ set setup_margin 10
 set hold_margin 10
 
 # Global route
+# Global routing only: M8 is opened with no capacity so that M7 over the
+# partitions keeps its own (grt.tcl).
+set route_ceiling_layer M8
 set clock_ndr_trunk_only 1
 # The band's horizontal layers carry the crossbar: with M2 at 0.5 its gcells
 # were asked for about 25 tracks against 22, and the router spilled the rest
