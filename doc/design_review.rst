@@ -103,9 +103,11 @@ second reading of the plan and the requirements, in which nothing was run.
        from their abstracts. The top's tree takes that latency from the
        partitions' timing views (their clock tree path arcs). The partitions'
        pins now hang on a branch of their own, clocked earlier than the top's
-       flops by the middle of each view's clock tree path: top flops 448.5 ps
-       mean, partition pins 224.8 to 234.4 ps against targets of 226.3 and
-       231.6 ps, at placement parasitics (run r09).
+       flops by the middle of each routed view's clock tree path. Where a
+       branch cannot reach its pin that early, the top's own tree is delayed
+       at its root. Top flops 467.8 ps mean, partition pins 244.4 to
+       259.6 ps against targets of 250.1 and 259.9 ps, at placement
+       parasitics (run r10).
      - flat skew script (``check-clock-tree``), which needs every level's
        final netlist and has not run yet
    * - F12

@@ -465,9 +465,13 @@ chain for each partition, with a buffer every 60 um along the band and, for
 the refill, down the channel between ``u_bank0`` and ``u_bank1``, then delay
 buffers at the pin until the pin is clocked earlier than the mean of the top's
 own flops by the middle of the partition's clock tree path (the view's min and
-max clock tree path arcs at SS). The partitions' flops then land on the top's
-on average, which is what the plan's delayed top leaf level aims at, and the
-flat skew check measures the result across the hierarchy.
+max clock tree path arcs at SS). A chain whose buffers alone clock its pin
+later than that sets the pace. The refill's, 110 um from the hub, came 44 ps
+late, so the top's own tree is delayed at its root by one buffer until that
+pin is on target, and the other chains get more delay buffers (run r10). The
+partitions' flops then land on the top's on average, which is what the
+plan's delayed top leaf level aims at, and the flat skew check measures the
+result across the hierarchy.
 
 After the tree the port budgets are taken again against the tree's mean
 arrival. Setup is repaired at the slow corner with a 10 ps margin, and hold at

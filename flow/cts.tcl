@@ -150,12 +150,11 @@ proc pin_arrival {pin} {
   return $arrival
 }
 
-if {[llength $partition_clock_pins]} {
-  set_propagated_clock [all_clocks]
-  estimate_parasitics -placement
+# Mean clock arrival at the top's own registers of one clock
+proc own_mean_arrival {clock} {
+  global partitions
   set own_sum 0.0
   set own_count 0
-  set clock [get_clocks [[lindex $partition_clock_pins 1] getName]]
   foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
     set master [get_property [get_cells -of_objects $pin] ref_name]
     if {$master in $partitions} continue
@@ -167,23 +166,29 @@ if {[llength $partition_clock_pins]} {
   if {!$own_count} {
     error "no clocked register of the top's own"
   }
-  set own_mean [expr {$own_sum / $own_count}]
+  return [list [expr {$own_sum / $own_count}] $own_count]
+}
+
+if {[llength $partition_clock_pins]} {
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+  set port_net [lindex $partition_clock_pins 1]
+  set clock [get_clocks [$port_net getName]]
+  lassign [own_mean_arrival $clock] own_mean own_count
   puts [format "clock tree: top's own flops, mean arrival %.1f ps over %d" $own_mean $own_count]
 
   # Buffers are added through the database and timed on a fresh estimate
   # each time: insert_buffer after an estimate stopped with EST-0104.
   lassign $partition_clock_hub hub_x hub_y
-  set hub_net [add_clock_buffer clkpart_hub [lindex $partition_clock_pins 1] $hub_x $hub_y]
+  set hub_net [add_clock_buffer clkpart_hub $port_net $hub_x $hub_y]
   foreach {iterm net} $partition_clock_pins {
     $iterm connect $hub_net
   }
   estimate_parasitics -placement
+  set branches {}
   foreach {iterm net} $partition_clock_pins {
     set inst [$iterm getInst]
-    set pin "[$inst getName]/[[$iterm getMTerm] getName]"
     set label [string map {[ _ ] _ / _} [$inst getName]]
-    lassign [view_clock_tree_path [[$inst getMaster] getName]] min_path max_path
-    set target [expr {$own_mean - ($min_path + $max_path) / 2.0}]
     # The branch runs from the hub along the hub's column, then along a row
     # next to the pin on the hub's side (the channel between u_bank0 and
     # u_bank1 for the refill), with a buffer every partition_clock_step um.
@@ -210,9 +215,59 @@ if {[llength $partition_clock_pins]} {
       $iterm connect [add_clock_buffer clkpart_${label}_$stage $driver {*}$point]
       incr stage
     }
-    estimate_parasitics -placement
+    lappend branches [list $iterm $label $pin_x $end_y $stage]
+  }
+  estimate_parasitics -placement
+
+  # A branch whose buffers alone already clock its pin past the target (the
+  # refill, 110 um from the hub, came 44 ps late in run r10) sets the pace:
+  # the top's own tree is delayed at its root until that branch is on target.
+  set late 0.0
+  foreach branch $branches {
+    lassign $branch iterm
+    set inst [$iterm getInst]
+    set pin "[$inst getName]/[[$iterm getMTerm] getName]"
+    lassign [view_clock_tree_path [[$inst getMaster] getName]] min_path max_path
+    set over [expr {[pin_arrival $pin] - ($own_mean - ($min_path + $max_path) / 2.0)}]
+    if {$over > $late} {
+      set late $over
+    }
+  }
+  set root_buffers 0
+  if {$late > 10.0} {
+    set block [ord::get_db_block]
+    set root_sinks {}
+    foreach sink [$port_net getITerms] {
+      if {[[$sink getInst] getName] ne "clkpart_hub"} {
+        lappend root_sinks $sink
+      }
+    }
+    lassign [[[lindex $root_sinks 0] getInst] getLocation] root_x root_y
+    set goal [expr {$own_mean + $late}]
+    while {$root_buffers < 12 && $own_mean < $goal - 5.0} {
+      set driver [[lindex $root_sinks 0] getNet]
+      set out [add_clock_buffer clkroot_delay_$root_buffers $driver \
+        [ord::dbu_to_microns $root_x] [ord::dbu_to_microns $root_y]]
+      foreach sink $root_sinks {
+        $sink disconnect
+        $sink connect $out
+      }
+      incr root_buffers
+      estimate_parasitics -placement
+      lassign [own_mean_arrival $clock] own_mean own_count
+    }
+    puts [format "clock tree: %d delay buffers at the top's root, its own flops now at %.1f ps mean" \
+      $root_buffers $own_mean]
+  }
+
+  # then delay buffers next to each pin, one at a time, up to its target
+  foreach branch $branches {
+    lassign $branch iterm label pin_x end_y stage
+    set inst [$iterm getInst]
+    set pin "[$inst getName]/[[$iterm getMTerm] getName]"
+    lassign [view_clock_tree_path [[$inst getMaster] getName]] min_path max_path
+    set target [expr {$own_mean - ($min_path + $max_path) / 2.0}]
     set arrival [pin_arrival $pin]
-    # then delay buffers next to the pin, one at a time
     while {$stage < 24 && $arrival < $target - 10.0} {
       set driver [$iterm getNet]
       $iterm disconnect

@@ -33,6 +33,10 @@ r09   ``wqu_refill``               sign-off      +45.6       0        +9.6     0
 r09   ``wqu``                      placement     \-0.7       \-0.7     not run  not run  not run 74,384 core  r09_second_pass.rst
 r09   ``wqu``                      clock tree    +1.2        0        \-36.6   not run  not run 74,384 core  r09_second_pass.rst
 r09   ``wqu``                      global route  \-           \-        \-       354,963  not run 74,384 core  r09_second_pass.rst
+r10   ``wqu``                      placement     +7.9        0        not run  not run  not run 80,374 core  r10_top_band.rst
+r10   ``wqu``                      clock tree    \-35.8      \-537.4   +7.2     not run  not run 80,374 core  r10_top_band.rst
 ===== ============================ ============= =========== ======== ======== ======== ======= ============ ===========================
 
-The top's synthesis area includes the five partitions as macros.
+The top's synthesis area includes the five partitions as macros. The top's
+setup miss after the tree in run r10 lies on the flow's own paths from
+``test_mode``, which both sign-off modes hold constant.

@@ -21,16 +21,17 @@ table (Aracari-WQU design review). Run records and the runs table are in
 
 First full pass, second round. Both partitions are signed off: `signoff run`
 gives SIGNOFF PASS for `wqu_bank` and `wqu_refill` (run r09), with their IR
-drop, hold and port buffers mended since runs r06 and r07. The top is placed
-and has its clock tree, but its global route does not converge (run r09): the
-band's horizontal layers are short of tracks and the router spills wires over
-the banks. Open, each listed in `signoff/pending` or below with its run:
+drop, hold and port buffers mended since runs r06 and r07. The top has a new
+floorplan (a 1.5:1 outline with a 62.6 um band, its logic kept in the band)
+and its clock tree, with every partition's clock pin within 6 ps of its
+target (run r10). Its global route had been closing M7 over the partitions;
+the route now opens M8 with no capacity to keep M7 open (run r10). Open, each
+listed in `signoff/pending` or below with its run:
 
-* the top's route, GDS and sign-off run;
+* the top's global route to no overflow, its detailed route, GDS and
+  sign-off run;
 * the flat timing, clock tree, four-state and Vt share checks, and the top's
-  scan chains, which need the top's final netlist;
-* the top's hold after its tree, -36.6 ps, on flops placed outside the band
-  (run r09).
+  scan chains, which need the top's final netlist.
 
 RTL freeze is not declared: the top has not been through its route.
 
@@ -45,7 +46,7 @@ RTL freeze is not declared: the top has not been through its route.
 | mutants caught, refill draw, all / control | 85% / 70% | 28 of 30 / 18 of 20 | r06 |
 | mutants caught, bank draw, all / control | 85% / 70% | 27 of 30 / 20 of 20 | r07 |
 | line and branch coverage, top / bank / refill | 90% | 99.4 / 98.7%, 99.9 / 99.6%, 99.2 / 99.1% | r06 |
-| placed worst setup slack at SS, every level | no worse than -55 ps | bank +7.4, refill +0.1, top -0.7 ps | r09 |
+| placed worst setup slack at SS, every level | no worse than -55 ps | bank +7.4, refill +0.1 (r09), top +7.9 ps (r10) | r09, r10 |
 | sign-off verdict, `wqu_refill` / `wqu_bank` | SIGNOFF PASS | PASS / PASS | r09 |
 | sign-off setup / hold slack, `wqu_refill`, every corner and mode | at least 0 | +45.6 / +9.6 ps | r09 |
 | sign-off setup / hold slack, `wqu_bank`, every corner and mode | at least 0 | +12.3 / +12.2 ps | r09 |
