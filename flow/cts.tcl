@@ -150,18 +150,6 @@ proc pin_arrival {pin} {
   return $arrival
 }
 
-# The time a partition's clock pin is aimed at: the middle of its view's
-# clock tree path ahead of the top's own flops, plus any offset of its own
-proc branch_target {partition own_mean} {
-  global partition_clock_offset
-  lassign [view_clock_tree_path $partition] min_path max_path
-  set offset 0.0
-  if {[info exists partition_clock_offset] && [dict exists $partition_clock_offset $partition]} {
-    set offset [dict get $partition_clock_offset $partition]
-  }
-  return [expr {$own_mean - ($min_path + $max_path) / 2.0 + $offset}]
-}
-
 # Mean clock arrival at the top's own registers of one clock
 proc own_mean_arrival {clock} {
   global partitions
@@ -239,7 +227,8 @@ if {[llength $partition_clock_pins]} {
     lassign $branch iterm
     set inst [$iterm getInst]
     set pin "[$inst getName]/[[$iterm getMTerm] getName]"
-    set over [expr {[pin_arrival $pin] - [branch_target [[$inst getMaster] getName] $own_mean]}]
+    lassign [view_clock_tree_path [[$inst getMaster] getName]] min_path max_path
+    set over [expr {[pin_arrival $pin] - ($own_mean - ($min_path + $max_path) / 2.0)}]
     if {$over > $late} {
       set late $over
     }
@@ -277,7 +266,7 @@ if {[llength $partition_clock_pins]} {
     set inst [$iterm getInst]
     set pin "[$inst getName]/[[$iterm getMTerm] getName]"
     lassign [view_clock_tree_path [[$inst getMaster] getName]] min_path max_path
-    set target [branch_target [[$inst getMaster] getName] $own_mean]
+    set target [expr {$own_mean - ($min_path + $max_path) / 2.0}]
     set arrival [pin_arrival $pin]
     while {$stage < 24 && $arrival < $target - 10.0} {
       set driver [$iterm getNet]

@@ -1,9 +1,9 @@
 r10: the top's band made taller and its logic kept in it; global route opened over the partitions
 ==================================================================================================
 
-The top from commit ``623f56b`` and the tree change of the commit that adds
-this record, through its clock tree and into global routing, on the
-second-pass partitions of run r09. Their routed (``final``), globally routed
+The top from commit ``623f56b`` and the tree change of commit ``984e2bc``,
+through its clock tree and into global routing, on the second-pass
+partitions of run r09. Their routed (``final``), globally routed
 and early views were written in this run from the r09 databases, one corner
 a session. The top's netlist was synthesized again against the new early
 views. Diagnostic global routes were run at placement and after the tree with
@@ -70,8 +70,8 @@ the top's legalizer now reaches 60 um), and their wires ran along the 1 um
 strip under the refill: 21,639 overflow there after five iterations.
 
 The tree stage now delays the top's own tree at its root until the latest
-branch is on target. One buffer moved the top's flops to 467.8 ps, and every
-partition pin came within 6 ps of its target:
+branch is on target. One buffer there moved the top's flops to 467.8 ps, and
+every partition pin came within 6 ps of its target:
 
 ============ ============ ============ =======================
 pin          arrival (ps) target (ps)  buffers on its branch
@@ -88,10 +88,24 @@ setup misses are the flow's own paths from ``test_mode`` to the ring
 station's registers. The flow leaves ``test_mode`` free, and both sign-off
 modes hold it constant, so these paths are not timed at sign-off.
 
+The AXI read data still miss hold into the refill at FF: 11.9 ps on
+``axi_rdata[5]`` before repair. Their hold buffers still go beside the refill,
+and a diagnostic route after this tree again had 21,664 overflow along the
+strip under the refill after five iterations, and 15,992 in all after ten. Two trials of a per-partition
+offset on the refill's target did not help and were taken out again: aimed
+30 ps later, repair took 126 hold buffers; aimed 40 ps earlier (three root
+buffers, top flops at 501.6 ps, bank pins at 291.8 to 293.1 ps), 131 hold
+buffers still sat on AXI inputs beside the refill. The cause is open. The
+next step is to read the refill view's hold arcs at FF against the refill's
+own sign-off of the same inputs.
+
 Not done
 --------
 
-The top has no detailed route, GDS or sign-off run in this run, so the flat
+The top's global route stage was started on this tree and stopped after
+about 20 iterations (1.4 minutes each), since the overflow along
+the strip under the refill stays until the AXI hold buffers are solved. The
+top has no detailed route, GDS or sign-off run in this run, so the flat
 timing, clock tree, four-state and Vt share checks and the top's scan chains
 have not run either. The placements measured above were made from the same
 netlist with the settings changed one after another; only the last is made

@@ -39,12 +39,6 @@ set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set partition_clock_names {clk}
 set partition_clock_hub {116.64 208.44}
 set partition_clock_step 60
-# The AXI inputs run from the pins straight into the refill. With its pin on
-# target at SS, they missed hold by 11.9 ps at FF (the branch's buffers speed
-# up less than the top's tree), and the hold buffers, which find no row in
-# the refill's halo, went beside it and their wires along the strip under
-# it (run r10). The refill is aimed 30 ps later instead.
-set partition_clock_offset {wqu_refill 30}
 set clock_obstruction_aware 1
 set macro_clock_names {}
 set setup_margin 10

@@ -28,8 +28,10 @@ target (run r10). Its global route had been closing M7 over the partitions;
 the route now opens M8 with no capacity to keep M7 open (run r10). Open, each
 listed in `signoff/pending` or below with its run:
 
-* the top's global route to no overflow, its detailed route, GDS and
-  sign-off run;
+* the top's global route to no overflow: the AXI inputs miss hold into the
+  refill at FF, and their hold buffers, which find no row in the refill's
+  halo, go beside it with their wires along the strip under it (run r10);
+* the top's detailed route, GDS and sign-off run;
 * the flat timing, clock tree, four-state and Vt share checks, and the top's
   scan chains, which need the top's final netlist.
 
