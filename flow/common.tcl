@@ -274,6 +274,15 @@ proc global_routing_layers {} {
   }
 }
 
+# Detailed routing keeps to the level's own layers: the global route's
+# ceiling layer is for its capacity only. detailed_route takes its layers from
+# set_routing_layers (its own layer options are gone in OpenROAD 26Q2,
+# DRT-0509).
+proc detailed_routing_layers {} {
+  global min_layer max_layer clock_min_layer
+  set_routing_layers -signal $min_layer-$max_layer -clock $clock_min_layer-$max_layer
+}
+
 # Legalization after repair. A level may widen the legalizer's reach
 # (max_displacement, x and y in um) where new cells can land far from any
 # free row.

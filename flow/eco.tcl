@@ -55,7 +55,8 @@ foreach name $buffered {
   }
 }
 global_route -end_incremental -congestion_report_file $build/reports/eco_congestion.rpt
-detailed_route -bottom_routing_layer $min_layer -top_routing_layer $max_layer -output_drc $build/reports/route_drc.rpt -droute_end_iter 64 -verbose 1
+detailed_routing_layers
+detailed_route -output_drc $build/reports/route_drc.rpt -droute_end_iter 64 -verbose 1
 check_placement -verbose
 global_connect
 check_supplies

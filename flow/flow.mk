@@ -35,13 +35,17 @@ MACRO_LEFS_wqu_refill := $(foreach m,fakeram7_256x34 fakeregfile_64x64 fakeram7_
 MACRO_LEFS_wqu := $(foreach p,wqu_bank wqu_refill,$(BUILD)/$p/final/$p.lef)
 GDS_VIEWS_wqu := $(foreach p,wqu_bank wqu_refill,$(BUILD)/$p/6_final.gds)
 
-# Detailed routing takes its own thread count; runs repeat only at a fixed one.
-export ROUTE_THREADS ?= 6
+# Detailed routing takes its own thread count, pinned per level, since runs
+# repeat only at a fixed one. The two partitions route side by side on the
+# machine's 15 cores (run r11; r09 routed on 5 and 4 threads).
+ROUTE_THREADS_wqu_bank := 10
+ROUTE_THREADS_wqu_refill := 5
+ROUTE_THREADS_wqu := 8
 
 # $(1) level, $(2) script, $(3) result
 define openroad_stage
 	@echo "$(1): $(3)"
-	@cd $(WQU_ROOT) && LEVEL=$(1) openroad -exit -no_init -threads 4 $(FLOW_DIR)/$(2).tcl \
+	@cd $(WQU_ROOT) && LEVEL=$(1) ROUTE_THREADS=$(ROUTE_THREADS_$(1)) openroad -exit -no_init -threads 4 $(FLOW_DIR)/$(2).tcl \
 	  > $(BUILD)/$(1)/$(3).log 2>&1 || { tail -30 $(BUILD)/$(1)/$(3).log; exit 1; }
 endef
 

@@ -7,7 +7,7 @@ if {![grt::have_routes]} {
   error "no global route in 6_1_grt.odb"
 }
 
-set_routing_layers -signal $min_layer-$max_layer -clock $clock_min_layer-$max_layer
-detailed_route -bottom_routing_layer $min_layer -top_routing_layer $max_layer -output_drc $build/reports/route_drc.rpt -droute_end_iter 64 -verbose 1
+detailed_routing_layers
+detailed_route -output_drc $build/reports/route_drc.rpt -droute_end_iter 64 -verbose 1
 check_antennas -report_file $build/reports/route_antennas.txt
 save 6_2_route
