@@ -45,9 +45,67 @@ set cts_extra {}
 if {$clock_obstruction_aware} {
   lappend cts_extra -obstruction_aware
 }
+# clock_tree_options: further options of the tree builder, from the level's
+# settings
+if {[info exists clock_tree_options]} {
+  lappend cts_extra {*}$clock_tree_options
+}
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 40 \
   -repair_clock_nets -apply_ndr root_only -dont_use_dummy_load {*}$cts_extra
+
+# The tree builder keeps its buffers off the partitions, and where a clock
+# gate's registers lay both in the band and beside the refill it put that
+# subtree's buffers at the partitions' corners, up to 174 um from their
+# registers: one leaf's wire took 106 ps (run r11). A buffer further than
+# clock_buffer_reach um from the centre of its loads moves to that centre,
+# leaves first, and the legalizer finds it a site.
+proc relocate_clock_buffers {reach} {
+  set block [ord::get_db_block]
+  set buffers {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {([string match clkbuf* $name] || [string match *delaybuf* $name])
+        && [string match BUF* [[$inst getMaster] getName]]} {
+      lappend buffers $inst
+    }
+  }
+  set moved 0
+  for {set pass 0} {$pass < 8} {incr pass} {
+    set moves 0
+    foreach inst $buffers {
+      set out [$inst findITerm Y]
+      if {$out eq "NULL" || [$out getNet] eq "NULL"} continue
+      set sx 0.0
+      set sy 0.0
+      set count 0
+      foreach iterm [[$out getNet] getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        lassign [[$iterm getInst] getLocation] x y
+        set sx [expr {$sx + $x}]
+        set sy [expr {$sy + $y}]
+        incr count
+      }
+      if {!$count} continue
+      set cx [expr {round($sx / $count)}]
+      set cy [expr {round($sy / $count)}]
+      lassign [$inst getLocation] bx by
+      if {abs($cx - $bx) + abs($cy - $by) > [ord::microns_to_dbu $reach]} {
+        $inst setLocation $cx $cy
+        incr moves
+      }
+    }
+    incr moved $moves
+    if {!$moves} break
+  }
+  puts "clock tree: $moved moves of clock buffers to the centre of their loads"
+}
+
+if {[info exists clock_buffer_reach]} {
+  relocate_clock_buffers $clock_buffer_reach
+  # legal sites before the tree is timed for the balancing below
+  detailed_placement
+}
 
 # Each macro clock pin goes on the nearest leaf net of its own clock
 proc leaf_nets {root_net} {
@@ -104,6 +162,130 @@ foreach {iterm root} $macro_clock_pins {
   }
   $iterm connect $best
   puts "clock tree: [[$iterm getInst] getName] on [$best getName]"
+}
+
+# Clock gates' subtrees. The tree builder of OpenROAD 26Q2 balances the gates
+# against the free registers by its own estimate (CTS-0033), and at the top
+# their registers came 391 to 548 ps after the clock port at SS, which asked
+# for 3,555 hold buffers (run r11). Each gate whose registers come earlier
+# than clock_group_tolerance before the latest gate's gets delay buffers at
+# its clock input, one round at a time, until they are within the tolerance.
+# A gate's group is every register whose clock path reaches it first through
+# clock buffers; registers with no gate on the way form the free group.
+proc clock_group_root {net} {
+  global clock_group_cache
+  set seen {}
+  while 1 {
+    if {[info exists clock_group_cache($net)]} {
+      set group $clock_group_cache($net)
+      break
+    }
+    lappend seen $net
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+        break
+      }
+    }
+    if {$driver eq ""} {
+      set group free
+      break
+    }
+    set master [[$driver getMaster] getName]
+    if {[string match ICG* $master]} {
+      set group [$driver getName]
+      break
+    }
+    if {![string match BUF* $master] && ![string match INV* $master]} {
+      set group free
+      break
+    }
+    set net [[$driver findITerm A] getNet]
+    if {$net eq "NULL"} {
+      set group free
+      break
+    }
+  }
+  foreach net $seen {
+    set clock_group_cache($net) $group
+  }
+  return $group
+}
+
+proc clock_group_means {clock} {
+  global partitions clock_group_cache
+  array unset clock_group_cache
+  set sums [dict create]
+  foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
+    set cell [get_cells -of_objects $pin]
+    if {[get_property $cell ref_name] in $partitions} continue
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival eq "" || ![string is double $arrival]} continue
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    set group [clock_group_root $net]
+    dict lappend sums $group $arrival
+  }
+  set means [dict create]
+  dict for {group arrivals} $sums {
+    set total 0.0
+    foreach arrival $arrivals {
+      set total [expr {$total + $arrival}]
+    }
+    dict set means $group [list [expr {$total / [llength $arrivals]}] [llength $arrivals]]
+  }
+  return $means
+}
+
+proc balance_clock_groups {tolerance} {
+  set block [ord::get_db_block]
+  set_propagated_clock [all_clocks]
+  foreach clock [all_clocks] {
+    set name [get_property $clock full_name]
+    estimate_parasitics -placement
+    set means [clock_group_means $clock]
+    if {[dict size $means] < 2} continue
+    set latest 0.0
+    set earliest 1e9
+    dict for {group entry} $means {
+      set mean [lindex $entry 0]
+      if {$mean > $latest} { set latest $mean }
+      if {$mean < $earliest} { set earliest $mean }
+    }
+    set goal [expr {$latest - $tolerance}]
+    puts [format "clock tree: %s, %d groups, gate means %.1f to %.1f ps, goal %.1f" \
+      $name [dict size $means] $earliest $latest $goal]
+    set added 0
+    for {set round 0} {$round < 16} {incr round} {
+      set raised 0
+      dict for {group entry} $means {
+        if {$group eq "free" || [lindex $entry 0] >= $goal} continue
+        set gate [$block findInst $group]
+        set clk [$gate findITerm CLK]
+        lassign [$gate getLocation] x y
+        set buffer clkgroup_${name}_${added}
+        set out [add_clock_buffer $buffer [$clk getNet] [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+        $clk disconnect
+        $clk connect $out
+        incr added
+        incr raised
+      }
+      if {!$raised} break
+      estimate_parasitics -placement
+      set means [clock_group_means $clock]
+    }
+    set earliest 1e9
+    set late_groups {}
+    dict for {group entry} $means {
+      set mean [lindex $entry 0]
+      if {$mean < $earliest} { set earliest $mean }
+      if {$group eq "free" && $mean < $goal} {
+        lappend late_groups "free registers at [format %.1f $mean] ps"
+      }
+    }
+    puts [format "clock tree: %s, %d delay buffers at gates, gate means now %.1f to %.1f ps %s" \
+      $name $added $earliest $latest [join $late_groups {, }]]
+  }
 }
 
 # Partition branch: a hub buffer at the band centre on the clock port's net,
@@ -167,6 +349,100 @@ proc own_mean_arrival {clock} {
     error "no clocked register of the top's own"
   }
   return [list [expr {$own_sum / $own_count}] $own_count]
+}
+
+# Then the leaves: a leaf net whose registers come earlier than
+# clock_leaf_tolerance before the median register of its clock gets a delay
+# buffer between its driver and its registers, one round at a time. Free
+# registers and the leaves inside a gate's subtree are evened out so (inside
+# one gate's subtree the builder's leaves spread over 130 ps, run r11).
+proc leaf_means {clock} {
+  global partitions
+  set sums [dict create]
+  set all {}
+  foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
+    set cell [get_cells -of_objects $pin]
+    if {[get_property $cell ref_name] in $partitions} continue
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival eq "" || ![string is double $arrival]} continue
+    set db_pin [sta::sta_to_db_pin $pin]
+    if {$db_pin eq "NULL" || $db_pin eq ""} {
+      error "clock tree: no database pin for [get_full_name $pin]"
+    }
+    set net [$db_pin getNet]
+    if {$net eq "NULL"} {
+      error "clock tree: [get_full_name $pin] has no net"
+    }
+    dict lappend sums $net $arrival
+    lappend all $arrival
+  }
+  set means [dict create]
+  dict for {net arrivals} $sums {
+    set total 0.0
+    foreach arrival $arrivals {
+      set total [expr {$total + $arrival}]
+    }
+    dict set means $net [expr {$total / [llength $arrivals]}]
+  }
+  set all [lsort -real $all]
+  return [list $means [lindex $all [expr {[llength $all] / 2}]]]
+}
+
+proc balance_clock_leaves {tolerance} {
+  set block [ord::get_db_block]
+  foreach clock [all_clocks] {
+    set name [get_property $clock full_name]
+    estimate_parasitics -placement
+    lassign [leaf_means $clock] means median
+    set goal [expr {$median - $tolerance}]
+    set added 0
+    for {set round 0} {$round < 16} {incr round} {
+      set raised 0
+      dict for {net mean} $means {
+        if {$mean >= $goal} continue
+        set driver ""
+        set sinks {}
+        foreach iterm [$net getITerms] {
+          if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+          } elseif {![string match {[BI][UNC]*} [[[$iterm getInst] getMaster] getName]]} {
+            # registers only: buffers and gates on the same net keep their time
+            lappend sinks $iterm
+          }
+        }
+        if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} continue
+        lassign [$driver getLocation] x y
+        set out [add_clock_buffer clkleaf_${name}_${added} $net [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+        foreach sink $sinks {
+          $sink disconnect
+          $sink connect $out
+        }
+        incr added
+        incr raised
+      }
+      if {!$raised} break
+      estimate_parasitics -placement
+      lassign [leaf_means $clock] means median
+    }
+    set earliest 1e9
+    set latest 0.0
+    dict for {net mean} $means {
+      if {$mean < $earliest} { set earliest $mean }
+      if {$mean > $latest} { set latest $mean }
+    }
+    puts [format "clock tree: %s, %d delay buffers at leaves, goal %.1f ps, leaf means now %.1f to %.1f ps" \
+      $name $added $goal $earliest $latest]
+  }
+}
+
+if {[info exists clock_group_tolerance]} {
+  balance_clock_groups $clock_group_tolerance
+}
+if {[info exists clock_leaf_tolerance]} {
+  if {[catch {balance_clock_leaves $clock_leaf_tolerance} message]} {
+    puts $::errorInfo
+    error $message
+  }
 }
 
 if {[llength $partition_clock_pins]} {

@@ -40,6 +40,14 @@ set partition_clock_names {clk}
 set partition_clock_hub {116.64 208.44}
 set partition_clock_step 60
 set clock_obstruction_aware 1
+# OpenROAD 26Q2's tree builder (run r11): buffers more than 30 um from their
+# loads go to the loads' centre, then clock gates and leaves are evened out
+# by delay buffers, to 10 ps of the latest gate and of the median register
+# (cts.tcl). Its own gate balancing had the top's flops 391 to 548 ps after
+# the clock port at SS; with these, all but 20 of 5,944 lie within 40 ps.
+set clock_buffer_reach 30
+set clock_group_tolerance 10
+set clock_leaf_tolerance 10
 set macro_clock_names {}
 set setup_margin 10
 set hold_margin 10
