@@ -54,22 +54,33 @@ if {$clock_ndr_trunk_only} {
   puts "grt: non-default rule kept on [llength $trunk] trunk nets ($trunk), taken off $dropped nets"
 }
 
+# A level may end its global route after global_route_iterations with the
+# overflow left (global_route_allow_overflow) where its reason is recorded in
+# its settings; detailed routing then has to clear it.
+set grt_iterations 100
+set grt_extra {}
+if {[info exists global_route_iterations]} {
+  set grt_iterations $global_route_iterations
+}
+if {[info exists global_route_allow_overflow] && $global_route_allow_overflow} {
+  lappend grt_extra -allow_congestion
+}
 pin_access
-global_route -congestion_report_file $build/reports/grt_congestion.rpt -congestion_iterations 100 -verbose
+global_route -congestion_report_file $build/reports/grt_congestion.rpt -congestion_iterations $grt_iterations -verbose {*}$grt_extra
 estimate_parasitics -global_routing
 
 set_max_fanout 32 [current_design]
 repair_design
 global_route -start_incremental
 legalize
-global_route -end_incremental -congestion_report_file $build/reports/grt_congestion_repair.rpt
+global_route -end_incremental -congestion_report_file $build/reports/grt_congestion_repair.rpt {*}$grt_extra
 
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_passes 50
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 40
 global_route -start_incremental
 legalize
-global_route -end_incremental -congestion_report_file $build/reports/grt_congestion_timing.rpt
+global_route -end_incremental -congestion_report_file $build/reports/grt_congestion_timing.rpt {*}$grt_extra
 check_placement -verbose
 global_connect
 check_supplies

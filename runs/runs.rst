@@ -35,8 +35,19 @@ r09   ``wqu``                      clock tree    +1.2        0        \-36.6   n
 r09   ``wqu``                      global route  \-           \-        \-       354,963  not run 74,384 core  r09_second_pass.rst
 r10   ``wqu``                      placement     +7.9        0        not run  not run  not run 80,374 core  r10_top_band.rst
 r10   ``wqu``                      clock tree    \-35.8      \-537.4   +7.2     not run  not run 80,374 core  r10_top_band.rst
+r11   ``wqu_bank``                 routed        +12.7       0        +12.4    0        0       11,202 core  r11_rebuild_26q2.rst
+r11   ``wqu_bank``                 sign-off      +12.7       0        +12.4    0        0       11,664 die   r11_rebuild_26q2.rst
+r11   ``wqu_refill``               routed        +44.0       0        +12.0    0        0       6,007 core   r11_rebuild_26q2.rst
+r11   ``wqu_refill``               sign-off      +50.3       0        +10.9    0        0       6,368 die    r11_rebuild_26q2.rst
+r11   ``wqu``                      placement     +24.9       0        not run  not run  not run 80,374 core  r11_rebuild_26q2.rst
+r11   ``wqu``                      clock tree    +3.6        0        +10.0    not run  not run 80,374 core  r11_rebuild_26q2.rst
+r11   ``wqu``                      global route  \-          \-       \-169.8  351      not run 80,374 core  r11_rebuild_26q2.rst
 ===== ============================ ============= =========== ======== ======== ======== ======= ============ ===========================
 
 The top's synthesis area includes the five partitions as macros. The top's
 setup miss after the tree in run r10 lies on the flow's own paths from
 ``test_mode``, which both sign-off modes hold constant.
+
+The top's global route in run r11 was stopped in its hold repair; its hold
+figure is the diagnostic copy's, on the global route's parasitics before
+repair.

@@ -28,7 +28,10 @@ set unconstrained_waived {}
 # A hold buffer found no free site within the legalizer's default reach of
 # 500 sites and 100 rows, about 27 um (DPL-0036 after the tree, run r10):
 # beside a partition's pins the nearest free row can be further away.
-set max_displacement {60 60}
+# After global route, repair_design's buffers on nets that cross the refill
+# land over it, up to about 60 um from the nearest row, and one found no site
+# at that reach (DPL-0036 on wire13089, run r11).
+set max_displacement {100 100}
 
 # Clock tree and repair
 set clock_min_layer M5
@@ -61,3 +64,10 @@ set clock_ndr_trunk_only 1
 # were asked for about 25 tracks against 22, and the router spilled the rest
 # over the banks, where M2 to M6 are blocked (run r09).
 set routing_adjustment {M2 0.2 M3 0.2 M4 0.15 M5 0.15 M6 0.15 M7 0.15}
+# After ten iterations the top's global route kept 332 overflow (302 on M6),
+# in gcells at u_bank1's corner by the channel where the partition blocks
+# every layer up to M6, and each further iteration took over a minute (run
+# r11). The route stops after 15 and leaves that overflow to the detailed
+# router; the run record gives the figure.
+set global_route_iterations 15
+set global_route_allow_overflow 1

@@ -19,18 +19,20 @@ table (Aracari-WQU design review). Run records and the runs table are in
 
 ## Status
 
-First full pass, second round. Both partitions are signed off: `signoff run`
-gives SIGNOFF PASS for `wqu_bank` and `wqu_refill` (run r09), with their IR
-drop, hold and port buffers mended since runs r06 and r07. The top has a new
-floorplan (a 1.5:1 outline with a 62.6 um band, its logic kept in the band)
-and its clock tree, with every partition's clock pin within 6 ps of its
-target (run r10). Its global route had been closing M7 over the partitions;
-the route now opens M8 with no capacity to keep M7 open (run r10). Open, each
-listed in `signoff/pending` or below with its run:
+First full pass, third round. The machine's OpenROAD is now 26Q2, and every
+level was rebuilt from the committed files (run r11). Both partitions are
+signed off again: `signoff run` gives SIGNOFF PASS for `wqu_bank` and
+`wqu_refill` (run r11). The refill keeps 30 ps of its AXI inputs' hold
+budget for the top's tree, so that their hold buffers go inside it. The top's
+tree stage now moves clock buffers that the tree builder left far from their
+loads and evens out clock gates and leaves with delay buffers: after the tree
+the top is at +3.6 ps setup and +10.0 ps hold (run r11). Open, each listed
+in `signoff/pending` or below with its run:
 
-* the top's global route to no overflow: the AXI inputs miss hold into the
-  refill at FF, and their hold buffers, which find no row in the refill's
-  halo, go beside it with their wires along the strip under it (run r10);
+* the top's global route: 351 overflow after 15 iterations, and hold at FF
+  at -169.8 ps on its parasitics, from fill bus flops placed south of the
+  bank row beside the refill, which share clock leaves with flops in the
+  band (run r11);
 * the top's detailed route, GDS and sign-off run;
 * the flat timing, clock tree, four-state and Vt share checks, and the top's
   scan chains, which need the top's final netlist.
@@ -48,17 +50,17 @@ RTL freeze is not declared: the top has not been through its route.
 | mutants caught, refill draw, all / control | 85% / 70% | 28 of 30 / 18 of 20 | r06 |
 | mutants caught, bank draw, all / control | 85% / 70% | 27 of 30 / 20 of 20 | r07 |
 | line and branch coverage, top / bank / refill | 90% | 99.4 / 98.7%, 99.9 / 99.6%, 99.2 / 99.1% | r06 |
-| placed worst setup slack at SS, every level | no worse than -55 ps | bank +7.4, refill +0.1 (r09), top +7.9 ps (r10) | r09, r10 |
-| sign-off verdict, `wqu_refill` / `wqu_bank` | SIGNOFF PASS | PASS / PASS | r09 |
-| sign-off setup / hold slack, `wqu_refill`, every corner and mode | at least 0 | +45.6 / +9.6 ps | r09 |
-| sign-off setup / hold slack, `wqu_bank`, every corner and mode | at least 0 | +12.3 / +12.2 ps | r09 |
+| placed worst setup slack at SS, every level | no worse than -55 ps | bank +3.3, refill +9.8, top +24.9 ps | r11 |
+| sign-off verdict, `wqu_refill` / `wqu_bank` | SIGNOFF PASS | PASS / PASS | r11 |
+| sign-off setup / hold slack, `wqu_refill`, every corner and mode | at least 0 | +50.3 / +10.9 ps | r11 |
+| sign-off setup / hold slack, `wqu_bank`, every corner and mode | at least 0 | +12.7 / +12.4 ps | r11 |
 | cursor loop setup slack at SS, `wqu_bank` | 100 ps at sign-off | +160.4 ps (routed, the flow's extracted report) | r09 |
-| static IR drop, `wqu_bank` / `wqu_refill` | at most 1% | passed / passed | r09 |
-| DRC and LVS (metal traced to pins), bank / refill | clean | passed / passed | r09 |
-| power on the workload, bank / refill | recorded | 35.0 / 28.3 mW | r09 |
-| routing violations, bank / refill | 0 | 0 / 0 | r09 |
-| partition utilization after routing | at most 70% | bank 63.0%, refill 60.2% | r09 |
-| partition clock latency at SS (mean) | feeds the top's budget | bank 230.1 ps, refill 257.0 ps | r09 |
+| static IR drop, `wqu_bank` / `wqu_refill` | at most 1% | passed / passed | r11 |
+| DRC and LVS (metal traced to pins), bank / refill | clean | passed / passed | r11 |
+| power on the workload, bank / refill | recorded | 35.0 / 28.3 mW | r11 |
+| routing violations, bank / refill | 0 | 0 / 0 | r11 |
+| partition utilization after routing | at most 70% | bank 63.0%, refill 61.1% | r11 |
+| partition clock latency at SS (mean) | feeds the top's budget | bank 230.8 ps, refill 255.4 ps | r11 |
 | cells, whole block | about 113,000 planned | 173,182 at synthesis (planned size corrected) | r01 |
 | outline at 52% partition utilization | to be derived | 236.52 x 328.32 um (77,654 um2) | r02, plan |
 | scan shift, partition chains | every chain | 20 of 20 pass on the first-pass netlists; not run on r09's | r07 |
