@@ -105,9 +105,9 @@ second reading of the plan and the requirements, in which nothing was run.
        pins now hang on a branch of their own, clocked earlier than the top's
        flops by the middle of each routed view's clock tree path. Where a
        branch cannot reach its pin that early, the top's own tree is delayed
-       at its root. Top flops 467.8 ps mean, partition pins 244.4 to
-       259.6 ps against targets of 250.1 and 259.9 ps, at placement
-       parasitics (run r10).
+       at its root. Top flops 506.3 ps mean, bank pins 295.4 to 296.8 ps
+       against 296.5 ps and the refill's 280.3 against 289.0 ps, at
+       placement parasitics on the routed partitions' views (run r11).
      - flat skew script (``check-clock-tree``), which needs every level's
        final netlist and has not run yet
    * - F12

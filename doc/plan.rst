@@ -473,6 +473,17 @@ partitions' flops then land on the top's on average, which is what the
 plan's delayed top leaf level aims at, and the flat skew check measures the
 result across the hierarchy.
 
+The top's own tree is evened out after the builder (run r11). Its clock
+gates' subtrees and its free registers are balanced by the builder's own
+estimate, which left the top's flops 391 to 548 ps after the pin at SS, and
+where a gate's registers lay on both sides of a bank row it put that
+subtree's buffers at a partition's corner, far from their loads. So a clock
+buffer more than 30 um from the centre of its loads is moved there and
+legalized, each gate whose registers come more than 10 ps before the latest
+gate's gets delay buffers at its clock input, and each leaf more than 10 ps
+before the median register gets one between its driver and its registers.
+The partitions' branches are built after that, on the evened tree.
+
 After the tree the port budgets are taken again against the tree's mean
 arrival. Setup is repaired at the slow corner with a 10 ps margin, and hold at
 both corners with a 15 ps margin in the partitions and 10 ps at the top, because
