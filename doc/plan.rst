@@ -440,6 +440,12 @@ to one core period (1,111 ps) with the clock latencies ignored, and their hold
 checks are removed, because both ends are two-flop synchronizers or data held
 stable by the four-phase handshake.
 
+Hold budgets are 0 ps, counted the same way, except the refill's AXI read
+inputs, which take -30 ps. They have no flop at the top, and at FF the top's
+tree and the refill's scale apart: with 0 ps they missed hold at the top by
+11.9 ps, and their hold buffers found no row in the refill's halo (run r10).
+With -30 ps the refill repairs them inside, beside its pins.
+
 Clock trees and routing
 -----------------------
 
