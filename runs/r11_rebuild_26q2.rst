@@ -141,3 +141,9 @@ check either. The next step is to keep the fill bus's flops out of the
 south of the die (a hard blockage there: the AXI ports run straight into the
 refill and need no cell of the top's there), and to judge it at global
 route.
+
+Weakness found by reasoning: the bank pins at 296.8 ps plus the banks' own
+clock paths (167.4 to 252.2 ps in their views) put the banks' flops at 464 to
+549 ps, and the top's leaves reached 495.7 to 570.4 ps after the evening, so
+the flat core-domain skew would read about 106 ps, over the 100 ps limit,
+unless the late leaves of the fill bus come in. The flat check has not run.
