@@ -147,3 +147,8 @@ clock paths (167.4 to 252.2 ps in their views) put the banks' flops at 464 to
 549 ps, and the top's leaves reached 495.7 to 570.4 ps after the evening, so
 the flat core-domain skew would read about 106 ps, over the 100 ps limit,
 unless the late leaves of the fill bus come in. The flat check has not run.
+
+Pictures in ``runs/pictures`` from this run: ``wqu_bank_final.png`` and
+``wqu_refill_final.png`` (routed partitions), ``wqu_place.png`` and
+``wqu_cts.png`` (the top after placement and after its tree; the picture
+shows the floorplan, its cells are not drawn).

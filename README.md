@@ -10,7 +10,7 @@ one top level (`wqu`) with two hardened partitions, `wqu_bank` (placed four
 times) and `wqu_refill` (placed once), with 20 SRAMs, closed in ASAP7 at
 900 MHz (1.111 ns at SS, 0.63 V, 100 C).
 
-![Routed bank partition](runs/pictures/wqu_bank_final.png)
+![Routed bank partition, run r11](runs/pictures/wqu_bank_final.png)
 
 The specification is in `doc/`: the interface document (Aracari-WQU
 interface), the design plan (Aracari-WQU design plan) and the design review
