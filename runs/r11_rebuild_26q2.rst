@@ -132,15 +132,32 @@ repeated for the settings changed after them, which they do not read).
   scan-in wires to those flops, -144 ps) and the flow's own ``test_mode``
   paths (-339 ps, a repeater with 447 ps of wire).
 
+Trial: the south of the die blocked hard
+-----------------------------------------
+
+In a copy of the tree, the south blockage was made hard, with the tap cells
+inside it removed, and the placement and tree stages legalized with the
+top's 100 um reach. The AXI ports run straight into the refill, so the top
+needs no cell there. Placement put no cell of the top's in the south (+11.6 ps
+setup), and the tree came out at +10.6 ps setup and +10.0 ps hold with 4,219
+hold buffers, the top's flops at 489.3 ps mean and its leaves at 446.2 to
+507.7 ps. But the global route's overflow after 15 iterations rose from 351 to
+4,555 (M6 2,078, M3 844, M5 633, M7 592): the cells that had stood beside the
+refill crowd the channel between ``u_bank0`` and ``u_bank1`` and its mouth. Its
+``repair_design`` buffers over the refill then found no site within 100 um
+(``DPL-0036`` on ``wire13271`` and ``wire13279``). The trial is not taken into
+the committed files.
+
 Not done
 --------
 
 The top was not routed in this run: no detailed route, GDS or sign-off run,
 and so no flat timing, clock tree, four-state, Vt share or top scan shift
-check either. The next step is to keep the fill bus's flops out of the
-south of the die (a hard blockage there: the AXI ports run straight into the
-refill and need no cell of the top's there), and to judge it at global
-route.
+check either. Blocking the south moves the problem into the channel, so the
+next step is in the tree and the fill bus's own placement: keep each clock
+leaf on one side of the bank row (split a leaf whose loads lie on both
+sides), or fence the fill bus's request slices into the band next to the
+channel, and judge it at global route.
 
 Weakness found by reasoning: the bank pins at 296.8 ps plus the banks' own
 clock paths (167.4 to 252.2 ps in their views) put the banks' flops at 464 to
