@@ -30,11 +30,11 @@ r08   ``wqu``                      placement     +40.1       0        not run  n
 r08   ``wqu``                      clock tree    \-7.3       \-19.1   +10.0    not run  not run 74,384 core  r08_top_clock_tree.rst
 r09   ``wqu_bank``                 sign-off      +12.3       0        +12.2    0        0       11,664 die   r09_second_pass.rst
 r09   ``wqu_refill``               sign-off      +45.6       0        +9.6     0        0       6,368 die    r09_second_pass.rst
-r09   ``wqu``                      placement     \-0.7       \-0.7     not run  not run  not run 74,384 core  r09_second_pass.rst
+r09   ``wqu``                      placement     \-0.7       \-0.7    not run  not run  not run 74,384 core  r09_second_pass.rst
 r09   ``wqu``                      clock tree    +1.2        0        \-36.6   not run  not run 74,384 core  r09_second_pass.rst
-r09   ``wqu``                      global route  \-           \-        \-       354,963  not run 74,384 core  r09_second_pass.rst
+r09   ``wqu``                      global route  \-          \-       \-       354,963  not run 74,384 core  r09_second_pass.rst
 r10   ``wqu``                      placement     +7.9        0        not run  not run  not run 80,374 core  r10_top_band.rst
-r10   ``wqu``                      clock tree    \-35.8      \-537.4   +7.2     not run  not run 80,374 core  r10_top_band.rst
+r10   ``wqu``                      clock tree    \-35.8      \-537.4  +7.2     not run  not run 80,374 core  r10_top_band.rst
 r11   ``wqu_bank``                 routed        +12.7       0        +12.4    0        0       11,202 core  r11_rebuild_26q2.rst
 r11   ``wqu_bank``                 sign-off      +12.7       0        +12.4    0        0       11,664 die   r11_rebuild_26q2.rst
 r11   ``wqu_refill``               routed        +44.0       0        +12.0    0        0       6,007 core   r11_rebuild_26q2.rst
