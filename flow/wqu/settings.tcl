@@ -16,6 +16,26 @@ set place_density 0.45
 set sparse_cells {}
 set sparse_padding 0
 
+# The global placer put 59 of the fill bus's flops and 140 of its other cells
+# south of the bank row, in the strip between the refill's fill pins and the
+# banks, despite the soft blockage there; the tree then put them on leaves
+# with flops in the band, and one leaf wire took 114 ps at FF once globally
+# routed (run r11). A hard blockage kept there through the tree stage pushed
+# them into the channel and left repair buffers over the refill without a
+# site (run r11 trial). So the south and both channels are closed to the
+# global placer alone, and its cells stay in the band, which the top's cells
+# fill to about 31%; repair and clock buffers may still go there.
+set place_only_blockages {
+  {1.08 1.08 232.2 69.12}
+  {110.16 69.12 122.04 177.12}
+  {110.16 239.76 122.04 347.76}
+}
+# The global placer stops at 10% overflow, and with those blockages alone it
+# still left 132 registers over the banks and south of them, which the
+# legalizer then put in the strip under the bank row (run r12). Every register
+# and clock gate of the top goes to the band before the chains are stitched.
+set register_area {1.08 177.12 232.2 239.76}
+
 # The core's own chains are pins 56 to 67 and hold every core flop of the top
 # (about 6,200); the ring side's chain is pin 68.
 set scan_domains {clk {56 57 58 59 60 61 62 63 64 65 66 67} ring_clk {68}}

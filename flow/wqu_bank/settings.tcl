@@ -20,6 +20,11 @@ set place_density 0.62
 set sparse_cells {u_cursor/*}
 set sparse_padding 2
 
+# No area is closed to the global placer alone, and registers may lie
+# anywhere in the core.
+set place_only_blockages {}
+set register_area {}
+
 # Twelve chains of at most 600 hold every flop of the bank (about 5,400).
 set scan_domains {clk {0 1 2 3 4 5 6 7 8 9 10 11}}
 set scan_chain_limit 600
