@@ -1,7 +1,10 @@
 # Stage 6.3: ECO on the routed database
 # Every input port that fans out to more than one cell gets a buffer of its
 # own next to the pin, so that the block's boundary is a single known load.
-# The placement stage left these few unbuffered.
+# The placement stage left these few unbuffered. A level with
+# routed_timing_eco set then has setup and hold repaired on the extracted
+# parasitics of its routed layout. Only new and changed cells are legalized,
+# and the nets on their pins are routed again.
 source [file dirname [info script]]/common.tcl
 source $root/flow/corners.tcl
 load_database_corners $build/6_2_route.odb
@@ -12,51 +15,200 @@ set_propagated_clock [all_clocks]
 set_layer_parasitics
 global_routing_layers
 
-# The placement stage buffers every input, so this normally finds nothing and
-# keeps the routed database as it is. The router redoes the whole block even
-# for a few new nets, which takes about as long as the first route.
+# Every cell's master, origin and the net on each of its pins
+proc cell_snapshot {} {
+  set cells {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set pins {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        lappend pins [[$iterm getMTerm] getName] [$net getName]
+      }
+    }
+    dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getOrigin] $pins]
+  }
+  return $cells
+}
+
+# Names of the nets on the pins of every cell that is new, changed, moved or
+# gone since the snapshot, before and after
+proc eco_nets {before} {
+  set after [cell_snapshot]
+  set nets {}
+  dict for {name now} $after {
+    if {![dict exists $before $name]} {
+      lappend nets {*}[dict values [lindex $now 2]]
+    } elseif {[dict get $before $name] ne $now} {
+      lappend nets {*}[dict values [lindex $now 2]] {*}[dict values [lindex [dict get $before $name] 2]]
+    }
+  }
+  dict for {name was} $before {
+    if {![dict exists $after $name]} {
+      lappend nets {*}[dict values [lindex $was 2]]
+    }
+  }
+  return [lsort -unique $nets]
+}
+
+# Only cells that are new or changed since the snapshot move: the others are
+# locked while the legalizer runs, so that no routed wire is left off its pins.
+proc legalize_changed {before} {
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name]
+        && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  legalize
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+}
+
+# A register on a leaf whose driver lies more than clock_sink_reach um away
+# moves to the nearest leaf driver within that reach that hangs from the same
+# clock gate (or the same port). The leaves are evened out to the median
+# register's arrival (cts.tcl), so any near leaf clocks it within their
+# tolerance.
+# The clock gate or port that a clock net hangs from, through buffers
+proc clock_source {net} {
+  while {1} {
+    set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
+    if {[llength $driver] != 1} {
+      return [get_full_name $net]
+    }
+    set inst [$driver instance]
+    if {![string match BUF* [get_property $inst ref_name]]} {
+      return [get_full_name $inst]
+    }
+    set net [get_nets -of_objects [get_pins -of_objects $inst -filter "direction==input"]]
+  }
+}
+
+proc rehang_far_clock_sinks {reach} {
+  set reach_dbu [expr {round($reach * [[ord::get_db_block] getDbUnitsPerMicron])}]
+  set drivers {}
+  foreach net [lsort -unique [get_nets -of_objects [all_registers -clock_pins]]] {
+    set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
+    if {[llength $driver] != 1} continue
+    # The partitions' timing views count as registers: their branches are
+    # no leaves.
+    set macro 0
+    foreach iterm [[sta::sta_to_db_net $net] getITerms] {
+      if {[[[$iterm getInst] getMaster] isBlock]} {
+        set macro 1
+      }
+    }
+    if {$macro} continue
+    lassign [[sta::sta_to_db_pin $driver] getAvgXY] - x y
+    dict set drivers [get_full_name $net] [list $x $y [sta::sta_to_db_net $net] [clock_source $net]]
+  }
+  set moved 0
+  foreach sink [all_registers -clock_pins] {
+    set net [get_nets -of_objects $sink]
+    set name [get_full_name $net]
+    if {![dict exists $drivers $name]} continue
+    set iterm [sta::sta_to_db_pin $sink]
+    lassign [$iterm getAvgXY] - sx sy
+    lassign [dict get $drivers $name] dx dy - source
+    if {abs($sx - $dx) + abs($sy - $dy) <= $reach_dbu} continue
+    set best {}
+    set best_distance $reach_dbu
+    dict for {other at} $drivers {
+      lassign $at ox oy - other_source
+      set distance [expr {abs($sx - $ox) + abs($sy - $oy)}]
+      if {$other ne $name && $other_source eq $source && $distance < $best_distance} {
+        set best $other
+        set best_distance $distance
+      }
+    }
+    if {$best eq ""} continue
+    $iterm disconnect
+    $iterm connect [lindex [dict get $drivers $best] 2]
+    puts "eco: [get_full_name $sink] from $name to $best"
+    incr moved
+  }
+  puts "eco: $moved far clock sinks moved to a nearer leaf"
+}
+
+set before [cell_snapshot]
+
+if {$routed_timing_eco} {
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $build/6_2_route.spef
+}
+global_route -start_incremental
+
+# The placement stage buffers every input, so this normally finds nothing.
 # ECO_PORT_BUFFERS=0 skips the search.
 if {[info exists ::env(ECO_PORT_BUFFERS)] && !$::env(ECO_PORT_BUFFERS)} {
   puts "eco: port buffers left out"
-  save 6_3_eco
-  exit
+} else {
+  set buffered [buffer_fanout_inputs]
+  puts "eco: [llength $buffered] input ports buffered: $buffered"
 }
 
-global_route -start_incremental
+# Repair reads the extracted parasitics of the routed nets. The nets that it
+# changes have none until they are routed again, and are timed by wire load
+# models meanwhile (EST-0027), so the margins are taken on the unchanged
+# wires only. An estimate_parasitics call before or after the SPEF stops the
+# repair (EST-0104 or, with the global route's source, RSZ-0074 on a net
+# whose guides no longer match its pins; run r12).
+if {$routed_timing_eco} {
+  foreach corner {slow fast} {
+    read_spef -corner $corner $build/6_2_route.spef
+  }
+  report_worst_slack -max -digits 1
+  report_worst_slack -min -digits 1
+}
+if {[info exists clock_sink_reach]} {
+  rehang_far_clock_sinks $clock_sink_reach
+}
+if {$routed_timing_eco} {
+  repair_design -slew_margin 10 -cap_margin 10
+  repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_passes 100
+  repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10
+  report_worst_slack -max -digits 1
+  report_worst_slack -min -digits 1
+}
 
-set buffered [buffer_fanout_inputs]
-puts "eco: [llength $buffered] input ports buffered: $buffered"
-if {![llength $buffered]} {
+set nets [eco_nets $before]
+set route_report $build/reports/route_drc.rpt
+set eco_report $build/reports/eco_drc.rpt
+if {![llength $nets]} {
+  puts "eco: no cell changed"
   global_route -end_incremental
+  file copy -force $route_report $eco_report
   save 6_3_eco
   exit
 }
+legalize_changed $before
+set nets [eco_nets $before]
 
-# Only the new buffers move: the routed cells are locked while they are
-# legalized, so no existing wire is left off its pins.
+# Nets that the router left with a violation are routed again as well.
+if {[file exists $route_report]} {
+  foreach {- name} [regexp -all -inline {net:(\S+)} [exec cat $route_report]] {
+    lappend nets $name
+  }
+  set nets [lsort -unique $nets]
+}
 set block [ord::get_db_block]
-set locked {}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED" && ![string match port_buffer_* [$inst getName]]} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
+set rerouted 0
+foreach name $nets {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr rerouted
   }
 }
-legalize
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-foreach name $buffered {
-  set label [string map {[ _ ] _} $name]
-  foreach net [list [$block findNet $name] [$block findNet ${label}_buffered]] {
-    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-}
+puts "eco: [llength $nets] nets on changed cells, $rerouted of them routed again"
 global_route -end_incremental -congestion_report_file $build/reports/eco_congestion.rpt
 detailed_routing_layers
-detailed_route -output_drc $build/reports/route_drc.rpt -droute_end_iter 64 -verbose 1
+detailed_route -output_drc $eco_report -droute_end_iter 64 -verbose 1
 check_placement -verbose
 global_connect
 check_supplies

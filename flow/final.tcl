@@ -14,11 +14,11 @@ global_connect
 check_supplies
 
 # Routing result
-set drc_count 0
-set drc_report $build/reports/route_drc.rpt
-if {[file exists $drc_report]} {
-  set drc_count [regexp -all -line {^violation type} [exec cat $drc_report]]
+set drc_report $build/reports/eco_drc.rpt
+if {![file exists $drc_report]} {
+  error "no $drc_report from the ECO stage"
 }
+set drc_count [regexp -all -line {^violation type} [exec cat $drc_report]]
 puts "final: $drc_count routing violations left"
 
 # Extraction drops the router's patches, so the database and DEF are

@@ -74,6 +74,14 @@ set clock_leaf_tolerance 10
 set macro_clock_names {}
 set setup_margin 10
 set hold_margin 10
+# Routed and extracted, the top lost 77 ps of setup against its global route
+# (+3.4 to -73.9 ps), on long wires in the band behind weak drivers, and 477
+# pins broke the slew limit (run r12). The ECO stage can repair them on the
+# extracted parasitics of the routed layout, and move registers far from
+# their leaf's driver to a nearer leaf (clock_sink_reach, in um), but its
+# incremental detailed route of the changed nets did not converge (run r12),
+# so both stay off.
+set routed_timing_eco 0
 
 # Global route
 # Global routing only: M8 is opened with no capacity so that M7 over the

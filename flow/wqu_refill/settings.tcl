@@ -39,6 +39,8 @@ set clock_obstruction_aware 0
 set macro_clock_names {clk}
 set setup_margin 10
 set hold_margin 15
+# Routed timing closed without an ECO (run r11).
+set routed_timing_eco 0
 
 # Global route
 set clock_ndr_trunk_only 0
