@@ -105,11 +105,15 @@ second reading of the plan and the requirements, in which nothing was run.
        pins now hang on a branch of their own, clocked earlier than the top's
        flops by the middle of each routed view's clock tree path. Where a
        branch cannot reach its pin that early, the top's own tree is delayed
-       at its root. Top flops 506.3 ps mean, bank pins 295.4 to 296.8 ps
-       against 296.5 ps and the refill's 280.3 against 289.0 ps, at
-       placement parasitics on the routed partitions' views (run r11).
-     - flat skew script (``check-clock-tree``), which needs every level's
-       final netlist and has not run yet
+       at its root. In run r12 the top's flops are at 466.9 ps mean after the
+       tree, the bank pins at 258.1 to 259.4 ps against 257.1 ps and the
+       refill's at 243.8 against 249.6 ps.
+     - flat skew script (``check-clock-tree``, run r12): every flop and SRAM
+       clock pin of ``clk`` at 429.4 to 530.0 ps, skew 100.7 ps against the
+       100 ps limit. The top's flops (429.7 to 500.7 ps) lie inside the
+       banks' (430.0 to 516.2 ps), so the top's leaves are balanced to the
+       partitions; the miss is the refill's own spread (100.7 ps between two
+       of its SRAMs), which is open in the pending list
    * - F12
      - An AXI output from a refill register clocked at 400 ps seemed to reach its
        pin 14 ps before the 550 ps budget, counting from the block pin.
@@ -118,7 +122,10 @@ second reading of the plan and the requirements, in which nothing was run.
        registers, to which the neighbours' trees are balanced.
      - AXI port budgets in the refill's sign-off run (run r06: sdc and slack
        passed, with the budgets counted from the mean arrival of the routed
-       tree); the top's run has not been made yet
+       tree) and at the routed top (run r12): its sign-off run passed sdc and
+       port skew (25.9 ps), and its AXI paths have +191.4 ps setup and +51.8
+       ps hold on the read inputs and +336.5 and +112.4 ps on the address
+       outputs at SS, with hold at least +19.1 ps at FF
    * - R1
      - Depth 8, empty. Publish 2, claim 2, publish 6. Line 0 is requested with
        C = 2 and returns with all four slots valid. Claim 2 takes 2 and 3, and

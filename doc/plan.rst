@@ -351,6 +351,19 @@ band's height. Routing needs more: at 36 um the band's horizontal gcells were
 asked for about 24 tracks against 20 to 22, and the rest spilled over the
 banks (run r09). The band now takes the height that a 1.5:1 outline leaves.
 
+The top's logic belongs in the band; the channels between the banks and the
+strip south of the bank row carry its wires to the refill and the north pins.
+The refill's fill pins lie on its north edge, in the 10.8 um strip under the
+bank row, so the global placer pulls the fill bus's register slices there:
+soft blockages over the strip and the channels did not keep 59 of its flops
+out, and the tree then put them on leaves with flops in the band (run r11).
+Those areas are closed to the global placer alone, by hard blockages that it
+sees and the later stages don't, so that repair and clock buffers may still
+use them; and since the placer stops at 10% overflow, the registers and clock
+gates that it still leaves outside the band (132 in run r12) go to the band's
+nearest edge before the chains are stitched. Every register of the top then
+lies in the band (run r12), where its cells take about a third of the area.
+
 The first synthesis gave the sizes below (cells of the ASAP7 netlist; area in
 um2 of cells and macros). At 0.36 um2 a scan flop the first cut of the plan was
 close for the bank's logic, but the bank has about 5,400 flops rather than
@@ -498,6 +511,17 @@ alone, and the bank's 10 ps margin was used up by extraction (run r07). Scan pat
 in the same pass, since the flow leaves ``scan_en`` free. Most hold buffers sit
 on the chains, which are stitched by location and so join flops of different
 leaf clusters.
+
+Extracted, the routed top loses setup against its global route, on long
+wires in the band behind weak drivers (77 ps in run r12, with 477 pins over
+the slew limit), so it needs an ECO on the routed database. The ECO stage can
+extract the routed layout, repair slew, setup and hold on those parasitics,
+move a register more than 40 um from its leaf's driver to the nearest leaf of
+the same clock gate, legalize only the new and changed cells, and route again
+only the nets on their pins. Its repair reached +10.3 ps setup and +10.0 ps
+hold, but the detailed route of the 2,373 changed nets did not converge (run
+r12), so it is off and the top's routed timing is open. The partitions
+closed without it.
 
 Partitions route on M2 to M6 and the top on M2 to M7, with M8 and M9 used for
 power only. The kit's technology LEF carries no antenna rules, so antenna

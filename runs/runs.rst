@@ -42,6 +42,11 @@ r11   ``wqu_refill``               sign-off      +50.3       0        +10.9    0
 r11   ``wqu``                      placement     +24.9       0        not run  not run  not run 80,374 core  r11_rebuild_26q2.rst
 r11   ``wqu``                      clock tree    +3.6        0        +10.0    not run  not run 80,374 core  r11_rebuild_26q2.rst
 r11   ``wqu``                      global route  \-          \-       \-169.8  351      not run 80,374 core  r11_rebuild_26q2.rst
+r12   ``wqu``                      placement     +24.9       0        +20.6    not run  not run 80,374 core  r12_top_band_registers.rst
+r12   ``wqu``                      clock tree    +6.8        0        +10.0    not run  not run 80,374 core  r12_top_band_registers.rst
+r12   ``wqu``                      global route  +3.4        0        +3.5     218      not run 80,374 core  r12_top_band_registers.rst
+r12   ``wqu``                      routed        \-73.9      \-1,412  \-1.1    0        3       80,374 core  r12_top_band_registers.rst
+r12   ``wqu``                      sign-off      \-73.9      \-1,412  \-2.4    0        3       81,629 die   r12_top_band_registers.rst
 ===== ============================ ============= =========== ======== ======== ======== ======= ============ ===========================
 
 The top's synthesis area includes the five partitions as macros. The top's

@@ -19,25 +19,36 @@ table (Aracari-WQU design review). Run records and the runs table are in
 
 ## Status
 
-First full pass, third round. The machine's OpenROAD is now 26Q2, and every
-level was rebuilt from the committed files (run r11). Both partitions are
-signed off again: `signoff run` gives SIGNOFF PASS for `wqu_bank` and
-`wqu_refill` (run r11). The refill keeps 30 ps of its AXI inputs' hold
-budget for the top's tree, so that their hold buffers go inside it. The top's
-tree stage now moves clock buffers that the tree builder left far from their
-loads and evens out clock gates and leaves with delay buffers: after the tree
-the top is at +3.6 ps setup and +10.0 ps hold (run r11). Open, each listed
-in `signoff/pending` or below with its run:
+First full pass, fourth round. Every level has reached GDS and a full
+`signoff run` (run r12). Both partitions are signed off: `signoff run` gives
+SIGNOFF PASS for `wqu_bank` and `wqu_refill` (run r11, on the same RTL and
+GDS). The top is routed and its sign-off run gives SIGNOFF FAIL (run r12).
+Its registers are kept in the band by the placement stage, which took its
+global route to 218 overflow with setup +3.4 ps and hold +3.5 ps, but once
+extracted it misses setup by 73.9 ps. Open, each listed in `signoff/pending`
+with its run:
 
-* the top's global route: 351 overflow after 15 iterations, and hold at FF
-  at -169.8 ps on its parasitics, from fill bus flops placed south of the
-  bank row beside the refill, which share clock leaves with flops in the
-  band (run r11);
-* the top's detailed route, GDS and sign-off run;
-* the flat timing, clock tree, four-state and Vt share checks, and the top's
-  scan chains, which need the top's final netlist.
+* the top's routed timing: setup -73.9 ps, hold -2.4 ps, 477 pins over the
+  slew limit and 9 clock pins over the clock slew limit. The ECO stage that
+  repairs them on the routed database is written, but its incremental
+  detailed route did not converge, so it is off;
+* the top's static IR drop: 5.63% on VDD and 7.85% on VSS against 2%, worst
+  inside the refill;
+* three router spacing markers at `u_bank1`'s edge by the channel;
+* flat timing (func mode: setup -205.3 ps on scan inputs that cross the die
+  into the refill, hold -1.5 ps) and flat clock skew (100.7 ps against 100,
+  from the refill's own tree).
 
-RTL freeze is not declared: the top has not been through its route.
+The scan shift, four-state, Vt share and utilization checks pass on the
+final netlists (run r12). The ring station's crossings had no entry in the
+top's configuration in that run; they are listed now, and `signoff run
+--only crossings` passes.
+
+RTL freeze is not declared: the top's routed timing and the flat timing
+misses are open, and it is not yet known whether their fixes stay out of the
+RTL. The scan inputs that miss enter the top at its north edge and the
+refill's chains at its south; their pins or their budgets are the first
+candidates.
 
 ## Targets and results
 
@@ -63,8 +74,17 @@ RTL freeze is not declared: the top has not been through its route.
 | partition clock latency at SS (mean) | feeds the top's budget | bank 230.8 ps, refill 255.4 ps | r11 |
 | cells, whole block | about 113,000 planned | 173,182 at synthesis (planned size corrected) | r01 |
 | outline at 52% partition utilization | to be derived | 236.52 x 328.32 um (77,654 um2) | r02, plan |
-| scan shift, partition chains | every chain | 20 of 20 pass on the first-pass netlists; not run on r09's | r07 |
-| flat timing, insertion delay, skew, four-state, Vt share | see the specification | not run (no top layout) | r09 |
+| sign-off verdict, `wqu` | SIGNOFF PASS | FAIL: crossings (since listed), electrical, slack, ir, clocks, routing | r12 |
+| sign-off setup / hold slack, `wqu`, every corner and mode | at least 0 | -73.9 / -2.4 ps | r12 |
+| top global route: overflow, setup / hold | 0 overflow, timing nearly met | 218; +3.4 / +3.5 ps | r12 |
+| static IR drop, `wqu` | at most 2% | 5.63% VDD, 7.85% VSS | r12 |
+| DRC (router), `wqu` | clean | 3 spacing markers | r12 |
+| power on the workload, `wqu` | recorded | 173.5 mW, 168.3 of it in the partitions | r12 |
+| scan shift, every chain on the final netlists | every chain | 89 of 89 | r12 |
+| four-state reset simulation | no unknown control output | 22 of 22 known | r12 |
+| SLVT share, whole block | at most 32% | 13.1% | r12 |
+| flat timing, func / shift | at least 0 | func: setup -205.3 ps at SS, hold -1.5 ps at FF; shift: +432.9 / +5.4 ps | r12 |
+| clock insertion delay / core-domain skew, flat | at most 600 / 100 ps | 530.0 / 100.7 ps | r12 |
 
 ## Tools
 
