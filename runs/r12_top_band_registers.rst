@@ -133,6 +133,17 @@ it in the partitions), the top's own clock latency 426.5 ps and skew 63.0
 ps, port skew 25.9 ps, 34,487 placed cells of the top and 158,978 over all
 levels.
 
+With the crossings listed, the pending rows written and ``--record``, the
+run was made again on the same layout (``signoff run signoff/wqu.toml -j 12
+--record --out build/signoff/wqu``, 36 minutes, drc 1,969 s)::
+
+    SIGNOFF OPEN wqu (not signed off): 24 passed; open: routing, ir, slack,
+      clocks, electrical; not applicable: frozen, antenna, rebuilt, faults,
+      record
+
+Its figures are in ``runs/signoff.csv`` (setup -73.9 ps, hold -2.4 ps,
+173.5 mW, 790,363 um of wire).
+
 AXI port budgets at the top (design review F12), timed on the same layout and
 SPEF with the function SDC, one corner a session: the read inputs into the
 refill have +191.4 ps setup and +51.8 ps hold at SS, +349.8 and +19.1 ps at
