@@ -75,13 +75,13 @@ candidates.
 | routing violations, bank / refill | 0 | 0 / 0 | r11 |
 | partition utilization after routing | at most 70% | bank 63.0%, refill 61.1% | r11 |
 | partition clock latency at SS (mean) | feeds the top's budget | bank 230.8 ps, refill 255.4 ps | r11 |
-| cells, whole block | about 113,000 planned | 173,182 at synthesis (planned size corrected) | r01 |
-| outline at 52% partition utilization | to be derived | 236.52 x 328.32 um (77,654 um2) | r02, plan |
+| cells, whole block | about 113,000 planned | 173,182 at synthesis (planned size corrected); 158,978 over all levels in the sign-off run | r01, r12 |
+| outline at 52% partition utilization | to be derived | 233.28 x 349.92 um (81,629 um2), derived in the design plan (Floorplan) | r10, plan |
 | sign-off verdict, `wqu` | SIGNOFF PASS | OPEN: routing, ir, slack, clocks, electrical (each pending) | r12 |
 | sign-off setup / hold slack, `wqu`, every corner and mode | at least 0 | -73.9 / -2.4 ps | r12 |
 | top global route: overflow, setup / hold | 0 overflow, timing nearly met | 218; +3.4 / +3.5 ps | r12 |
 | static IR drop, `wqu` | at most 2% | 5.63% VDD, 7.85% VSS | r12 |
-| DRC (router), `wqu` | clean | 3 spacing markers | r12 |
+| DRC and LVS, `wqu` | clean | drc and LVS passed (drc on 168 of the die's 840 windows); the router left 3 spacing markers | r12 |
 | power on the workload, `wqu` | recorded | 173.5 mW, 168.3 of it in the partitions | r12 |
 | scan shift, every chain on the final netlists | every chain | 89 of 89 | r12 |
 | four-state reset simulation | no unknown control output | 22 of 22 known | r12 |
