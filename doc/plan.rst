@@ -418,6 +418,16 @@ with extra padding, which keeps its region at a lower density for the b0 ECO.
 Partitions route on M1 to M6 with straps on M5 and M6, which are their supply
 pins. The top routes to M7, adds M7 straps, and uses M8 and M9 for power only.
 
+The top's grid has rails on M1 and M2 in its rows, M5 and M6 straps on a
+5.4 um pitch over them that end 1.08 um from each partition (half the
+placement halo, so that they still cross the last row's rail), M7 straps on
+10.8 um across everything, which reach the partitions' M6 straps, M8 on
+21.6 um and M9 on 10.8 um. The bumps are on a 50 um pitch for each of VDD and
+VSS, VSS offset by half a pitch, each a 16 um pad that feeds the M9 straps of
+its net beneath it: at 10.8 um every pad covers at least one. With M9 and the
+core straps at 21.6 um and 2.16 um (run r12), half of the VSS pads lay over no
+VSS strap, and the rail beside each partition had no vias.
+
 Budgets
 -------
 

@@ -13,7 +13,10 @@ add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offse
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 1.0
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 2.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 2.0
+# Each bump is a 16 um pad, and feeds only the straps of its net beneath it:
+# at a 21.6 um pitch half of the VSS bumps lay over no VSS strap (run r12).
+# At 10.8 um every pad covers at least one strap of its net.
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 2.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
@@ -24,7 +27,11 @@ add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # The partitions' supply pins are their M6 straps.
-define_pdn_grid -name partitions -macro -cells $partitions -halo [lrepeat 4 $macro_halo]
+# The core straps stop at this halo around each partition. At the placement
+# halo (2.16 um) they ended on the rail of the rows beside a partition and
+# dropped its vias, so that rail was fed only from the channels: the band's
+# top row read 30 mV on VSS (run r12). At half of it they cross that rail.
+define_pdn_grid -name partitions -macro -cells $partitions -halo [lrepeat 4 [expr {$macro_halo / 2}]]
 add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch 0.078
 
 pdngen
