@@ -332,3 +332,69 @@ proc buffer_fanout_inputs {} {
   }
   return $buffered
 }
+
+# A register on a leaf whose driver lies more than reach um away
+# moves to the nearest leaf driver within that reach that hangs from the same
+# clock gate (or the same port). The leaves are evened out to the median
+# register's arrival (cts.tcl), so any near leaf clocks it within their
+# tolerance.
+# The clock gate or port that a clock net hangs from, through buffers
+proc clock_source {net} {
+  while {1} {
+    set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
+    if {[llength $driver] != 1} {
+      return [get_full_name $net]
+    }
+    set inst [$driver instance]
+    if {![string match BUF* [get_property $inst ref_name]]} {
+      return [get_full_name $inst]
+    }
+    set net [get_nets -of_objects [get_pins -of_objects $inst -filter "direction==input"]]
+  }
+}
+
+proc rehang_far_clock_sinks {reach} {
+  set reach_dbu [expr {round($reach * [[ord::get_db_block] getDbUnitsPerMicron])}]
+  set drivers {}
+  foreach net [lsort -unique [get_nets -of_objects [all_registers -clock_pins]]] {
+    set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
+    if {[llength $driver] != 1} continue
+    # The partitions' timing views count as registers: their branches are
+    # no leaves.
+    set macro 0
+    foreach iterm [[sta::sta_to_db_net $net] getITerms] {
+      if {[[[$iterm getInst] getMaster] isBlock]} {
+        set macro 1
+      }
+    }
+    if {$macro} continue
+    lassign [[sta::sta_to_db_pin $driver] getAvgXY] - x y
+    dict set drivers [get_full_name $net] [list $x $y [sta::sta_to_db_net $net] [clock_source $net]]
+  }
+  set moved 0
+  foreach sink [all_registers -clock_pins] {
+    set net [get_nets -of_objects $sink]
+    set name [get_full_name $net]
+    if {![dict exists $drivers $name]} continue
+    set iterm [sta::sta_to_db_pin $sink]
+    lassign [$iterm getAvgXY] - sx sy
+    lassign [dict get $drivers $name] dx dy - source
+    if {abs($sx - $dx) + abs($sy - $dy) <= $reach_dbu} continue
+    set best {}
+    set best_distance $reach_dbu
+    dict for {other at} $drivers {
+      lassign $at ox oy - other_source
+      set distance [expr {abs($sx - $ox) + abs($sy - $oy)}]
+      if {$other ne $name && $other_source eq $source && $distance < $best_distance} {
+        set best $other
+        set best_distance $distance
+      }
+    }
+    if {$best eq ""} continue
+    $iterm disconnect
+    $iterm connect [lindex [dict get $drivers $best] 2]
+    puts "clock sinks: [get_full_name $sink] from $name to $best"
+    incr moved
+  }
+  puts "clock sinks: $moved far clock sinks moved to a nearer leaf"
+}

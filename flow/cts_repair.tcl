@@ -11,6 +11,13 @@ set_layer_parasitics
 set_routing_layers -signal $min_layer-$max_layer -clock $clock_min_layer-$max_layer
 estimate_parasitics -placement
 
+# A level with clock_sink_reach (um) moves registers that lie further than
+# that from their leaf's driver to a nearer leaf of the same clock gate.
+if {[info exists clock_sink_reach]} {
+  rehang_far_clock_sinks $clock_sink_reach
+  estimate_parasitics -placement
+}
+
 set_max_fanout 32 [current_design]
 repair_design
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_passes 100

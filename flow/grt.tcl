@@ -70,10 +70,21 @@ global_route -congestion_report_file $build/reports/grt_congestion.rpt -congesti
 estimate_parasitics -global_routing
 
 set_max_fanout 32 [current_design]
-repair_design
-global_route -start_incremental
-legalize
-global_route -end_incremental -congestion_report_file $build/reports/grt_congestion_repair.rpt {*}$grt_extra
+# A level with global_route_design_rounds above 1 repairs slew and load again
+# on the incremental route of the buffers that the round before it added.
+set design_rounds 1
+if {[info exists global_route_design_rounds]} {
+  set design_rounds $global_route_design_rounds
+}
+for {set round 1} {$round <= $design_rounds} {incr round} {
+  if {$round > 1} {
+    estimate_parasitics -global_routing
+  }
+  repair_design
+  global_route -start_incremental
+  legalize
+  global_route -end_incremental -congestion_report_file $build/reports/grt_congestion_repair.rpt {*}$grt_extra
+}
 
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_passes 50

@@ -72,16 +72,30 @@ set clock_buffer_reach 30
 set clock_group_tolerance 10
 set clock_leaf_tolerance 10
 set macro_clock_names {}
-set setup_margin 10
-set hold_margin 10
+# Routed and extracted, the top lost 77 ps of setup against its global route
+# (run r12); part of that came from unbuffered wires into the partitions'
+# pins (driver.sdc), and the margin covers the rest of the estimate's error.
+set setup_margin 30
+# Flat timing at FF found a bank's response register into a lane register
+# 11.5 ps worse than the top had it through the bank's view, at -1.5 ps
+# against the top's 10 ps margin (run r12).
+set hold_margin 16
 # Routed and extracted, the top lost 77 ps of setup against its global route
 # (+3.4 to -73.9 ps), on long wires in the band behind weak drivers, and 477
 # pins broke the slew limit (run r12). The ECO stage can repair them on the
 # extracted parasitics of the routed layout, and move registers far from
-# their leaf's driver to a nearer leaf (clock_sink_reach, in um), but its
+# their leaf's driver to a nearer leaf (eco_clock_sink_reach, in um), but its
 # incremental detailed route of the changed nets did not converge (run r12),
 # so both stay off.
 set routed_timing_eco 0
+# The tree left a register 89 um from its leaf's driver, and its clock pin
+# broke the slew limit after routing (run r12). Before the repair that follows
+# the tree, such registers move to the nearest leaf of the same clock gate.
+set clock_sink_reach 40
+# repair_design's buffers on nets over the partitions are legalized up to
+# 110 um from where it put them (run r12), and their wires then break the slew
+# limit: the global route stage repairs again after its incremental route.
+set global_route_design_rounds 2
 
 # Global route
 # Global routing only: M8 is opened with no capacity so that M7 over the
