@@ -16,6 +16,7 @@ help:
 -include model/model.mk
 -include checks/sim/sim.mk
 -include checks/sta/sta.mk
+-include checks/ir/ir.mk
 
 # Function: lock, design.json and the testbench at every level
 check-function:
@@ -45,7 +46,7 @@ check-early: bank-gpl refill-gpl top-synth bank-early-abstract refill-early-abst
 # Floorplan and scan targets on the placed bank, and the check's bad input
 check-floorplan: bank-check floorplan-check-bad
 
-test: check-function check-coverage check-mutants check-flow check-early check-floorplan
+test: check-function check-coverage check-mutants check-flow check-early check-floorplan check-ir-top-bad
 
 # Every level to GDS, then a full sign-off run of each, partitions first
 signoff: handoff
