@@ -78,8 +78,11 @@ set macro_clock_names {}
 set setup_margin 30
 # Flat timing at FF found a bank's response register into a lane register
 # 11.5 ps worse than the top had it through the bank's view, at -1.5 ps
-# against the top's 10 ps margin (run r12).
-set hold_margin 16
+# against the top's 10 ps margin (run r12). A margin of 16 ps took 5,278 hold
+# buffers after the tree against 3,565, and the global route then overflowed
+# 568 gcells against 218 and missed hold by 55 ps on detoured clock trunks
+# (first attempt of run r13), so the margin stays at 10 ps.
+set hold_margin 10
 # Routed and extracted, the top lost 77 ps of setup against its global route
 # (+3.4 to -73.9 ps), on long wires in the band behind weak drivers, and 477
 # pins broke the slew limit (run r12). The ECO stage can repair them on the
