@@ -47,6 +47,9 @@ r12   ``wqu``                      clock tree    +6.8        0        +10.0    n
 r12   ``wqu``                      global route  +3.4        0        +3.5     218      not run 80,374 core  r12_top_band_registers.rst
 r12   ``wqu``                      routed        \-73.9      \-1,412  \-1.1    0        3       80,374 core  r12_top_band_registers.rst
 r12   ``wqu``                      sign-off      \-73.9      \-1,412  \-2.4    0        3       81,629 die   r12_top_band_registers.rst
+r13   ``wqu``                      placement     +34.1       0        +20.8    not run  not run 80,374 core  r13_top_grid_and_slew.rst
+r13   ``wqu``                      clock tree    +16.9       0        +16.0    not run  not run 80,374 core  r13_top_grid_and_slew.rst
+r13   ``wqu``                      global route  \-102.0     \-1,321  \-55.3   568      not run 80,374 core  r13_top_grid_and_slew.rst
 ===== ============================ ============= =========== ======== ======== ======== ======= ============ ===========================
 
 The top's synthesis area includes the five partitions as macros. The top's

@@ -19,39 +19,41 @@ table (Aracari-WQU design review). Run records and the runs table are in
 
 ## Status
 
-First full pass, fourth round. Every level has reached GDS and a full
+First full pass, fifth round. Every level has reached GDS and a full
 `signoff run` (run r12). Both partitions are signed off: `signoff run` gives
 SIGNOFF PASS for `wqu_bank` and `wqu_refill` (run r11, on the same RTL and
 GDS). The top is routed, and its sign-off run gives SIGNOFF OPEN (run r12):
 24 checks pass, and routing, ir, slack, clocks and electrical are open, each
-with its rows in `signoff/pending`. The top's registers are now kept in the
-band by the placement stage, which took its global route to 218 overflow with setup +3.4 ps and hold +3.5 ps, but once
-extracted it misses setup by 73.9 ps. Open, each listed in `signoff/pending`
-with its run:
+with its rows in `signoff/pending`. Open, each with its run:
 
 * the top's routed timing: setup -73.9 ps, hold -2.4 ps, 477 pins over the
-  slew limit and 9 clock pins over the clock slew limit. The ECO stage that
-  repairs them on the routed database is written, but its incremental
-  detailed route did not converge, so it is off;
-* the top's static IR drop: 5.63% on VDD and 7.85% on VSS against 2%, worst
-  at the partitions' own nodes (the analysis seems to draw each partition's
-  current at one node; not yet confirmed), but the top's own cells also
-  reach 4.32% on VSS at the band's west end;
-* three router spacing markers at `u_bank1`'s edge by the channel;
-* flat timing (func mode: setup -205.3 ps on scan inputs that cross the die
-  into the refill, hold -1.5 ps) and flat clock skew (100.7 ps against 100,
-  from the refill's own tree).
+  slew limit and 9 clock pins over the clock slew limit (run r12);
+* the top's static IR drop: 5.63% on VDD and 7.85% on VSS against 2% (run
+  r12). The worst nodes are the partitions' own terminals, where the solver
+  draws each partition's current at the centres of its supply pins; the
+  top's own cells, judged alone by `make check-ir-top`, reach 1.88% on VDD
+  and 4.32% on VSS, along a rail that the grid did not reach;
+* three router spacing markers at `u_bank1`'s edge by the channel (run r12);
+* flat timing (func mode: setup -205.3 ps on a scan input into the refill
+  whose pin saw 918 ps of slew; hold -1.5 ps) and flat clock skew (100.7 ps
+  against 100, from the refill's own tree), run r12.
+
+Run r13 mends the top's grid (core straps that cross the rail beside each
+partition, M9 under every bump), puts the slew limit on every pin of the top
+(the partitions' views carry none), repairs slew again after the global
+route's incremental route, and moves registers far from their clock leaf
+before the tree's repair. Its first attempt, with a 16 ps hold margin, stopped
+at global route (568 overflow, setup -102.0 ps, hold -55.3 ps); a second,
+with the margin back at 10 ps, is not routed yet. None of these changes has
+been judged by signoff on a routed top.
 
 The scan shift, four-state, Vt share and utilization checks pass on the
-final netlists (run r12). The first sign-off run of the routed top also
-failed crossings, since the ring station's handshake had no entry in the
-top's configuration; it is listed now, and the second run passes it.
+final netlists (run r12).
 
 RTL freeze is not declared: the top's routed timing and the flat timing
-misses are open, and it is not yet known whether their fixes stay out of the
-RTL. The scan inputs that miss enter the top at its north edge and the
-refill's chains at its south; their pins or their budgets are the first
-candidates.
+misses are open. Their causes so far lie in the layout and constraints (weak
+drivers on long wires, the missing slew limit at the partitions' pins, the
+refill's tree), not in the RTL.
 
 ## Targets and results
 
@@ -81,6 +83,8 @@ candidates.
 | sign-off setup / hold slack, `wqu`, every corner and mode | at least 0 | -73.9 / -2.4 ps | r12 |
 | top global route: overflow, setup / hold | 0 overflow, timing nearly met | 218; +3.4 / +3.5 ps | r12 |
 | static IR drop, `wqu` | at most 2% | 5.63% VDD, 7.85% VSS | r12 |
+| static IR drop over the top's own cells (`make check-ir-top`) | at most 2% | 1.88% VDD, 4.32% VSS | r12 |
+| top global route after the grid and slew changes, hold margin 16 ps | 0 overflow, timing nearly met | 568; -102.0 / -55.3 ps (stopped before detailed routing) | r13 |
 | DRC and LVS, `wqu` | clean | drc and LVS passed (drc on 168 of the die's 840 windows); the router left 3 spacing markers | r12 |
 | power on the workload, `wqu` | recorded | 173.5 mW, 168.3 of it in the partitions | r12 |
 | scan shift, every chain on the final netlists | every chain | 89 of 89 | r12 |
@@ -105,7 +109,8 @@ It runs `signoff run --only lock,design,bench` and `--only coverage` on every
 level, the mutants on the top, the flow through global placement of `wqu_bank` with the checks that
 stop it (an unconstrained endpoint, a constraint that matches nothing, an
 illegal macro, an unconnected supply) and their bad-input cases, `signoff run
---early` on every level, and the floorplan check with its bad-input case. CI
+--early` on every level, the floorplan check with its bad-input case, and the
+top's own IR check on its bad input. CI
 runs it through `.ci/run`.
 
 ## Other targets
@@ -119,6 +124,7 @@ runs it through `.ci/run`.
 | `make signoff` | the hand-off views, then a full `signoff run` of each level, partitions first (hours) |
 | `make check-scan-shift`, `check-four-state` | shift through every scan chain, and a four-state reset simulation, on the final netlists |
 | `make check-flat-timing`, `check-clock-tree`, `check-utilization`, `check-vt-share` | flat timing across the hierarchy, insertion delay and skew, partition utilization and the SLVT share |
+| `make check-ir-top` | the top's static IR drop over its own cells, from the top's sign-off run, with the partitions' terminals left out |
 | `make check-...-bad` | each own check on its bad input from `tests/cases/`, which it must reject |
 | `make model` | the Murphi models of the claim protocol and the bank pipeline |
 | `python3 rtl/gen_srams.py` | writes the SRAM wrappers and macro models (committed) |
