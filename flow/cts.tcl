@@ -107,31 +107,28 @@ if {[info exists clock_buffer_reach]} {
   detailed_placement
 }
 
-# Each macro clock pin goes on the nearest leaf net of its own clock
-proc leaf_nets {root_net} {
-  set leaves {}
+# Each macro clock pin goes on a net of its own clock's ungated tree: every
+# net reached from the root through buffers, whatever their names (the
+# builder's balancing buffers are delaybuf_*).
+proc ungated_clock_nets {root_net} {
+  set nets {}
   set pending [list $root_net]
   while {[llength $pending]} {
     set net [lindex $pending 0]
     set pending [lrange $pending 1 end]
-    set driven 0
+    lappend nets $net
     foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal] && [$iterm getSigType] ne "CLOCK"} continue
+      if {![$iterm isInputSignal]} continue
       set inst [$iterm getInst]
-      if {![string match clkbuf* [$inst getName]]} continue
       if {![string match BUF* [[$inst getMaster] getName]]} continue
       foreach output [$inst getITerms] {
         if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
           lappend pending [$output getNet]
-          set driven 1
         }
       }
     }
-    if {!$driven} {
-      lappend leaves $net
-    }
   }
-  return $leaves
+  return $nets
 }
 
 proc driver_location {net} {
@@ -143,25 +140,96 @@ proc driver_location {net} {
   return {}
 }
 
+# Of the ungated nets that clock registers directly, a macro clock pin takes
+# the nearest to the pin whose registers' mean arrival lies within
+# macro_clock_window ps of the median register of the level (gated ones
+# included), or failing that the one whose mean lies nearest the median. The
+# nearest leaf alone put the refill's return buffer SRAM on a leaf above a
+# clock gate's subtree, about 110 ps before the median (run r14 trial).
+# Distances count from the clock pin itself: an SRAM's origin can lie tens
+# of um from its pins.
+# The mean of each key's arrivals (a dict of lists, none empty), and the
+# median of all
+proc means_and_median {arrivals all} {
+  set means [dict create]
+  dict for {key list} $arrivals {
+    set total 0.0
+    foreach arrival $list {
+      set total [expr {$total + $arrival}]
+    }
+    dict set means $key [expr {$total / [llength $list]}]
+  }
+  set all [lsort -real $all]
+  return [list $means [lindex $all [expr {[llength $all] / 2}]]]
+}
+
+proc net_register_means {nets} {
+  set arrivals [dict create]
+  foreach net $nets {
+    dict set arrivals $net {}
+  }
+  set all {}
+  foreach pin [all_registers -edge_triggered -clock_pins] {
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival eq "" || ![string is double $arrival]} continue
+    lappend all $arrival
+    set db_pin [sta::sta_to_db_pin $pin]
+    if {$db_pin eq "NULL" || $db_pin eq ""} continue
+    set net [$db_pin getNet]
+    if {$net eq "NULL" || ![dict exists $arrivals $net]} continue
+    dict lappend arrivals $net $arrival
+  }
+  if {![llength $all]} {
+    error "clock tree: no register clock arrival for the macro clock pins"
+  }
+  dict for {net list} $arrivals {
+    if {![llength $list]} {
+      dict unset arrivals $net
+    }
+  }
+  return [means_and_median $arrivals $all]
+}
+
+if {[llength $macro_clock_pins]} {
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+}
+set macro_clock_window 20
 foreach {iterm root} $macro_clock_pins {
-  lassign [[$iterm getInst] getLocation] x y
+  set box [$iterm getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  lassign [net_register_means [ungated_clock_nets $root]] means median
+  if {![dict size $means]} {
+    error "clock tree: no register on the ungated tree of [$root getName]"
+  }
   set best ""
   set best_distance 0
-  foreach leaf [leaf_nets $root] {
-    set location [driver_location $leaf]
+  dict for {net mean} $means {
+    if {abs($mean - $median) > $macro_clock_window} continue
+    set location [driver_location $net]
     if {$location eq ""} continue
     lassign $location lx ly
     set distance [expr {abs($lx - $x) + abs($ly - $y)}]
     if {$best eq "" || $distance < $best_distance} {
-      set best $leaf
+      set best $net
       set best_distance $distance
     }
   }
   if {$best eq ""} {
-    set best $root
+    dict for {net mean} $means {
+      if {$best eq "" || abs($mean - $median) < abs([dict get $means $best] - $median)} {
+        set best $net
+      }
+    }
+    lassign [driver_location $best] lx ly
+    set best_distance [expr {abs($lx - $x) + abs($ly - $y)}]
   }
   $iterm connect $best
-  puts "clock tree: [[$iterm getInst] getName] on [$best getName]"
+  puts [format "clock tree: %s %s on %s, %.1f um away, its registers at %.1f ps against the median %.1f" \
+    [[$iterm getInst] getName] [[$iterm getMTerm] getName] [$best getName] \
+    [ord::dbu_to_microns $best_distance] [dict get $means $best] $median]
 }
 
 # Clock gates' subtrees. The tree builder of OpenROAD 26Q2 balances the gates
@@ -376,16 +444,7 @@ proc leaf_means {clock} {
     dict lappend sums $net $arrival
     lappend all $arrival
   }
-  set means [dict create]
-  dict for {net arrivals} $sums {
-    set total 0.0
-    foreach arrival $arrivals {
-      set total [expr {$total + $arrival}]
-    }
-    dict set means $net [expr {$total / [llength $arrivals]}]
-  }
-  set all [lsort -real $all]
-  return [list $means [lindex $all [expr {[llength $all] / 2}]]]
+  return [means_and_median $sums $all]
 }
 
 proc balance_clock_leaves {tolerance} {

@@ -43,7 +43,12 @@ set partition_clock_names {}
 set partition_clock_hub {}
 set partition_clock_step 0
 set clock_obstruction_aware 0
-set macro_clock_names {clk}
+# SRAM clock pins hang on the register tree's nearest leaf (cts.tcl). The
+# register files clock on rclk and wclk: with clk alone listed, the tree
+# builder put its 128x64 register file on a macro tree of its own, and in the
+# refill a chain of six delay buffers clocked its rclk 100.6 ps after
+# the return buffer's SRAM, the whole of the flat skew (run r12).
+set macro_clock_names {clk rclk wclk}
 set setup_margin 10
 set hold_margin 15
 # Routed timing closed without an ECO (run r11).
