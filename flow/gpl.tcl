@@ -7,6 +7,9 @@ set_layer_parasitics
 
 swap_scan_flops $scan_skip
 tie_clock_gates
+if {[info exists split_tie_buffers] && $split_tie_buffers} {
+  split_tie_buffers
+}
 global_connect
 check_supplies
 report_area

@@ -29,6 +29,17 @@ if {$stage ne "place"} {
     lappend lines "clock $name mean latency [format %.1f [mean_clock_arrival $name slow]] ps at slow"
   }
 }
+# The flow leaves scan_en and test_mode free, and its worst slack is often on
+# paths from them, which sign-off holds constant in both modes. The slack
+# with both held as each sign-off mode holds them is reported beside it.
+if {[llength [get_ports -quiet scan_en]] && [llength [get_ports -quiet test_mode]]} {
+  foreach {mode value} {func 0 shift 1} {
+    set_case_analysis $value [get_ports {scan_en test_mode}]
+    lappend lines "$mode mode (scan_en and test_mode at $value): worst slack\
+      [sta::format_time [sta::worst_slack_cmd max] 1] ps, hold [sta::format_time [sta::worst_slack_cmd min] 1] ps"
+    unset_case_analysis [get_ports {scan_en test_mode}]
+  }
+}
 lappend lines "utilization [format %.1f [expr {100 * [report_area]}]]% outside macros and halos"
 set summary [open $reports/${stage}_timing.txt w]
 puts $summary [join $lines \n]

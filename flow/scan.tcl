@@ -91,6 +91,53 @@ proc remove_idle_clock_gates {} {
   puts "scan: $removed clock gates with a tied enable removed"
 }
 
+# Synthesis drives some constant inputs of the partitions from one tie cell
+# through a buffer: at the top a BUFx2 in the south strip fed a tied-low bit
+# to all five partitions over 82 fF, with 930 ps of slew at a bank's pin, and
+# repair_design leaves constant nets alone (run r13). Such buffers go, and
+# each of their loads gets a tie cell of its own beside it
+# (repair_tie_fanout). Buffers that drive a port of the level stay.
+proc split_tie_buffers {} {
+  set removed 0
+  foreach tie [insts_of_master TIE*] {
+    set net NULL
+    foreach iterm [$tie getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set net [$iterm getNet]
+      }
+    }
+    if {$net eq "NULL"} continue
+    foreach load [$net getITerms] {
+      if {[$load isOutputSignal]} continue
+      set buffer [$load getInst]
+      if {![string match BUF* [[$buffer getMaster] getName]]} continue
+      set output [$buffer findITerm Y]
+      set driven [$output getNet]
+      if {$driven eq "NULL" || [llength [$driven getBTerms]]} continue
+      foreach sink [$driven getITerms] {
+        if {[$sink isOutputSignal]} continue
+        $sink disconnect
+        $sink connect $net
+      }
+      $load disconnect
+      $output disconnect
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $driven
+      incr removed
+    }
+  }
+  set ties [llength [insts_of_master TIE*]]
+  foreach port {TIELOx1_ASAP7_75t_L/L TIEHIx1_ASAP7_75t_L/H} {
+    repair_tie_fanout -separation 1 $port
+  }
+  # It places the new ties beside their loads, which are not placed yet: the
+  # global placer places them with the rest.
+  foreach tie [insts_of_master TIE*] {
+    $tie setPlacementStatus NONE
+  }
+  puts "ties: $removed buffers after tie cells removed, tie cells $ties before and [llength [insts_of_master TIE*]] after"
+}
+
 proc remove_idle_ties {} {
   foreach inst [insts_of_master TIE*] {
     set net NULL
