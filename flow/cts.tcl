@@ -131,23 +131,6 @@ proc ungated_clock_nets {root_net} {
   return $nets
 }
 
-proc driver_location {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return [[$iterm getInst] getLocation]
-    }
-  }
-  return {}
-}
-
-# Of the ungated nets that clock registers directly, a macro clock pin takes
-# the nearest to the pin whose registers' mean arrival lies within
-# macro_clock_window ps of the median register of the level (gated ones
-# included), or failing that the one whose mean lies nearest the median. The
-# nearest leaf alone put the refill's return buffer SRAM on a leaf above a
-# clock gate's subtree, about 110 ps before the median (run r14 trial).
-# Distances count from the clock pin itself: an SRAM's origin can lie tens
-# of um from its pins.
 # The mean of each key's arrivals (a dict of lists, none empty), and the
 # median of all
 proc means_and_median {arrivals all} {
@@ -163,6 +146,11 @@ proc means_and_median {arrivals all} {
   return [list $means [lindex $all [expr {[llength $all] / 2}]]]
 }
 
+# The median register of the level (gated ones included) sets the time at
+# which the macro clock pins should arrive. The nearest leaf alone put the
+# refill's return buffer SRAM on a leaf above a clock gate's subtree, about
+# 110 ps before the median (run r14 trial). Distances count from the clock
+# pin itself: an SRAM's origin can lie tens of um from its pins.
 proc net_register_means {nets} {
   set arrivals [dict create]
   foreach net $nets {
@@ -195,41 +183,75 @@ if {[llength $macro_clock_pins]} {
   estimate_parasitics -placement
   sta::worst_slack_cmd max
 }
-set macro_clock_window 20
+# Each macro clock pin then gets a clock buffer of its own beside it: an
+# SRAM's clock pin is up to 25 fF, and on a leaf with the leaf's registers it
+# broke the 60 ps clock slew limit at 19 of the refill's clock pins (sign-off
+# of run r14, first partitions). The buffer taps the ungated tree where the
+# clock arrives macro_clock_buffer_delay ps ahead of the median register, so
+# that the SRAM lands on the median: taken from a leaf at the median, the
+# SRAMs came 45 to 55 ps after it, and the bank's hold repair then put
+# 270 ps of delay cells on an SRAM's write data, which missed setup by 28 ps
+# (run r14 trial). Of the taps within macro_clock_window ps of that time,
+# the nearest to the pin is taken: any input pin on an ungated clock net.
+set macro_clock_window 15
+set macro_clock_buffer_delay 25
+set macro_clock_buffers 0
+proc clock_taps {nets} {
+  set taps {}
+  foreach net $nets {
+    if {[string match clkmacro_* [$net getName]]} continue
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {[$inst isBlock]} continue
+      set pin [get_pins -quiet "[$inst getName]/[[$iterm getMTerm] getName]"]
+      if {$pin eq ""} continue
+      set arrival [get_property $pin arrival_max_rise]
+      if {$arrival eq "" || ![string is double $arrival]} continue
+      set box [$iterm getBBox]
+      lappend taps [list $net $arrival [$box xCenter] [$box yCenter]]
+    }
+  }
+  return $taps
+}
 foreach {iterm root} $macro_clock_pins {
   set box [$iterm getBBox]
   set x [expr {([$box xMin] + [$box xMax]) / 2}]
   set y [expr {([$box yMin] + [$box yMax]) / 2}]
-  lassign [net_register_means [ungated_clock_nets $root]] means median
-  if {![dict size $means]} {
-    error "clock tree: no register on the ungated tree of [$root getName]"
-  }
+  set nets [ungated_clock_nets $root]
+  lassign [net_register_means $nets] means median
+  set goal [expr {$median - $macro_clock_buffer_delay}]
   set best ""
-  set best_distance 0
-  dict for {net mean} $means {
-    if {abs($mean - $median) > $macro_clock_window} continue
-    set location [driver_location $net]
-    if {$location eq ""} continue
-    lassign $location lx ly
-    set distance [expr {abs($lx - $x) + abs($ly - $y)}]
-    if {$best eq "" || $distance < $best_distance} {
-      set best $net
-      set best_distance $distance
-    }
-  }
-  if {$best eq ""} {
-    dict for {net mean} $means {
-      if {$best eq "" || abs($mean - $median) < abs([dict get $means $best] - $median)} {
+  foreach window [list $macro_clock_window 1e9] {
+    foreach tap [clock_taps $nets] {
+      lassign $tap net arrival tx ty
+      if {abs($arrival - $goal) > $window} continue
+      set distance [expr {abs($tx - $x) + abs($ty - $y)}]
+      if {$best eq "" || $distance < $best_distance} {
         set best $net
+        set best_distance $distance
+        set best_arrival $arrival
       }
     }
-    lassign [driver_location $best] lx ly
-    set best_distance [expr {abs($lx - $x) + abs($ly - $y)}]
+    if {$best ne ""} break
   }
-  $iterm connect $best
-  puts [format "clock tree: %s %s on %s, %.1f um away, its registers at %.1f ps against the median %.1f" \
-    [[$iterm getInst] getName] [[$iterm getMTerm] getName] [$best getName] \
-    [ord::dbu_to_microns $best_distance] [dict get $means $best] $median]
+  if {$best eq ""} {
+    error "clock tree: no tap on the ungated tree of [$root getName]"
+  }
+  set block [ord::get_db_block]
+  set name clkmacro_$macro_clock_buffers
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $clock_root_buffer] $name]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  set out [odb::dbNet_create $block ${name}_net]
+  $out setSigType CLOCK
+  [$buffer findITerm A] connect $best
+  [$buffer findITerm Y] connect $out
+  $iterm connect $out
+  incr macro_clock_buffers
+  puts [format "clock tree: %s %s behind %s on %s, %.1f um from a tap at %.1f ps, median register %.1f" \
+    [[$iterm getInst] getName] [[$iterm getMTerm] getName] $name [$best getName] \
+    [ord::dbu_to_microns $best_distance] $best_arrival $median]
 }
 
 # Clock gates' subtrees. The tree builder of OpenROAD 26Q2 balances the gates
