@@ -476,11 +476,19 @@ Each partition builds its own tree from its ``clk`` pin with a BUFx12f root and
 BUFx4, BUFx8 and BUFx12f buffers, clustering at most 20 sinks within 40 um. The
 tree's wires are estimated and routed on M5 and M6, whose resistance is about a
 third of the platform's default clock estimate, and the root nets carry a
-non-default rule of double spacing. The SRAMs' clock pins are taken off the
-clock net before the tree is built and each is then hung on the nearest leaf
-net. Left on the net, the builder gives them a macro tree of their own that
-clocks them well ahead of the flops, which costs hold buffers on every SRAM
-output path.
+non-default rule of double spacing. The SRAMs' clock pins (``clk``, and
+``rclk`` and ``wclk`` on the register files) are taken off the clock net before
+the tree is built. Left on the net, the builder gives them a macro tree of
+their own that clocks them well ahead of the flops, which costs hold buffers
+on every SRAM output path; the register files, left there until run r14, were
+clocked 100 ps after the refill's other SRAMs by a chain of delay buffers.
+Each SRAM clock pin then gets a BUFx12f of its own beside the pin, fed from the
+ungated tree where the clock arrives 25 ps before the median register, so that
+the SRAM lands near the median. An SRAM clock pin is up to 25 fF, and hung
+straight on a leaf it broke the 60 ps clock slew limit at that leaf's
+registers (run r14). The routed spreads from the partition's pin are then
+55.9 ps in the refill and 47.0 ps in a bank at SS (run r14, against 100.7
+and 84.1 ps in run r11).
 
 The top's ``clk`` pin sits at the north centre, over the channel between
 ``u_bank2`` and ``u_bank3``. The tree builder roots the top's own tree at the

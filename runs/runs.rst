@@ -50,6 +50,18 @@ r12   ``wqu``                      sign-off      \-73.9      \-1,412  \-2.4    0
 r13   ``wqu``                      placement     +34.1       0        +20.8    not run  not run 80,374 core  r13_top_grid_and_slew.rst
 r13   ``wqu``                      clock tree    +16.9       0        +16.0    not run  not run 80,374 core  r13_top_grid_and_slew.rst
 r13   ``wqu``                      global route  \-102.0     \-1,321  \-55.3   568      not run 80,374 core  r13_top_grid_and_slew.rst
+r13   ``wqu`` (second attempt)     global route  \-81.2      \-2,271  \-9.9    951      not run 80,374 core  r14_sram_clocks_and_ties.rst
+r14   ``wqu_refill``               clock tree    +23.7       0        +15.0    not run  not run 6,007 core   r14_sram_clocks_and_ties.rst
+r14   ``wqu_refill``               global route  +11.0       0        +15.0    0        not run 6,007 core   r14_sram_clocks_and_ties.rst
+r14   ``wqu_refill``               routed        +52.2       0        +11.6    0        0       6,007 core   r14_sram_clocks_and_ties.rst
+r14   ``wqu_refill``               sign-off      +49.7       0        +11.6    0        0       6,368 die    r14_sram_clocks_and_ties.rst
+r14   ``wqu_bank``                 clock tree    +11.3       0        +15.0    not run  not run 11,202 core  r14_sram_clocks_and_ties.rst
+r14   ``wqu_bank``                 global route  +10.0       0        +15.0    0        not run 11,202 core  r14_sram_clocks_and_ties.rst
+r14   ``wqu_bank``                 routed        +15.0       0        +7.7     0        0       11,202 core  r14_sram_clocks_and_ties.rst
+r14   ``wqu_bank``                 sign-off      +15.0       0        +7.7     0        0       11,664 die   r14_sram_clocks_and_ties.rst
+r14   ``wqu``                      placement     \-0.4       \-1.8    +20.4    not run  not run 80,374 core  r14_sram_clocks_and_ties.rst
+r14   ``wqu``                      clock tree    \-2.1       \-3.6    +10.0    not run  not run 80,374 core  r14_sram_clocks_and_ties.rst
+r14   ``wqu``                      global route  +0.1        0        +1.0     531      not run 80,374 core  r14_sram_clocks_and_ties.rst
 ===== ============================ ============= =========== ======== ======== ======== ======= ============ ===========================
 
 The top's synthesis area includes the five partitions as macros. The top's

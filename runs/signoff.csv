@@ -18,30 +18,30 @@ wqu,wire_length_um,790363
 wqu_bank,bench_claim_latency_cycles,11
 wqu_bank,bench_hot_claims_per_kcycle,2000
 wqu_bank,bench_uniform_claims_per_kcycle,4883
-wqu_bank,cell_area_um2,5330.13
+wqu_bank,cell_area_um2,5322.82
 wqu_bank,core_area_um2,11202.1
 wqu_bank,die_area_um2,11664
 wqu_bank,excepted_endpoints,0
 wqu_bank,exceptions,2
-wqu_bank,hold_slack_ns,0.01237
+wqu_bank,hold_slack_ns,0.007738
 wqu_bank,period_ns,1.111
-wqu_bank,power_mw,34.9995
-wqu_bank,setup_slack_ns,0.012739
+wqu_bank,power_mw,34.9844
+wqu_bank,setup_slack_ns,0.015012
 wqu_bank,synth_cells,34436
 wqu_bank,timed_endpoints,23646
-wqu_bank,wire_length_um,232795
+wqu_bank,wire_length_um,231167
 wqu_refill,bench_claim_latency_cycles,11
 wqu_refill,bench_hot_claims_per_kcycle,2000
 wqu_refill,bench_uniform_claims_per_kcycle,4883
-wqu_refill,cell_area_um2,1685.7
+wqu_refill,cell_area_um2,1714.13
 wqu_refill,core_area_um2,6006.96
 wqu_refill,die_area_um2,6368.54
 wqu_refill,excepted_endpoints,0
 wqu_refill,exceptions,2
-wqu_refill,hold_slack_ns,0.010897
+wqu_refill,hold_slack_ns,0.011645
 wqu_refill,period_ns,1.111
-wqu_refill,power_mw,28.2749
-wqu_refill,setup_slack_ns,0.050305
+wqu_refill,power_mw,28.2553
+wqu_refill,setup_slack_ns,0.049707
 wqu_refill,synth_cells,7967
 wqu_refill,timed_endpoints,10490
-wqu_refill,wire_length_um,91967.7
+wqu_refill,wire_length_um,93157.1

@@ -10,7 +10,7 @@ one top level (`wqu`) with two hardened partitions, `wqu_bank` (placed four
 times) and `wqu_refill` (placed once), with 20 SRAMs, closed in ASAP7 at
 900 MHz (1.111 ns at SS, 0.63 V, 100 C).
 
-![Routed bank partition, run r11](runs/pictures/wqu_bank_final.png)
+![Routed bank partition, run r14](runs/pictures/wqu_bank_final.png)
 
 The specification is in `doc/`: the interface document (Aracari-WQU
 interface), the design plan (Aracari-WQU design plan) and the design review
@@ -67,16 +67,16 @@ refill's tree), not in the RTL.
 | mutants caught, bank draw, all / control | 85% / 70% | 27 of 30 / 20 of 20 | r07 |
 | line and branch coverage, top / bank / refill | 90% | 99.4 / 98.7%, 99.9 / 99.6%, 99.2 / 99.1% | r06 |
 | placed worst setup slack at SS, every level | no worse than -55 ps | bank +3.3, refill +9.8, top +24.9 ps | r11 |
-| sign-off verdict, `wqu_refill` / `wqu_bank` | SIGNOFF PASS | PASS / PASS | r11 |
-| sign-off setup / hold slack, `wqu_refill`, every corner and mode | at least 0 | +50.3 / +10.9 ps | r11 |
-| sign-off setup / hold slack, `wqu_bank`, every corner and mode | at least 0 | +12.7 / +12.4 ps | r11 |
+| sign-off verdict, `wqu_refill` / `wqu_bank` | SIGNOFF PASS | PASS / PASS | r14 |
+| sign-off setup / hold slack, `wqu_refill`, every corner and mode | at least 0 | +49.7 / +11.6 ps | r14 |
+| sign-off setup / hold slack, `wqu_bank`, every corner and mode | at least 0 | +15.0 / +7.7 ps | r14 |
 | cursor loop setup slack at SS, `wqu_bank` | 100 ps at sign-off | +160.4 ps (routed, the flow's extracted report) | r09 |
-| static IR drop, `wqu_bank` / `wqu_refill` | at most 1% | passed / passed | r11 |
-| DRC and LVS (metal traced to pins), bank / refill | clean | passed / passed | r11 |
-| power on the workload, bank / refill | recorded | 35.0 / 28.3 mW | r11 |
-| routing violations, bank / refill | 0 | 0 / 0 | r11 |
+| static IR drop, `wqu_bank` / `wqu_refill` | at most 1% | passed / passed | r14 |
+| DRC and LVS (metal traced to pins), bank / refill | clean | passed / passed | r14 |
+| power on the workload, bank / refill | recorded | 35.0 / 28.3 mW | r14 |
+| routing violations, bank / refill | 0 | 0 / 0 | r14 |
 | partition utilization after routing | at most 70% | bank 63.0%, refill 61.1% | r11 |
-| partition clock latency at SS (mean) | feeds the top's budget | bank 230.8 ps, refill 255.4 ps | r11 |
+| partition clock latency at SS (mean) | feeds the top's budget | bank 239.9 ps, refill 231.6 ps | r14 |
 | cells, whole block | about 113,000 planned | 173,182 at synthesis (planned size corrected); 158,978 over all levels in the sign-off run | r01, r12 |
 | outline at 52% partition utilization | to be derived | 233.28 x 349.92 um (81,629 um2), derived in the design plan (Floorplan) | r10, plan |
 | sign-off verdict, `wqu` | SIGNOFF PASS | OPEN: routing, ir, slack, clocks, electrical (each pending) | r12 |
