@@ -108,12 +108,14 @@ second reading of the plan and the requirements, in which nothing was run.
        at its root. In run r12 the top's flops are at 466.9 ps mean after the
        tree, the bank pins at 258.1 to 259.4 ps against 257.1 ps and the
        refill's at 243.8 against 249.6 ps.
-     - flat skew script (``check-clock-tree``, run r12): every flop and SRAM
-       clock pin of ``clk`` at 429.4 to 530.0 ps, skew 100.7 ps against the
-       100 ps limit. The top's flops (429.7 to 500.7 ps) lie inside the
-       banks' (430.0 to 516.2 ps), so the top's leaves are balanced to the
-       partitions; the miss is the refill's own spread (100.7 ps between two
-       of its SRAMs), which is open in the pending list
+     - flat skew script (``check-clock-tree``, run r14): every flop and SRAM
+       clock pin of ``clk`` at 434.0 to 505.4 ps, skew 71.4 ps against the
+       100 ps limit (run r12: 100.7 ps). The top's flops (434.0 to
+       503.6 ps) span the partitions' (banks 452.1 to 505.4 ps, the refill
+       448.2 to 503.3 ps), so the top's leaves are balanced to the
+       partitions. The run r12 miss was the refill's own spread, from its
+       register file's clocks on a macro tree; run r14 puts every SRAM clock
+       pin on the register tree behind a buffer of its own
    * - F12
      - An AXI output from a refill register clocked at 400 ps seemed to reach its
        pin 14 ps before the 550 ps budget, counting from the block pin.

@@ -98,3 +98,98 @@ the flat figures below come from ``make check-clock-tree``). Both sign-off
 runs pass every check (``signoff run ... --record``, figures in
 ``runs/signoff.csv``); power is 28.3 mW for the refill and 35.0 mW for a
 bank.
+
+Top
+---
+
+The top was rebuilt from its floorplan on the partitions' views of the first
+partition trial (SRAM pins on leaves, no buffers), which were the only
+routed views when it started: its placement, tree and global route are
+balanced and repaired against them. Its eco, fill, extraction, GDS and
+sign-off read the final partitions of this record. Their views' clock tree
+paths sit 7.6 ps (bank) and 10.5 ps (refill) earlier at their middle than
+the trial's, which the top's tree was balanced to, and their abstracts'
+obstructions differ by up to 0.18 um at the edges.
+
+The stage summaries now give the slack with ``scan_en`` and ``test_mode``
+held as sign-off holds them (func mode below).
+
+======================================== ============== ================ ==============
+figure                                   run r12        run r13, second  run r14
+======================================== ============== ================ ==============
+tie cells before / after placement       6 / 6          6 / 6            6 / 44
+placed setup, func mode (ps)             \-             \-               +95.7
+after the tree, setup / hold (ps)        +6.8 / +10.0   +17.0 / +10.0    -2.1 / +10.0
+after the tree, func mode setup (ps)     \-             \-               +67.2
+hold buffers after the tree              3,565          3,920            4,435
+far clock sinks moved after the tree     \-             5                21
+first global route overflow (M6)         218 (214)      951 (876)        531 (516)
+repair_design at global route, buffers   314            428, then 47     357, then 14
+global route, setup / hold (ps)          +3.4 / +3.5    -81.2 / -9.9     +0.1 / +1.0
+pins over the slew limit at its end      85             51               19
+routed, setup / hold (ps, flow)          -73.9 / -1.1   not routed       -83.9 / -4.7
+routed, TNS (ps)                         -1,412         not routed       -5,266.6
+router markers left                      3              not routed       23
+======================================== ============== ================ ==============
+
+Global route was as near met as the flow has reached (+0.1 ps setup and
++1.0 ps hold with no paths from the test controls left among the worst),
+so the top was routed. Routed and extracted, it lost 84 ps, as run r12 lost
+77: the worst paths run from the response lanes' ``head_offer`` registers
+through a port arbiter into ``result_data`` or another lane, behind an
+INVx1 driving 20.1 fF (255 ps of slew), a BUFx2 driving 35.7 fF to 30 loads
+and an OR4x2 driving 31.5 fF. These are the band's east half, where the
+first global route's overflow lay (gcells at x = 125 to 140 um, y = 190 to
+235 um): the detailed router's detours there add load that the global
+route's estimate did not have. The router's 23 markers are 20 M6 shorts and
+3 spacing markers where top wires reach ``u_bank1``'s and ``u_bank3``'s
+channel-side pins at x = 123.1 um, against the partitions' M6 straps and
+obstructions.
+
+Sign-off and own checks
+-----------------------
+
+``signoff run signoff/wqu.toml -j 11 --record`` on the routed top with the
+final partitions: SIGNOFF FAIL, 21 checks pass; macros, routing, drc and lvs
+fail; ir, slack, clocks and electrical are open.
+
+* macros: the top's layout was made with the first trial's abstracts, and
+  both final abstracts differ from them (obstructions on the implant layers,
+  M1 and five more).
+* routing, lvs and drc: the router's M6 shorts at ``u_bank1``'s and
+  ``u_bank3``'s channel-side pins give 9 shorts to VDD or VSS, one VDD to
+  VSS short through ``net10897`` and ``net10958`` in lvs, and 8 markers of
+  M6.AUX.3 ('M6 may not bend') at x = 123.12 um.
+* slack: setup -83.9 ps at SS in both modes (187 endpoints, 5.27 ns in all);
+  hold -13.5 ps at SS and -4.8 ps at FF on two scan inputs.
+* electrical: 348 pins over the slew limit at SS (worst 0.646 ns), 4 to 6
+  over the capacitance limit. clocks: 7 of 6,180 clock pins over 60 ps at
+  TT (140.9 ps on the ring clock).
+* ir: 5.77% on VDD and 6.12% on VSS at the refill's own terminals. The
+  top's own cells (``make check-ir-top``) read 1.88% on VDD and 2.09% on
+  VSS, worst in the south strip beside the channel at (120.2, 61.0) um:
+  the grid change of run r13 took VSS from 4.32% to 2.09%.
+
+Flat checks on the final netlists and SPEF of every level:
+
+* ``make check-clock-tree``: PASS. ``clk`` skew 71.4 ps over every flop and
+  SRAM (run r12: 100.7 ps), insertion delay at most 505.4 ps. Banks 452.1
+  to 505.4 ps (46.4 ps each), the refill 448.2 to 503.3 ps (55.1 ps), the
+  top's own flops 434.0 to 503.6 ps.
+* ``make check-flat-timing``: FAIL. func mode: setup -83.9 ps at SS (the
+  top's own routed miss), hold -0.0 ps at FF (a response lane's slot data
+  into the fill bus's scan input); shift mode passes at both corners.
+
+The scan shift, four-state, Vt share and utilization checks were not run on
+this run's netlists.
+
+What is left
+------------
+
+* Redo the top from its floorplan on the final partitions' views, so that
+  its abstracts match (macros) and its tree is balanced to the final views.
+* The channel-side pins of ``u_bank1`` and ``u_bank3`` at x = 122 to 124 um:
+  the router's M6 shorts there against the partitions' straps.
+* The band's routed setup loss (77 to 84 ps in runs r12 and r14) against
+  the global route: either the global route's congestion in the band's east
+  half, or repair on the extracted parasitics of the routed top.

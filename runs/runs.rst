@@ -62,6 +62,8 @@ r14   ``wqu_bank``                 sign-off      +15.0       0        +7.7     0
 r14   ``wqu``                      placement     \-0.4       \-1.8    +20.4    not run  not run 80,374 core  r14_sram_clocks_and_ties.rst
 r14   ``wqu``                      clock tree    \-2.1       \-3.6    +10.0    not run  not run 80,374 core  r14_sram_clocks_and_ties.rst
 r14   ``wqu``                      global route  +0.1        0        +1.0     531      not run 80,374 core  r14_sram_clocks_and_ties.rst
+r14   ``wqu``                      routed        \-83.9      \-5,267  \-4.7    0        23      80,374 core  r14_sram_clocks_and_ties.rst
+r14   ``wqu``                      sign-off      \-83.9      \-5,267  \-13.5   0        23      81,629 die   r14_sram_clocks_and_ties.rst
 ===== ============================ ============= =========== ======== ======== ======== ======= ============ ===========================
 
 The top's synthesis area includes the five partitions as macros. The top's
@@ -71,3 +73,9 @@ setup miss after the tree in run r10 lies on the flow's own paths from
 The top's global route in run r11 was stopped in its hold repair; its hold
 figure is the diagnostic copy's, on the global route's parasitics before
 repair.
+
+From run r14 the top's stage reports also give the slack with ``scan_en`` and
+``test_mode`` held as sign-off holds them: func mode +95.7 ps placed, +67.2 ps
+after the tree and +0.1 ps at global route (run r14). The top's sign-off row
+of run r14 is SIGNOFF FAIL (macros, routing, drc, lvs; ir, slack, clocks and
+electrical open).

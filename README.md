@@ -19,41 +19,49 @@ table (Aracari-WQU design review). Run records and the runs table are in
 
 ## Status
 
-First full pass, fifth round. Every level has reached GDS and a full
-`signoff run` (run r12). Both partitions are signed off: `signoff run` gives
-SIGNOFF PASS for `wqu_bank` and `wqu_refill` (run r11, on the same RTL and
-GDS). The top is routed, and its sign-off run gives SIGNOFF OPEN (run r12):
-24 checks pass, and routing, ir, slack, clocks and electrical are open, each
-with its rows in `signoff/pending`. Open, each with its run:
+First full pass, sixth round. Every level has reached GDS and a full
+`signoff run`. Both partitions are signed off: `signoff run` gives SIGNOFF
+PASS for `wqu_bank` and `wqu_refill` (run r14), with every SRAM clock pin on
+the register tree. The top is routed on them (run r14) and its sign-off run
+gives SIGNOFF FAIL (run r14): 21 checks pass; macros, routing, drc and lvs fail, and ir, slack, clocks and electrical are open, each with its rows in `signoff/pending`.
+Open, each with its run:
 
-* the top's routed timing: setup -73.9 ps, hold -2.4 ps, 477 pins over the
-  slew limit and 9 clock pins over the clock slew limit (run r12);
-* the top's static IR drop: 5.63% on VDD and 7.85% on VSS against 2% (run
-  r12). The worst nodes are the partitions' own terminals, where the solver
-  draws each partition's current at the centres of its supply pins; the
-  top's own cells, judged alone by `make check-ir-top`, reach 1.88% on VDD
-  and 4.32% on VSS, along a rail that the grid did not reach;
-* three router spacing markers at `u_bank1`'s edge by the channel (run r12);
-* flat timing (func mode: setup -205.3 ps on a scan input into the refill
-  whose pin saw 918 ps of slew; hold -1.5 ps) and flat clock skew (100.7 ps
-  against 100, from the refill's own tree), run r12.
+* the top's routed timing: setup -83.9 ps (func, SS; TNS -5,266.6 ps) and
+  hold -4.7 ps in the flow's extracted report (run r14). Global route was at
+  +0.1 / +1.0 ps; as in run r12, the detailed router's detours in the band's
+  east half add load behind weak drivers that the global route's estimate did
+  not have;
+* the top was placed and its tree balanced on the views of a first partition
+  trial of run r14, and finished on the final partitions, whose abstracts
+  differ at their edges: sign-off's macros check fails on that (run r14), and
+  the router left 23 markers (20 M6 shorts) at the channel-side pins of
+  `u_bank1` and `u_bank3`;
+* the router's M6 shorts there also fail routing (9 shorts to VDD or VSS),
+  lvs (VDD to VSS through two nets) and drc (8 markers of M6.AUX.3), run r14;
+* sign-off's hold (-13.5 ps at SS, -4.8 ps at FF, scan inputs), 348 pins over
+  the slew limit at SS and 7 clock pins over the clock slew limit (run r14);
+* the top's static IR drop: 5.77% on VDD and 6.12% on VSS against 2%, worst
+  at the refill's own terminals, where the solver draws each partition's
+  current at the centres of its supply pins (run r14). The top's own cells,
+  judged alone by `make check-ir-top`, read 1.88% on VDD and 2.09% on VSS
+  (run r14; run r12 before the grid was mended: 1.88% and 4.32%);
+* flat timing: func mode misses setup by 83.9 ps at SS and hold by 0.0 ps at
+  FF (run r14); shift mode passes.
 
-Run r13 mends the top's grid (core straps that cross the rail beside each
-partition, M9 under every bump), puts the slew limit on every pin of the top
-(the partitions' views carry none), repairs slew again after the global
-route's incremental route, and moves registers far from their clock leaf
-before the tree's repair. Its first attempt, with a 16 ps hold margin, stopped
-at global route (568 overflow, setup -102.0 ps, hold -55.3 ps); a second,
-with the margin back at 10 ps, is not routed yet. None of these changes has
-been judged by signoff on a routed top.
+The scan shift, four-state, Vt share and utilization checks passed on the
+final netlists of run r12 (partition utilization of run r11); they were not
+run again on run r14's netlists.
 
-The scan shift, four-state, Vt share and utilization checks pass on the
-final netlists (run r12).
+Flat clock skew now passes: 71.4 ps over every flop and SRAM against 100
+(`make check-clock-tree`, run r14; run r12: 100.7 ps), and the insertion delay
+is at most 505.4 ps against 600.
 
-RTL freeze is not declared: the top's routed timing and the flat timing
-misses are open. Their causes so far lie in the layout and constraints (weak
-drivers on long wires, the missing slew limit at the partitions' pins, the
-refill's tree), not in the RTL.
+RTL freeze is declared at commit `5bbdbb0`, the last commit that changed
+`rtl/`. The misses of runs r12 to r14 lie in the layout, the flow and the
+constraints (weak drivers on long wires, the missing slew limit at the
+partitions' pins, the register files' clocks, one tie cell shared by five
+partitions), and none called for an RTL change. Later RTL changes need a
+reason from a report, a review or a failing test.
 
 ## Targets and results
 
@@ -79,19 +87,18 @@ refill's tree), not in the RTL.
 | partition clock latency at SS (mean) | feeds the top's budget | bank 239.9 ps, refill 231.6 ps | r14 |
 | cells, whole block | about 113,000 planned | 173,182 at synthesis (planned size corrected); 158,978 over all levels in the sign-off run | r01, r12 |
 | outline at 52% partition utilization | to be derived | 233.28 x 349.92 um (81,629 um2), derived in the design plan (Floorplan) | r10, plan |
-| sign-off verdict, `wqu` | SIGNOFF PASS | OPEN: routing, ir, slack, clocks, electrical (each pending) | r12 |
-| sign-off setup / hold slack, `wqu`, every corner and mode | at least 0 | -73.9 / -2.4 ps | r12 |
-| top global route: overflow, setup / hold | 0 overflow, timing nearly met | 218; +3.4 / +3.5 ps | r12 |
-| static IR drop, `wqu` | at most 2% | 5.63% VDD, 7.85% VSS | r12 |
-| static IR drop over the top's own cells (`make check-ir-top`) | at most 2% | 1.88% VDD, 4.32% VSS | r12 |
-| top global route after the grid and slew changes, hold margin 16 ps | 0 overflow, timing nearly met | 568; -102.0 / -55.3 ps (stopped before detailed routing) | r13 |
-| DRC and LVS, `wqu` | clean | drc and LVS passed (drc on 168 of the die's 840 windows); the router left 3 spacing markers | r12 |
-| power on the workload, `wqu` | recorded | 173.5 mW, 168.3 of it in the partitions | r12 |
+| sign-off verdict, `wqu` | SIGNOFF PASS | FAIL: macros, routing, drc, lvs; open: ir, slack, clocks, electrical | r14 |
+| sign-off setup / hold slack, `wqu`, every corner and mode | at least 0 | -83.9 / -13.5 ps | r14 |
+| top global route: overflow, setup / hold | 0 overflow, timing nearly met | 531; +0.1 / +1.0 ps | r14 |
+| static IR drop, `wqu` | at most 2% | 5.77% VDD, 6.12% VSS | r14 |
+| static IR drop over the top's own cells (`make check-ir-top`) | at most 2% | 1.88% VDD, 2.09% VSS | r14 |
+| DRC and LVS, `wqu` | clean | drc: 8 M6.AUX.3 markers (on 168 of the die's 840 windows); LVS: one VDD-VSS short; the router left 23 markers | r14 |
+| power on the workload, `wqu` | recorded | 173.5 mW | r14 |
 | scan shift, every chain on the final netlists | every chain | 89 of 89 | r12 |
 | four-state reset simulation | no unknown control output | 22 of 22 known | r12 |
 | SLVT share, whole block | at most 32% | 13.1% | r12 |
-| flat timing, func / shift | at least 0 | func: setup -205.3 ps at SS, hold -1.5 ps at FF; shift: +432.9 / +5.4 ps | r12 |
-| clock insertion delay / core-domain skew, flat | at most 600 / 100 ps | 530.0 / 100.7 ps | r12 |
+| flat timing, func / shift | at least 0 | func: setup -83.9 ps at SS, hold -0.0 ps at FF; shift: passes | r14 |
+| clock insertion delay / core-domain skew, flat | at most 600 / 100 ps | 505.4 / 71.4 ps | r14 |
 
 ## Tools
 
