@@ -93,8 +93,9 @@ bank sign-off, setup / hold (ps)            PASS, +12.7 /    PASS, +15.0 /
 
 The spreads are the latest rising clock arrival at SS over every register and
 SRAM clock pin, counted from the partition's clock pin, read in OpenROAD's
-timer on the routed partition with its extracted SPEF (an inline session;
-the flat figures below come from ``make check-clock-tree``). Both sign-off
+timer on the routed partition with its extracted SPEF, by a short script
+that is not in the repository (the flat figures below come from
+``make check-clock-tree``). Both sign-off
 runs pass every check (``signoff run ... --record``, figures in
 ``runs/signoff.csv``); power is 28.3 mW for the refill and 35.0 mW for a
 bank.
