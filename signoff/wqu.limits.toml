@@ -69,3 +69,9 @@ min = 3980
 [[goal]]
 figure = "bench_claim_latency_cycles"
 max = 12
+
+# Outline from the partitions' 52% starting utilization and the 1.5:1 shape
+# (233.28 x 349.92 um, design plan, Floorplan)
+[[goal]]
+figure = "die_area_um2"
+max = 81630

@@ -26,3 +26,8 @@ name = "clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.035]
+
+# Outline from 52% starting utilization (108 x 108 um, design plan, Floorplan)
+[[goal]]
+figure = "die_area_um2"
+max = 11665

@@ -26,3 +26,8 @@ name = "clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.035]
+
+# Outline from 52% starting utilization (113.4 x 56.16 um, design plan, Floorplan)
+[[goal]]
+figure = "die_area_um2"
+max = 6369
