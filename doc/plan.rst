@@ -401,8 +401,10 @@ level          cells   flops area (um2)    outline (um)      utilization at star
 The whole block is about 155,000 cells (4 x 31,766 + 7,971 + 27,451), 38% over
 the planned 113,000. ``WINDOW`` can't close that gap: the window is about 2,600
 cells of a bank, and a window of 4 would save about 1,300 cells a bank, or 5,000
-in all. So ``WINDOW`` stays at 8, where both throughput goals are met, and the
-planned size is corrected to about 155,000 cells. Nothing was padded or cut.
+in all. At 4 the uniform rate falls to 3,930 claims per 1,000 cycles against
+its goal of 3,980, while the hot queue keeps 2,000 (run r20). So ``WINDOW``
+stays at 8, where both throughput goals are met, and the planned size is
+corrected to about 155,000 cells. Nothing was padded or cut.
 
 The outlines are set for about 52% at the start. The clock tree, hold
 buffers and repair then add cells, mostly hold buffers on the scan chains, so

@@ -25,10 +25,11 @@ two response register stages the plan asks for (about 3,600 flops together).
 
 ``WINDOW`` was meant to bring the block near 113,000 cells, but the window is
 about 2,600 cells of a bank. A window of 4 would save about 1,300 cells a bank
-(5,000 in all, 3%), and would cut into the merging that the hot-queue goal
-needs. So ``WINDOW`` stays at 8, and the planned size is corrected in the design
-plan (Floorplan). Nothing was padded or cut. Every level is inside its locked
-size bar (1.5 times the planned cells of the limits files).
+(5,000 in all, 3%), but at 4 the uniform rate falls below its goal, while the
+hot queue keeps its rate (run r20). So ``WINDOW`` stays at 8, and the planned
+size is corrected in the design plan (Floorplan). Nothing was padded or cut.
+Every level is inside its locked size bar (1.5 times the planned cells of the
+limits files).
 
 The bank's flop count (5,505) does not fit the eight scan chains of 600 first
 planned. The first flow run left the fill data registers off the chains; this
