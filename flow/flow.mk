@@ -255,18 +255,3 @@ flow-checks-bad: $(BUILD)/wqu_bank/4_1_gpl.odb
 
 .PHONY: FORCE
 FORCE:
-
-# Hand-off views of every level, gathered in one folder
-HANDOFF := $(BUILD)/handoff
-.PHONY: handoff
-handoff: $(foreach l,wqu_bank wqu_refill wqu,$(BUILD)/$(l)/6_final.gds) bank-abstract refill-abstract
-	@for level in wqu_bank wqu_refill wqu; do \
-	  mkdir -p $(HANDOFF)/$$level; \
-	  cp $(BUILD)/$$level/6_final.gds $(BUILD)/$$level/6_final.v $(BUILD)/$$level/6_final.spef \
-	    $(BUILD)/$$level/6_final.def $(HANDOFF)/$$level/; \
-	  cp $(WQU_ROOT)/constraints/$$level/*.sdc $(HANDOFF)/$$level/; \
-	done
-	@for level in wqu_bank wqu_refill; do \
-	  cp $(BUILD)/$$level/final/$$level.lef $(BUILD)/$$level/final/$${level}_*.lib $(HANDOFF)/$$level/; \
-	done
-	@echo "hand-off views in $(HANDOFF)"

@@ -1,0 +1,188 @@
+# Hand-off SDC of one level and mode, flat and with numbers for every clock reference
+set root [file normalize [file dirname [info script]]/..]
+set platform $::env(FLOW_HOME)/platforms/asap7
+set level $::env(LEVEL)
+set mode $::env(MODE)
+set odb $::env(ODB)
+set spef $::env(SPEF)
+set sdc_out $::env(SDC_OUT)
+suppress_message STA 1212
+
+# Libraries, database and sign-off parasitics
+source $root/flow/handoff_timing.tcl
+read_slow_libraries $platform $::env(PARTITION_LIBS) [file dirname $::env(FIGURES_OUT)]
+read_db $odb
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    set name [$master getName]
+    if {[$master isBlock] && ![llength [get_lib_cells -quiet */$name]]} {
+      read_liberty $platform/lib/NLDM/$name.lib
+    }
+  }
+}
+
+read_spef $spef
+
+# The mode's constraints, as sign-off reads them after the clock tree
+set ::clock_tree_built 1
+read_sdc $root/constraints/$level/$mode.sdc
+
+# Original timing, for the read-back check
+set figures [open $::env(FIGURES_OUT) w]
+dict for {key value} [worst_slacks] {
+  puts $figures "$key $value"
+}
+close $figures
+
+# Clock arrival at each reference pin, rising, in ps
+proc arrival {pin side} {
+  set vertex [lindex [[get_pins $pin] vertices] 0]
+  set path [sta::vertex_worst_arrival_path_rf $vertex rise $side]
+  if {$path eq "NULL" || ![regexp {\(clock prop\)} [$path tag]]} {
+    error "$pin has no propagated clock arrival"
+  }
+  return [sta::time_sta_ui [$path arrival]]
+}
+
+# The constraints as the timer holds them, one command a line
+set raw $sdc_out.raw
+write_sdc -no_timestamp -digits 4 $raw
+set stream [open $raw]
+set text [string map [list "\\\n" ""] [read $stream]]
+close $stream
+file delete $raw
+
+# Bus widths
+set ports {}
+foreach port [get_ports *] {
+  set name [get_full_name $port]
+  if {[regexp {^(.*)\[(\d+)\]$} $name -> base bit]} {
+    dict incr ports $base
+  }
+}
+
+# Lines that differ only in their port list become one line, and a list that
+# holds a whole bus names it as bus[*].
+proc port_list {names {indent 0}} {
+  global ports
+  set buses {}
+  set single {}
+  foreach name $names {
+    if {[regexp {^(.*)\[(\d+)\]$} $name -> base bit]} {
+      dict lappend buses $base $bit
+    } else {
+      lappend single $name
+    }
+  }
+  set words [lsort -dictionary $single]
+  foreach base [lsort -dictionary [dict keys $buses]] {
+    set bits [lsort -integer -unique [dict get $buses $base]]
+    if {[llength $bits] == [dict get $ports $base]} {
+      lappend words "$base\[*\]"
+    } else {
+      foreach bit $bits {
+        lappend words "$base\[$bit\]"
+      }
+    }
+  }
+  set lines {}
+  set line ""
+  set width [expr {max(30, 96 - $indent)}]
+  foreach word $words {
+    if {$line ne "" && [string length $line] + [string length $word] > $width} {
+      lappend lines $line
+      set line ""
+      set width 96
+    }
+    append line [expr {$line eq "" ? "" : " "}] $word
+  }
+  lappend lines $line
+  return [join $lines " \\\n    "]
+}
+
+# References resolved, and lines grouped
+set references {}
+set order {}
+set groups {}
+foreach line [split $text \n] {
+  if {[regexp {^# ([A-Z][a-z]+)( [A-Z][a-z]+)?$} $line -> first second]} {
+    lappend order "\n# $first[string tolower $second]"
+    continue
+  }
+  if {[regexp {^#} $line] || [string trim $line] eq ""} {
+    continue
+  }
+  set line [regsub -all {\s+} [string trim $line] " "]
+  set resolved {}
+  if {[string match "*-reference_pin*" $line]} {
+    if {![regexp {^(set_input_delay|set_output_delay) (\S+) -clock \[get_clocks \{(\S+)\}\]((?: -(?:min|max|add_delay))*) -reference_pin \[get_pins \{([^\}]*)\}\] (\[get_ports \{[^\}]*\}\])$} \
+          $line -> command delay clock flags pin target]} {
+      error "unexpected reference pin line: $line"
+    }
+    if {![dict exists $references $pin]} {
+      dict set references $pin [list $clock [arrival $pin max] [arrival $pin min]]
+    }
+    lassign [dict get $references $pin] clock late early
+    set sides [lsearch -all -inline -regexp $flags {^-(min|max)$}]
+    if {![llength $sides]} {
+      set sides {-max -min}
+    }
+    # The timer takes the reference's late arrival for -max and its early
+    # one for -min, on inputs and outputs alike.
+    foreach side $sides {
+      set arrival [expr {$side eq "-max" ? $late : $early}]
+      set value [expr {$command eq "set_input_delay" ? $delay + $arrival : $delay - $arrival}]
+      lappend resolved "$command [format %.4f $value] -clock \[get_clocks {$clock}\] $side -add_delay $target"
+    }
+  } else {
+    set resolved [list $line]
+  }
+  foreach command $resolved {
+    if {[regexp {^(.*) \[get_ports \{([^\}]*)\}\]$} $command -> head names]} {
+      if {![dict exists $groups $head]} {
+        lappend order $head
+      }
+      dict lappend groups $head {*}$names
+    } else {
+      lappend order $command
+    }
+  }
+}
+
+# Header
+set top [get_name [sta::top_instance]]
+set header [list \
+  "# Generated by flow/handoff_sdc.tcl from constraints/$level/$mode.sdc; do not edit." \
+  "# $::env(REVISION) $top, $mode mode. Every clock-arrival reference is resolved at SS (0.63 V, 100 C)" \
+  "# on the routed database with the parasitics of sign-off run $::env(RUN), clocks propagated."]
+dict for {pin reference} $references {
+  lassign $reference clock late early
+  lappend header "# $clock: reference register $pin, [format %.1f $late] ps late, [format %.1f $early] ps early."
+}
+lappend header \
+  "# Input delays add the late arrival to -max and the early one to -min, and output delays" \
+  "# subtract them. The clock tree is faster at TT and FF, so the numbers hold at SS only." \
+  "# The clock gates were read without the conditions on their CLK to GCLK arcs, which" \
+  "# otherwise stop every rising clock edge at a gate while scan_en is 1 (Aracari-WQU" \
+  "# integration notes, Constraints)."
+
+set stream [open $sdc_out w]
+puts $stream [join $header \n]
+set label ""
+foreach head $order {
+  if {[string match "\n#*" $head]} {
+    set label $head
+    continue
+  }
+  if {$label ne ""} {
+    puts $stream $label
+    set label ""
+  }
+  if {[dict exists $groups $head]} {
+    puts $stream "$head \[get_ports {[port_list [dict get $groups $head] [string length $head]]}\]"
+  } else {
+    puts $stream $head
+  }
+}
+close $stream
+puts "wrote $sdc_out: [llength $order] commands, [dict size $references] references resolved"
