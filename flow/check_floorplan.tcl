@@ -25,7 +25,7 @@ set targets {
   wqu {
     max_layer M7 supply_layer M9
     pins {{gpc0_* gpc1_* gpc2_* gpc3_*} left {gpc4_* gpc5_* gpc6_* gpc7_*} right
-          {axi_*} bottom {ring_* clk rst_n ring_rst_n scan_* test_mode} top}
+          {axi_*} bottom {ring_* clk rst_n ring_rst_n scan_en test_mode} top}
     orient {u_bank0 R0 u_bank1 MY u_bank2 MX u_bank3 R180 u_refill R0}
     chains 13
   }
@@ -112,6 +112,39 @@ foreach {patterns side} [dict get $target pins] {
   }
   result [expr {$count > 0 && ![llength $wrong]}] "$count pins $patterns on the $side edge ([llength $wrong] elsewhere)"
 }
+
+# Pin spacing: two tracks or more between neighbours on one layer of one
+# edge, so that the router can reach each pin from the layer above or below
+proc pin_offset {box side} {
+  if {$side in {left right}} {
+    return [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  return [expr {([$box xMin] + [$box xMax]) / 2}]
+}
+set rows [dict create]
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} continue
+  set side [side_of $bterm]
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      set layer [$box getTechLayer]
+      dict lappend rows [list $side [$layer getName]] [list [pin_offset $box $side] [$bterm getName]]
+    }
+  }
+}
+set close {}
+dict for {key pins} $rows {
+  set pitch [[[ord::get_db_tech] findLayer [lindex $key 1]] getPitch]
+  set pins [lsort -integer -index 0 $pins]
+  for {set i 1} {$i < [llength $pins]} {incr i} {
+    lassign [lindex $pins [expr {$i - 1}]] was was_name
+    lassign [lindex $pins $i] now now_name
+    if {$now - $was < 2 * $pitch} {
+      lappend close "$was_name/$now_name ([lindex $key 1], [format %.3f [ord::dbu_to_microns [expr {$now - $was}]]] um)"
+    }
+  }
+}
+result [expr {![llength $close]}] "pins on one layer two tracks apart or more ([llength $close] pairs closer: [lrange $close 0 4])"
 
 # Layers
 set tech [ord::get_db_tech]

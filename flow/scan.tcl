@@ -194,38 +194,104 @@ proc order_chain {flops downward} {
   return [concat $first $second]
 }
 
+# Rows for chains whose pins are on the west and east edges: each side's
+# chains take the flops of their half of the core by height, out along the
+# lower half of the row and back along the upper, so that both ends lie near
+# that edge.
+proc order_row {flops west} {
+  set flops [lsort -integer -index 2 $flops]
+  set half [expr {[llength $flops] / 2}]
+  set out [lsort -integer -index 1 [lrange $flops 0 [expr {$half - 1}]]]
+  set back [lsort -integer -index 1 -decreasing [lrange $flops $half end]]
+  if {!$west} {
+    set out [lreverse $out]
+    set back [lreverse $back]
+  }
+  return [concat $out $back]
+}
+
+proc edge_of_port {name} {
+  set block [ord::get_db_block]
+  set box [[$block findBTerm $name] getBBox]
+  set die [$block getDieArea]
+  if {[$box xMin] <= [$die xMin]} { return left }
+  if {[$box xMax] >= [$die xMax]} { return right }
+  if {[$box yMax] >= [$die yMax]} { return top }
+  return bottom
+}
+
+# Chains of one clock as {chain flops ...}, in strips across the core's width
+# or, with every pin on the west and east edges, in rows.
+proc plan_chains {chains flops limit} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set edges [lsort -unique [lmap chain $chains {edge_of_port scan_in\[$chain\]}]]
+  set plan {}
+  if {[llength $edges] && ![llength [lsearch -all -inline -not -regexp $edges {^(left|right)$}]]} {
+    set centre [expr {([$core xMin] + [$core xMax]) / 2}]
+    foreach side {left right} {
+      set own {}
+      foreach chain $chains {
+        if {[edge_of_port scan_in\[$chain\]] eq $side} {
+          lappend own [list $chain [lindex [location_of_port scan_in\[$chain\]] 1]]
+        }
+      }
+      if {![llength $own]} continue
+      set half {}
+      foreach flop $flops {
+        if {([lindex $flop 1] < $centre) == ($side eq "left")} {
+          lappend half $flop
+        }
+      }
+      set per_chain [expr {([llength $half] + [llength $own] - 1) / [llength $own]}]
+      if {$per_chain > $limit} {
+        error "scan: [llength $half] flops on the $side half need chains of $per_chain, over $limit"
+      }
+      set half [lsort -integer -index 2 $half]
+      foreach entry [lsort -real -index 1 $own] {
+        set members [lrange $half 0 [expr {$per_chain - 1}]]
+        set half [lrange $half $per_chain end]
+        if {[llength $members]} {
+          lappend plan [lindex $entry 0] [order_row $members [expr {$side eq "left"}]]
+        }
+      }
+    }
+    return $plan
+  }
+
+  set count [llength $flops]
+  set per_chain [expr {($count + [llength $chains] - 1) / [llength $chains]}]
+  if {$per_chain > $limit} {
+    error "scan: $count flops need chains of $per_chain, over $limit"
+  }
+  set middle [expr {([$core yMin] + [$core yMax]) / 2}]
+  set flops [lsort -integer -index 1 $flops]
+  foreach chain $chains {
+    set members [lrange $flops 0 [expr {$per_chain - 1}]]
+    set flops [lrange $flops $per_chain end]
+    if {![llength $members]} continue
+    set downward [expr {[lindex [location_of_port scan_in\[$chain\]] 1] > $middle}]
+    lappend plan $chain [order_chain $members $downward]
+  }
+  return $plan
+}
+
 # domains: {clock {chain index ...} ...}; not_last: name patterns that may not
 # end a chain (a synchronizer's first stage).
 proc stitch_scan_chains {domains limit not_last} {
-  set block [ord::get_db_block]
   set by_clock [dict create]
   foreach inst [insts_of_master SDFH*] {
     set clock [clock_source [$inst findITerm CLK]]
     dict lappend by_clock $clock [list $inst {*}[location $inst]]
   }
-  set middle [expr {([[$block getCoreArea] yMin] + [[$block getCoreArea] yMax]) / 2}]
   set report {}
   dict for {clock flops} $by_clock {
     if {![dict exists $domains $clock]} {
       error "scan: [llength $flops] flops on $clock, which has no chains"
     }
-    set chains [dict get $domains $clock]
-    set count [llength $flops]
-    set per_chain [expr {($count + [llength $chains] - 1) / [llength $chains]}]
-    if {$per_chain > $limit} {
-      error "scan: $count flops on $clock need chains of $per_chain, over $limit"
-    }
-    set flops [lsort -integer -index 1 $flops]
-    foreach chain $chains {
-      set members [lrange $flops 0 [expr {$per_chain - 1}]]
-      set flops [lrange $flops $per_chain end]
-      if {![llength $members]} continue
-      set scan_in [port_net scan_in\[$chain\]]
-      set downward [expr {[lindex [location_of_port scan_in\[$chain\]] 1] > $middle}]
-      set ordered [order_chain $members $downward]
+    foreach {chain ordered} [plan_chains [dict get $domains $clock] $flops $limit] {
       set ordered [keep_off_end $ordered $not_last]
-
-      set previous $scan_in
+      set previous [port_net scan_in\[$chain\]]
       foreach entry $ordered {
         set inst [lindex $entry 0]
         set si [$inst findITerm SI]

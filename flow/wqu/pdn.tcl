@@ -11,7 +11,9 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 1.0
+set m7_pitch 10.8
+set m7_offset 1.0
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch $m7_pitch -offset $m7_offset
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 2.0
 # Each bump is a 16 um pad, and feeds only the straps of its net beneath it:
 # at a 21.6 um pitch half of the VSS bumps lay over no VSS strap (run r12).
@@ -31,7 +33,28 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # halo (2.16 um) they ended on the rail of the rows beside a partition and
 # dropped its vias, so that rail was fed only from the channels: the band's
 # top row read 30 mV on VSS (run r12). At half of it they cross that rail.
-define_pdn_grid -name partitions -macro -cells $partitions -halo [lrepeat 4 [expr {$macro_halo / 2}]]
-add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch 0.078
+define_pdn_grid -name banks -macro -cells wqu_bank -halo [lrepeat 4 [expr {$macro_halo / 2}]]
+add_pdn_connect -grid banks -layers {M6 M7} -cut_pitch 0.078
+
+# The static IR solver draws a partition's current at the midpoint of each of
+# its supply pin shapes. The refill's M6 pins span its width, and their
+# midpoints lay 4.5 to 5.5 um from the nearest M7 strap, so each pin carried
+# its share along the M6 strap: the worst drop of the die, at the refill's
+# own terminals (run r16). Its grid adds a pair of M7 straps centred on its
+# centre line, which puts a via of each net beside every midpoint. A macro
+# grid with M7 straps of its own takes the core's M7 out of its area, so it
+# draws the core's pitch again there, from the refill's origin. The banks'
+# midpoints already lie within about 1 um of a strap of each net.
+set refill [[ord::get_db_block] findInst u_refill]
+set refill_x [ord::dbu_to_microns [lindex [$refill getLocation] 0]]
+set refill_width [ord::dbu_to_microns [[$refill getMaster] getWidth]]
+set refill_core_offset [expr {[lindex $core 0] + $m7_offset - $refill_x}]
+set refill_core_offset [expr {$refill_core_offset - $m7_pitch * floor($refill_core_offset / $m7_pitch)}]
+define_pdn_grid -name refill -macro -cells wqu_refill -halo [lrepeat 4 [expr {$macro_halo / 2}]]
+add_pdn_stripe -grid refill -layer M7 -width 0.544 -spacing 0.544 -pitch $m7_pitch -offset $refill_core_offset
+add_pdn_stripe -grid refill -layer M7 -width 0.544 -spacing 0.544 -pitch [expr {2 * $refill_width}] \
+  -offset [expr {$refill_width / 2 - 0.544}]
+add_pdn_connect -grid refill -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid refill -layers {M7 M8}
 
 pdngen
