@@ -107,10 +107,21 @@ proc string_matches {name patterns} {
 
 # The platform's clock wire estimate is far more resistive than the M5 that
 # the tree will use.
-proc set_layer_parasitics {} {
-  global platform
+proc set_layer_parasitics {{fitted 1}} {
+  global platform layer_capacitance
   source $platform/setRC.tcl
   set_wire_rc -clock -layer M5
+  # A level may give its own capacitance per layer (fF/um), fitted to its
+  # extracted route, in place of the platform's correlation
+  if {$fitted && [info exists layer_capacitance]} {
+    set stock [exec cat $platform/setRC.tcl]
+    foreach {layer capacitance} $layer_capacitance {
+      if {![regexp "set_layer_rc -layer $layer -resistance (\\S+)" $stock -> resistance]} {
+        error "no resistance for $layer in the platform's setRC.tcl"
+      }
+      set_layer_rc -layer $layer -resistance $resistance -capacitance $capacitance
+    }
+  }
 }
 
 proc save {name} {

@@ -248,6 +248,14 @@ if {[info exists eco_clock_sink_reach]} {
 # slew is then over the limit.
 if {$routed_design_eco && !$routed_timing_eco} {
   repair_design -slew_margin $routed_design_slew_margin -cap_margin 10
+  # A level with routed_hold_margin repairs hold after that, on the same
+  # parasitics, so that each hold buffer sits on a wire that is already
+  # repaired.
+  if {[info exists routed_hold_margin]} {
+    repair_timing -hold -hold_margin $routed_hold_margin -max_buffer_percent 5
+  }
+  report_worst_slack -max -digits 1
+  report_worst_slack -min -digits 1
 }
 if {$routed_timing_eco} {
   repair_design -slew_margin 10 -cap_margin 10

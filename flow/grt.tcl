@@ -47,8 +47,15 @@ if {$clock_ndr_trunk_only} {
   puts "grt: non-default rule kept on [llength $trunk] trunk nets ($trunk), taken off $dropped nets"
 }
 
+# The router's own timing-driven cost reads the layers' RC. With the top's
+# fitted capacitance it chose other critical nets and its first route left
+# 191 overflow on M6 at the channels' edges, against none with the
+# platform's figures (run r17 first attempts), so it routes with those, and
+# the estimates after it use the fitted ones.
+set_layer_parasitics 0
 pin_access
 global_route -congestion_report_file $build/reports/grt_congestion.rpt -verbose {*}[global_route_options]
+set_layer_parasitics
 estimate_parasitics -global_routing
 
 set_max_fanout 32 [current_design]
@@ -58,11 +65,16 @@ set design_rounds 1
 if {[info exists global_route_design_rounds]} {
   set design_rounds $global_route_design_rounds
 }
+set design_margins {}
+if {[info exists global_route_slew_margin]} {
+  set design_margins [list -slew_margin $global_route_slew_margin -cap_margin 10]
+}
+
 for {set round 1} {$round <= $design_rounds} {incr round} {
   if {$round > 1} {
     estimate_parasitics -global_routing
   }
-  repair_design
+  repair_design {*}$design_margins
   global_route -start_incremental
   legalize_outside_repair_blockages
   global_route -end_incremental -congestion_report_file $build/reports/grt_congestion_repair.rpt {*}[incremental_route_options]
@@ -71,6 +83,12 @@ for {set round 1} {$round <= $design_rounds} {incr round} {
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_passes 50
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 40
+# A level with global_route_design_after_hold repairs the hold buffers' slew
+# and load, and then hold once more.
+if {[info exists global_route_design_after_hold] && $global_route_design_after_hold} {
+  repair_design {*}$design_margins
+  repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 40
+}
 global_route -start_incremental
 legalize_outside_repair_blockages
 global_route -end_incremental -congestion_report_file $build/reports/grt_congestion_timing.rpt {*}[incremental_route_options]

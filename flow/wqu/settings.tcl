@@ -51,8 +51,14 @@ set place_only_blockages {
 # but its overflow rose (831 against 531) and its detailed route stalled at
 # 179 violations: whether the closure pays is still open.
 set repair_blockages {
-  {110.16 69.12 122.04 177.12}
+  {110.16 69.12 122.04 96.12}
+  {110.16 143.64 122.04 177.12}
 }
+# The nets between the refill's fill pins and the band get one repeater each
+# in the middle of the south channel (place.tcl), in an exclusive region
+# between the two repair blockages above. The refill's clock branch puts its
+# buffers at 88.4 and 148.4 um (cts.tcl), outside it.
+set channel_repeaters {u_refill {fill_*} {112.32 96.12 119.88 143.64} BUFx4_ASAP7_75t_L}
 # The global placer stops at 10% overflow, and with those blockages alone it
 # still left 132 registers over the banks and south of them, which the
 # legalizer then put in the strip under the bank row (run r12). Every register
@@ -104,7 +110,14 @@ set setup_margin 30
 # against the top's 10 ps margin (run r12). A margin of 16 ps took 5,278 hold
 # buffers after the tree against 3,565, and the global route then overflowed
 # 568 gcells against 218 and missed hold by 55 ps on detoured clock trunks
-# (first attempt of run r13), so the margin stays at 10 ps.
+# (first attempt of run r13), so the margin stays at 10 ps. The flow's hold
+# before detailed routing read 6 to 15 ps better than sign-off's on the
+# extracted route: +3.5 against -2.4 ps (run r12), +1.0 against -13.5 ps
+# (run r14), +9.4 against -4.7 ps (run r16). A margin of 20 ps at global
+# route found 3,870 endpoints to repair, and its hold repair had not ended
+# after 20 minutes (run r17 first attempt). That difference is repaired on
+# the extracted route instead (routed_hold_margin), where the ECO stage's
+# extraction read the same hold as sign-off (-4.7 ps, run r16).
 set hold_margin 10
 # Routed and extracted, the top lost 77 ps of setup against its global route
 # (+3.4 to -73.9 ps), on long wires in the band behind weak drivers, and 477
@@ -137,17 +150,16 @@ set route_end_iter 34
 set routed_vt_swap 1
 # After the swaps, slew and load are repaired on the routed parasitics
 # (routed_design_repair), to routed_design_slew_margin per cent under the
-# limit, and only the nets of the new and changed cells' changed pins are
-# routed again. The global route stage's repair leaves hold buffers and the
-# far-end buffers of nets across the bank rows driving long wires (33 pins
-# over the slew limit after run r16's route top-up; 348 at sign-off in run
-# r14). On run r14's routed top this added 209 buffers and resized 5 cells,
-# and 200 routed nets were to be routed again; its detailed route stood at
-# 4,285 violations at 40% of its first pass when it was stopped to keep
-# memory for the top's own route (run r16 trial). Off for now: that
-# detailed route of the whole top takes about 40 minutes, and run r16's own
-# route left no time for it in its session.
-set routed_design_repair 0
+# limit, then hold to routed_hold_margin, and only the nets of the new and
+# changed cells' changed pins are routed again, with the nets of the
+# router's markers. The global route stage's repair left 33 pins over the
+# slew limit after run r16's route top-up and 210 at sign-off, and hold at
+# -4.7 ps at FF on the extracted route, where the ECO stage's extraction
+# read the same hold as sign-off's (run r16). On run r14's routed top the
+# repair added 209 buffers and resized 5 cells, with 200 nets to route again
+# (run r16 trial); its detailed route takes about 40 minutes.
+set routed_design_repair 1
+set routed_hold_margin 5
 set routed_design_slew_margin 5
 set vt_swap_hold_guard 10
 # The tree left a register 89 um from its leaf's driver, and its clock pin
@@ -158,6 +170,23 @@ set clock_sink_reach 40
 # 110 um from where it put them (run r12), and their wires then break the slew
 # limit: the global route stage repairs again after its incremental route.
 set global_route_design_rounds 2
+# Routed and extracted, 210 pins broke the slew limit where the global route
+# stage's estimate had 15 (run r16): that stage repairs slew and load to 20%
+# under the limit, and once more after its hold repair, so that a hold
+# buffer on a long wire gets its repeater.
+set global_route_slew_margin 20
+set global_route_design_after_hold 1
+
+# Capacitance per layer for the estimates on the global route (fF/um). The
+# platform's figures are a correlation from other designs. Routed and
+# extracted, the crossbar nets that run side by side in the band on M4 and
+# M6 had 1.24 to 1.28 times the estimate's capacitance, two thirds of it
+# coupling, with length, layers and resistance as estimated; on weak drivers
+# the worst paths lost about 100 ps each, and setup went from +17.5 ps at the
+# route top-up to -65.5 ps extracted (run r16). These are the band's own
+# figures from a fit over the extracted nets of run r16 (resistance stays
+# the platform's), and with them run r16's route reads -39.0 ps.
+set layer_capacitance {M2 0.196 M3 0.181 M4 0.225 M5 0.195 M6 0.242 M7 0.168}
 
 # Global route
 # Global routing only: M8 is opened with no capacity so that M7 over the
