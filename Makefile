@@ -13,10 +13,13 @@ help:
 	@echo "make signoff     every level to GDS and a full sign-off run (hours)"
 
 -include flow/flow.mk
+-include flow/handoff.mk
 -include model/model.mk
 -include checks/sim/sim.mk
 -include checks/sta/sta.mk
 -include checks/ir/ir.mk
+-include eco/eco.mk
+-include eco/b0_phys.mk
 
 # Function: lock, design.json and the testbench at every level
 check-function:
@@ -48,8 +51,10 @@ check-floorplan: bank-check floorplan-check-bad
 
 test: check-function check-coverage check-mutants check-flow check-early check-floorplan check-ir-top-bad
 
-# Every level to GDS, then a full sign-off run of each, partitions first
-signoff: handoff
+# Every level to GDS, a full sign-off run of each, partitions first, and
+# then the hand-off views, whose SDC and SPEF come from the sign-off runs
+signoff: top-gds bank-abstract refill-abstract
 	for level in wqu_bank wqu_refill wqu; do \
 	  signoff run signoff/$$level.toml -j 4 --out build/signoff/$$level; \
 	done
+	$(MAKE) handoff-a0

@@ -53,16 +53,26 @@ proc kit_library {pattern} {
 }
 
 # LVT and SLVT at the corner, as the flow reads them. The SRAMs have a typical
-# view only, which the partitions' constraints derate.
+# view only, which the partitions' constraints derate. The clock gates are
+# read without their arcs' conditions, since with scan_en at 1 the timer
+# passes no rising edge through them and shift mode would leave every gated
+# register untimed (clock_gates_unconditional).
+source $root/flow/handoff_timing.tcl
 proc read_libraries {corner} {
   global platform
   set kit [dict get {slow SS typical TT fast FF} $corner]
+  set work /tmp/sta_libraries_[pid]
+  file mkdir $work
   foreach vt {LVT SLVT} {
     foreach group {AO INVBUF OA SIMPLE} {
       read_liberty [kit_library asap7sc7p5t_${group}_${vt}_${kit}_nldm_*.lib.gz]
     }
-    read_liberty [kit_library asap7sc7p5t_SEQ_${vt}_${kit}_nldm_*.lib]
+    set sequential [kit_library asap7sc7p5t_SEQ_${vt}_${kit}_nldm_*.lib]
+    set copy $work/[file tail $sequential]
+    clock_gates_unconditional $sequential $copy
+    read_liberty $copy
   }
+  file delete -force $work
   foreach master [macro_masters] {
     read_liberty $platform/lib/NLDM/$master.lib
   }
