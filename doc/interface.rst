@@ -85,7 +85,8 @@ Claim
 ~~~~~
 
 A claim of n entries to queue q is decided against A = P - C at the moment it
-takes effect.
+takes effect. Revision a0 grants it whole or refuses it. Revision b0 grants
+g = min(n, A) entries, so a claim that does not fit takes what is available.
 
 =================================== ======== ========== ========= ===============
 case                                status   granted    old C     C afterwards
@@ -97,13 +98,70 @@ n > A, revision a0                  refused  0          C         unchanged
 n > A, revision b0                  partial  A          C         C + A
 =================================== ======== ========== ========= ===============
 
-In revision b0 a claim with A = 0 is answered partial with granted 0. A granted
-claim owns indices old C to old C + granted - 1. The response's staged bit is
-set only when granted is at least 1 and the descriptor for index old C was
-already fetched and kept by the block. Staging is a shortcut, never a promise:
-a granted claim can answer unstaged whenever its line has not arrived, was lost
-to an AXI error, or when two claims in one cycle need the same descriptor memory.
-The consumer reads every descriptor that it was not handed from memory.
+In revision b0 the status of a claim to an enabled queue is ok when g = n and
+partial when g < n. So a claim with 0 < A < n is answered partial with granted
+A and moves C to P, and a claim of 1 or more with A = 0 is answered partial
+with granted 0 and leaves C unchanged. A claim of 0 answers ok with granted 0
+in both revisions, whatever A is. In both revisions C afterwards is old C plus
+granted, and a claim never moves C past P.
+
+A granted claim owns indices old C to old C + granted - 1. The response's
+staged bit is set only when granted is at least 1 and the descriptor for index
+old C was already fetched and kept by the block, and this holds for a partial
+claim of revision b0 with granted 1 or more as for any other. Staging is a
+shortcut, never a promise: a granted claim can answer unstaged whenever its
+line has not arrived, was lost to an AXI error, or when two claims in one cycle
+need the same descriptor memory. The consumer reads every descriptor that it
+was not handed from memory.
+
+A bank decides up to four claims to one queue in one cursor update. Such a
+group takes effect claim after claim, in the order in which the bank decides
+them, which is also the order of their responses from that bank, and each
+claim is decided by the rules above against the A that the older claims of the
+group left. The old C of each claim is the C before the group plus the entries
+granted to the older claims of the group. In revision a0 a claim that does not
+fit takes nothing, so a younger claim of the group that fits what is left is
+still granted. In revision b0 the first claim that does not fit is trimmed to
+what is left, which moves C to P. Every younger claim of the group then finds
+A = 0: it is answered partial with granted 0 and old C equal to P, or ok with
+granted 0 when its count is 0. So at most one claim of a group is trimmed: the
+claims before it get their whole counts and the claims after it get nothing.
+For example, with C = 100 and P = 110 (A = 10), a group of four claims decides
+as follows.
+
+=========== ========== ========== ========= ========== ========== =========
+count n     a0 status  a0 granted a0 old C  b0 status  b0 granted b0 old C
+=========== ========== ========== ========= ========== ========== =========
+4           ok         4          100       ok         4          100
+8           refused    0          104       partial    6          104
+3           ok         3          104       partial    0          110
+0           ok         0          107       ok         0          110
+=========== ========== ========== ========= ========== ========== =========
+
+C afterwards is 107 in revision a0 and 110, which is P, in revision b0.
+
+Revision b0 changes no other rule. The handshakes, the order of responses,
+the latency bound and the rules for fetching lines are those of revision a0,
+and from the same cursors a request gets the same answer in the same cycle in
+both revisions, except for a claim with n > A. After a trimmed claim, however,
+C has moved further than in revision a0, so every later result that depends
+on the cursors follows from the b0 grant: the answers of later claims and
+publishes, their old cursors, the PRODUCER and CONSUMER registers, the
+counters, the staged bits and descriptors, and which lines the block reads
+over AXI. A publish is decided against the A that the trimmed claim left.
+Whether a request right behind an update of its own queue waits one cycle in
+the bank also depends on A, so a later response can be presented one cycle
+earlier or later than in revision a0, still within the latency given under
+Order. For example, with D = 8, C = 100 and P = 105, a claim of 8 followed by
+a publish of 4 gives the following answers.
+
+=========== ============================== ==============================
+request     revision a0                    revision b0
+=========== ============================== ==============================
+claim of 8  refused, granted 0, old C 100  partial, granted 5, old C 100
+publish 4   full, granted 0, old P 105     ok, granted 4, old P 105
+afterwards  C = 100, P = 105               C = 105, P = 109
+=========== ============================== ==============================
 
 Publish
 ~~~~~~~
@@ -264,8 +322,15 @@ address                          name         access content
 0x0801 + 2q                      CONSUMER     rw     C
 0x0C00 + 16b + k (b = 0 to 3)    bank b       ro     counter k of bank b, see below
 0x0C40 + k                       refill       ro     counter k of the refill engine
-0x0C80                           ID           ro     0x5751_00A0 in a0, 0x5751_00B0 in b0
+0x0C80                           ID           ro     0x5751_00A0 in both revisions
 ================================ ============ ====== ====================================
+
+The ID register lives in the top, which revision b0 leaves frozen, so it reads
+the same in both revisions. Only a claim with 0 < A < n tells them apart,
+because the status code is 1 in both: revision a0 grants it 0 entries and
+revision b0 grants it A. A claim at A = 0 gets the same response from both
+(status 1, granted 0, old C equal to C). For example, a publish of 1 and then
+a claim of 2 to an empty queue is granted 0 in a0 and 1 in b0.
 
 Ignored bits read as zero. A write that answers error changes nothing. Any other
 address answers error. After a core reset every base, depth, watermark, cursor
@@ -282,12 +347,12 @@ Counters count from the core reset, wrap at 2^32, and are read-only.
 ==== ============ ================================================================
 k    bank counter counts
 ==== ============ ================================================================
-0    grants       claims answered with granted of 1 or more
+0    grants       claims answered with granted of 1 or more, partial ones too
 1    refusals     claims answered refused (a0) or partial (b0)
 2    merges       claims decided in the same cycle as an older claim to the same queue
 3    publishes    publishes answered ok
 4    full         publishes answered full
-5    low water    granted claims that left A below the queue's watermark
+5    low water    claims granted 1 or more that left A below the queue's watermark
 6    errors       requests answered error
 7    lines        descriptor lines received from the refill engine
 ==== ============ ================================================================
