@@ -7,6 +7,9 @@ partition boundaries and corners, the clock and power plans, and the block's own
 hazards. Each row gives the failing case, its severity, what changed (or why
 nothing did) and the test or run that covers it. Rows R1 to R6 come from a
 second reading of the plan and the requirements, in which nothing was run.
+Rows B1 to B7 come from a reading of the b0 change in the interface document
+and the cursor loop note alone, and rows B1 to B6 were then settled against
+the bank's RTL with the b0 patch.
 
 .. list-table::
    :header-rows: 1
@@ -194,3 +197,109 @@ second reading of the plan and the requirements, in which nothing was run.
      - Each lane buffer entry records the older entries of the sibling lane for
        the same port and waits for them (Response path in the design plan).
      - bench run ``order``
+   * - B1
+     - Revision b0, depth 16, C = 101, P = 103 and no slot valid. Claims of 1
+       and 8 are merged and granted 1 and 1, which leaves C at 103, in line 25,
+       which is not fully published. ``d1_published_q`` is formed from the full
+       total 9, so it sees C = 110 and P - 4L = 103 - 108, which is at least 4
+       modulo 2^32. The bank fetches line 25 before index 103 is published, and
+       the claim of 103 after its publish is staged with the previous lap's
+       descriptor.
+     - high, not a fault
+     - None. The bank never forms P - 4L from C plus the total. For a step T it
+       compares A + ((C + T) mod 4) with 4 + T on eleven bits, where nothing
+       wraps, so the flag is 0 whenever the full total exceeds A, which is
+       exact for a group that leaves C = P. Here it compares 2 + 2 with 13, and
+       line 25 is first asked for by the publish of index 103 (Aracari-WQU
+       cursor loop, How a0 closes the loop and The b0 change).
+     - AXI check of the b0 bench (every read must be of a fully published line
+       that holds C) in every b0 run; the case above is to be added to bench
+       run ``b0_edges``
+   * - B2
+     - Revision b0, C = 100, P = 110. Claim groups of 4 and then 8 issue to one
+       queue in consecutive cycles, so the second replays with A = 6. The b0 cut
+       reads ``g2_a_q``, but the cursor loop note has the replay redo only the
+       registered compares, and the design plan has the replayed group take the
+       resolved cursor register in the update stage. If ``g2_a_q`` still holds
+       10, the claim of 8 is granted 10 at old C 104 and C goes to 114, past P.
+     - low, documents only
+     - None in the RTL. In the replay cycle B2 loads ``g2_c_q``, ``g2_a_q`` and
+       both flags of A from the resolved register and clears ``g2_bypass_q``,
+       as a0 already did, so the cut reads A = 6 and the claim of 8 is granted
+       6 at old C 104, partial, with C = P = 110 afterwards. The cursor loop
+       note now says this, with the case above as its example (Aracari-WQU
+       cursor loop).
+     - bench run ``b0_stream`` (A from 127 to 255, where every trim falls in a
+       replayed group, run r18); the case above, with the first group leaving
+       A at 0, 1, 62 and 255, is to be added to it
+   * - B3
+     - Depth 16, P = 5, C = 0, then DEPTH is written 0 and a claim of 2 arrives.
+       The interface document answers it error and leaves C unchanged. The b0
+       change lets every claim of a group take effect (``grant`` becomes
+       ``g2_slots_q``) and steps C by min(total, A). It names no term that stops
+       a group to a disabled queue, so C can move to 2.
+     - medium, not a fault
+     - None. The step select of B3 takes a step only for a claim group to an
+       enabled queue, as in a0, and B4 answers error for a disabled queue,
+       stages nothing and counts no grant or refusal, whatever ``g3_grant`` and
+       ``g3_count`` hold. The cursor loop note now names that term.
+     - bench run ``b0_edges`` (claims of 7 and 63 and a publish to a disabled
+       queue with 20 entries between its cursors, which are read back, run
+       r18); the case above, with DEPTH written 0 after the cursors, is to be
+       added to it
+   * - B4
+     - Depth 8, C = 100, P = 105. A claim of 8 is followed by a publish of 4
+       from another port. Revision a0 refuses the claim and answers the publish
+       full, since 5 + 4 exceeds 8. Revision b0 grants 5 and answers the publish
+       ok with granted 4 and P = 109. The interface document says that b0
+       changes only a claim's granted count and status, and its list of what
+       follows from the grant leaves out publishes, ring reads of the cursors
+       and the counters.
+     - medium
+     - The interface document (Claim) now says that from the same cursors both
+       revisions answer alike and in the same cycle, except a claim with n > A,
+       and that after a trimmed claim every later result that depends on the
+       cursors follows from the b0 grant: later claims and publishes, the
+       cursor registers, the counters, staging and line reads. A later response
+       can also come one cycle earlier or later, because whether a group waits
+       behind its own queue's update depends on A. The case above is its
+       example.
+     - to be added to bench run ``b0_edges``: the case above in both
+       revisions, each against its own model, with P and C read back and the
+       publish and full counters
+   * - B5
+     - A queue with A = 0 gets a claim of 1. Revision a0 answers refused and b0
+       partial, but both are status 1 with granted 0 and old C = C, so the two
+       answers are identical. The interface document offers a claim larger than
+       A as the way to tell the revisions apart, since the ID register reads the
+       same in both.
+     - low
+     - The register map now says that only a claim with 0 < A < n tells the
+       revisions apart and that a claim at A = 0 gets the same response from
+       both, with a publish of 1 and then a claim of 2 to an empty queue
+       (granted 0 in a0, 1 in b0) as the example.
+     - bench run ``b0_edges`` (claims of 1, 63, 0 and 2 to an empty queue, and
+       n = A + 1 for 13 values of A, run r18)
+   * - B6
+     - Watermark 4. In b0 a claim of 5 at A = 0 is answered partial with granted
+       0, and in either revision a claim of 0 at A = 2 is answered ok with
+       granted 0. The low water counter counts granted claims that left A below
+       the watermark, which does not say whether these count. In b0 every claim
+       of a group has ``g3_grant`` set, so a count keyed on it includes both.
+     - low
+     - The bank already keys the grant and low water events on ``g3_count``,
+       which in b0 is the granted count, so neither claim counts in either
+       revision. The counter table now says claims granted 1 or more.
+     - bench run ``b0_edges`` (watermark 4, a claim of 9 with 5 available, then
+       claims of 3 and 0, with the counters read before and after, run r18)
+   * - B7
+     - The two-queue runs of the pipeline model use claims of one entry, for
+       which a0 and b0 grant alike, and no run decides by the b0 rule. The
+       replay of row B2 with a trim therefore has no model check, although the
+       change lies in the cursor loop.
+     - medium
+     - A b0 pipeline run whose reference decides by min(n, A): one queue, window
+       3, groups of 3, claims of 0 to 2 entries and cursor writes, at depth 4
+       with PLENTY 6 so that every group behind its own queue replays. Each
+       counterexample becomes a directed case.
+     - ``make model``, b0 pipeline run (not yet run)

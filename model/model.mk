@@ -4,7 +4,11 @@ MODEL_THREADS := 4
 MODEL_CC := cc -O2 -mcx16 -pthread
 
 # Each run checks one model file with some of its constants set as listed.
+# The b0 runs repeat those whose claims can ask for more than A with the
+# partial grant. The other two use claims of one entry, which both revisions
+# decide alike.
 MODEL_RUNS := messages-refill messages-order messages-queues pipeline-slots pipeline-plenty pipeline-cursors pipeline-bypass
+MODEL_RUNS += messages-refill-b0 messages-order-b0 messages-queues-b0 pipeline-slots-b0 pipeline-plenty-b0
 
 messages-refill.file := wqu_messages
 messages-refill.set := QUEUES=1 CURSORS=32 ORDER_PATH=false REFILL=true RING_QUEUES=1 RESETS=1
@@ -20,6 +24,10 @@ pipeline-cursors.file := wqu_pipeline
 pipeline-cursors.set := WINDOW=4 GROUP=4 KINDS=51 SLOTS=false PLENTY=4
 pipeline-bypass.file := wqu_pipeline
 pipeline-bypass.set := WINDOW=3 GROUP=3 KINDS=115 SLOTS=false PLENTY=3
+
+$(foreach run,messages-refill messages-order messages-queues pipeline-slots pipeline-plenty,\
+  $(eval $(run)-b0.file := $($(run).file))\
+  $(eval $(run)-b0.set := $($(run).set) REVISION_B0=true))
 
 .PHONY: model model-tools
 

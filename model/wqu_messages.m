@@ -12,7 +12,8 @@ const
   PORT_REQUESTS: 2;
   LINE_REQUESTS: 1;
   RESPONSES: 2;
-  REVISION_B0: true;
+  -- a claim past P: refused whole in a0, granted what is left in b0
+  REVISION_B0: false;
 
   -- parts of the model that each run switches on
   ORDER_PATH: false;

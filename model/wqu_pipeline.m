@@ -4,7 +4,8 @@ const
   DEPTH: 4;
   CURSORS: 8;
   LINES: CURSORS / 4;
-  REVISION_B0: true;
+  -- a claim past P: refused whole in a0, granted what is left in b0
+  REVISION_B0: false;
 
   -- parts of the model that each run switches on
   WINDOW: 3;
@@ -703,6 +704,29 @@ invariant "a group replays at most once"
 invariant "the window waits at most three cycles for the cursor loop"
   waited <= 3;
 
+-- the group in B3 asks for more than its cursors leave, and they leave some
+function asks_past_p(): boolean;
+var
+  x: cursors_t;
+  total: 0..2*GROUP;
+begin
+  if !b3.valid | b3.op != CLAIM then
+    return false;
+  end;
+  if b3.bypass then
+    x := b4.after;
+  else
+    x := b3.before;
+  end;
+  total := 0;
+  for i: position_t do
+    if i < b3.size then
+      total := total + b3.count[i];
+    end;
+  end;
+  return available(x) >= 1 & total > available(x);
+end;
+
 function staging(i: position_t): boolean;
 begin
   return b4.valid & b4.queue = 0 & b4.op = CLAIM & i < b4.size & b4.granted[i] >= 1 & valid[b4.old[i] % 4];
@@ -715,6 +739,9 @@ end;
 
 cover "a merged group of the window's size"
   b3.valid & b3.size = GROUP;
+
+cover "a claim group asks for more than A with A above zero"
+  asks_past_p();
 
 cover "B2 takes the cursors from B4"
   b2.valid & b4.valid & b4.queue = b2.queue;
