@@ -213,8 +213,10 @@ the bank's RTL with the b0 patch.
        line 25 is first asked for by the publish of index 103 (Aracari-WQU
        cursor loop, How a0 closes the loop and The b0 change).
      - AXI check of the b0 bench (every read must be of a fully published line
-       that holds C) in every b0 run; the case above is to be added to bench
-       run ``b0_edges``
+       that holds C) in every b0 run; bench run ``semantics,b0_edges`` (the
+       case above in both revisions, with the ring slot of index 103 holding
+       the previous lap's descriptor, no read of line 25 before the publish
+       and exactly one after it, run r18)
    * - B2
      - Revision b0, C = 100, P = 110. Claim groups of 4 and then 8 issue to one
        queue in consecutive cycles, so the second replays with A = 6. The b0 cut
@@ -229,9 +231,9 @@ the bank's RTL with the b0 patch.
        6 at old C 104, partial, with C = P = 110 afterwards. The cursor loop
        note now says this, with the case above as its example (Aracari-WQU
        cursor loop).
-     - bench run ``b0_stream`` (A from 127 to 255, where every trim falls in a
-       replayed group, run r18); the case above, with the first group leaving
-       A at 0, 1, 62 and 255, is to be added to it
+     - bench run ``stream,b0_stream`` (the case above, and pairs of claims
+       replayed behind a pair that leaves A at 0, 1, 62 and 255, in both
+       revisions, besides bursts with A from 127 to 255, run r18)
    * - B3
      - Depth 16, P = 5, C = 0, then DEPTH is written 0 and a claim of 2 arrives.
        The interface document answers it error and leaves C unchanged. The b0
@@ -243,10 +245,10 @@ the bank's RTL with the b0 patch.
        enabled queue, as in a0, and B4 answers error for a disabled queue,
        stages nothing and counts no grant or refusal, whatever ``g3_grant`` and
        ``g3_count`` hold. The cursor loop note now names that term.
-     - bench run ``b0_edges`` (claims of 7 and 63 and a publish to a disabled
-       queue with 20 entries between its cursors, which are read back, run
-       r18); the case above, with DEPTH written 0 after the cursors, is to be
-       added to it
+     - bench run ``semantics,b0_edges`` (the case above, with claims alone,
+       in consecutive cycles and merged, the cursors and counters read back,
+       and claims and a publish to a disabled queue with 20 entries between
+       its cursors, run r18)
    * - B4
      - Depth 8, C = 100, P = 105. A claim of 8 is followed by a publish of 4
        from another port. Revision a0 refuses the claim and answers the publish
@@ -264,9 +266,9 @@ the bank's RTL with the b0 patch.
        can also come one cycle earlier or later, because whether a group waits
        behind its own queue's update depends on A. The case above is its
        example.
-     - to be added to bench run ``b0_edges``: the case above in both
-       revisions, each against its own model, with P and C read back and the
-       publish and full counters
+     - bench run ``semantics,b0_edges`` (the case above in both revisions,
+       each against its own model, with P and C read back and the publish and
+       full counters, run r18)
    * - B5
      - A queue with A = 0 gets a claim of 1. Revision a0 answers refused and b0
        partial, but both are status 1 with granted 0 and old C = C, so the two
@@ -278,8 +280,8 @@ the bank's RTL with the b0 patch.
        revisions apart and that a claim at A = 0 gets the same response from
        both, with a publish of 1 and then a claim of 2 to an empty queue
        (granted 0 in a0, 1 in b0) as the example.
-     - bench run ``b0_edges`` (claims of 1, 63, 0 and 2 to an empty queue, and
-       n = A + 1 for 13 values of A, run r18)
+     - bench run ``semantics,b0_edges`` (claims of 1, 63, 0 and 2 to an empty
+       queue, and n = A + 1 for 13 values of A, run r18)
    * - B6
      - Watermark 4. In b0 a claim of 5 at A = 0 is answered partial with granted
        0, and in either revision a claim of 0 at A = 2 is answered ok with
@@ -290,8 +292,10 @@ the bank's RTL with the b0 patch.
      - The bank already keys the grant and low water events on ``g3_count``,
        which in b0 is the granted count, so neither claim counts in either
        revision. The counter table now says claims granted 1 or more.
-     - bench run ``b0_edges`` (watermark 4, a claim of 9 with 5 available, then
-       claims of 3 and 0, with the counters read before and after, run r18)
+     - bench run ``semantics,b0_edges`` (watermark 4 from A = 0: a claim of 5,
+       a publish of 2 and a claim of 0, a claim of 1 and a claim of 5, with the
+       counter read after each, and a claim of 9 with 5 available followed by
+       claims of 3 and 0, run r18)
    * - B7
      - The two-queue runs of the pipeline model use claims of one entry, for
        which a0 and b0 grant alike, and no run decides by the b0 rule. The
@@ -302,4 +306,6 @@ the bank's RTL with the b0 patch.
        3, groups of 3, claims of 0 to 2 entries and cursor writes, at depth 4
        with PLENTY 6 so that every group behind its own queue replays. Each
        counterexample becomes a directed case.
-     - ``make model``, b0 pipeline run (not yet run)
+     - ``make model``, pipeline-slots-b0 and pipeline-plenty-b0 (run r18); a
+       trim on a replayed group is shown by the bench (``stream,b0_stream``), not
+       yet by a model run

@@ -340,7 +340,9 @@ Floorplan
 
 The block sits in the die's spine, so it is taller than wide, with the GPC
 ports on the long west and east edges, AXI on the south edge, and the ring,
-clocks, resets and scan on the north edge. The refill partition sits at the
+clocks, resets, ``scan_en`` and ``test_mode`` on the north edge. The
+requirements fix no side for the scan pins, so they go where their chains
+start and end (below). The refill partition sits at the
 south, where the AXI pins are. The banks form two rows with a 62.6 um band
 between them, which holds the crossbars, lane buffers and port arbiters. Each
 bank's interface edge faces the band. The bank master has its interface on its
@@ -379,10 +381,51 @@ global route's adjustments lowered on the layers that carry no cell pins there
 (M4 0.10, M6 0.05, M7 0.01), the same placement routed globally with no
 overflow (run r16), and the channel stays closed to repair: opened to it again,
 with the same adjustments, the first global route had 409 overflow, 406 of it
-on M6 (run r16 trial). Its cost is on the nets that cross the bank row: repair
-can put no buffer between the strip and the band, and hold buffers near the
-north pins drive the long wires to the upper banks' scan inputs, so slew and
-load are repaired once more on the routed parasitics (run r16).
+on M6 (run r16 trial). Its cost was on the nets that cross the bank row: repair
+could put no buffer between the strip and the band, and 120 of the 210 pins
+over the slew limit at sign-off lay on them (run r16).
+
+Those nets now get their repeaters by plan (run r17). Before the placement
+stage's repair, every net between the refill's fill pins and the band loses
+the buffers that the global placer's timing repair put on it over the banks,
+and gets one repeater (BUFx4) in an exclusive region down the middle of the
+south channel, x 112.32 to 119.88 um and y 96.12 to 143.64 um, between the
+banks' halos. Only those repeaters belong to the region's group, so repair
+and clock buffers stay out of it, and the legalizer keeps them in it. The
+channel above and below the region stays closed to the legalizer until
+global route. The refill's clock branch has its buffers at 88.4 and 148.4 um,
+outside the region. A repeater splits a net of up to 170 um (from the far end
+of the refill's fill pins, up the channel and across the band) into two of
+about 60 to 110 um.
+
+The GPC pins take M4 and M6 on the west and east edges between 180 and
+237 um, 588 a side. Pins on one layer stand at least two tracks apart
+(0.096 um on M4, 0.128 um on M6), which leaves room for the router's via to
+each pin. At one track, two GPC response pins on M6 shorted where the router
+reached them (run r16). The 57 um give about 590 places on M4 and 445 on M6
+at that spacing. The floorplan check fails on any two pins of one layer and
+edge closer than two tracks.
+
+A partition's scan pins lie on its edge at the band: a bank's at 55 to 62 um
+along its interface edge, the refill's at its north edge beside the channel.
+With every scan pin on the north edge, the upper banks' scan inputs were
+110 um from their pins, and the hold buffers near the pins drove those wires
+over the slew limit (run r16). Each bank's 24 scan pins now sit on the die
+edge at its corner of the band (``u_bank0`` at 166 to 179 um on the west edge,
+``u_bank2`` at 238 to 252 um, and ``u_bank1`` and ``u_bank3`` likewise on the
+east edge), about 60 um from the bank's own pins, and the refill's 16 sit on
+the east edge at 59 to 68 um, beside the strip above it. The top's twelve
+core chains (``scan_in[56]`` to ``scan_in[67]``) have their pins beside the
+banks' pins, six a side, and are stitched as rows of the band: each side's
+chains take the flops of their half by height, out along the lower half of
+the row and back along the upper, so both ends lie near that edge. The ring
+side's chain (``scan_in[68]``) stays on the north edge beside the ring.
+
+The partitions' abstracts leave a strip of their outline open on M1 to M6
+(1.08 um along the side away from the pins' origin, 0.42 um on two others).
+The router used the strip along ``u_bank1``'s channel side, where it left an
+M2 spacing violation to the bank's obstruction (run r16). The top's floorplan
+closes every such strip to routing with an obstruction per layer.
 
 The first synthesis gave the sizes below (cells of the ASAP7 netlist; area in
 um2 of cells and macros). At 0.36 um2 a scan flop the first cut of the plan was
@@ -449,6 +492,16 @@ VSS, VSS offset by half a pitch, each a 16 um pad that feeds the M9 straps of
 its net beneath it: at 10.8 um every pad covers at least one. With M9 and the
 core straps at 21.6 um and 2.16 um (run r12), half of the VSS pads lay over no
 VSS strap, and the rail beside each partition had no vias.
+
+Sign-off's static IR solver draws a partition's current at the midpoint of
+each of its supply pin shapes, and the partitions' M6 pins span their width.
+The banks' midpoints lie within about 1 um of an M7 strap of each net, but the
+refill's lay 4.5 to 5.5 um away, and each of its pins carried its share along
+its M6 strap to the nearest via: the worst drop of the die was at the
+refill's own terminals (5.77% on VDD and 6.12% on VSS, run r16). The refill
+therefore has a grid of its own on the top, which draws the core's M7 pitch
+over it again and adds a pair of M7 straps centred on its centre line, so
+that every midpoint has a via of its net within 0.56 um (run r17).
 
 Budgets
 -------
@@ -617,26 +670,29 @@ loop. Three is a cursor write at the head that waits through a replay, then for
 the held group to leave B2, then for that group's own replay. A stall that could
 repeat for ever under some input therefore fails the run.
 
-================ ============================================================= ========= =====
-run              settings                                                      states    time
-================ ============================================================= ========= =====
-messages-refill  one queue, cursors wrap at 32, refill, a restart and a reset    356,414  16 s
-messages-order   one queue, wrap at 16, response order path, no refill            97,788   4 s
-messages-queues  two queues, wrap at 16, refill, no restarts                   1,702,150 137 s
-pipeline-slots   window 3, groups of 3, queue 0 only, slots, PLENTY 256        2,677,211 189 s
-pipeline-plenty  window 3, groups of 2, queue 0 only, slots, PLENTY 4          1,899,677 125 s
-pipeline-cursors window 4, groups of 4, two queues, no slots, PLENTY 4         2,821,862 104 s
-pipeline-bypass  window 3, groups of 3, two queues and cursor writes, PLENTY 3 1,372,068  51 s
-================ ============================================================= ========= =====
+================ ============================================================= ========= ======= ========= =======
+run              settings                                                      a0 states a0 time b0 states b0 time
+================ ============================================================= ========= ======= ========= =======
+messages-refill  one queue, cursors wrap at 32, refill, a restart and a reset    356,414    13 s   356,414    13 s
+messages-order   one queue, wrap at 16, response order path, no refill            97,788     3 s    97,788     4 s
+messages-queues  two queues, wrap at 16, refill, no restarts                   1,702,150   114 s 1,702,150   124 s
+pipeline-slots   window 3, groups of 3, queue 0 only, slots, PLENTY 256        3,090,264   182 s 2,677,211   164 s
+pipeline-plenty  window 3, groups of 2, queue 0 only, slots, PLENTY 4          2,168,966   124 s 1,899,677   119 s
+pipeline-cursors window 4, groups of 4, two queues, no slots, PLENTY 4         2,821,862    92 s   not run
+pipeline-bypass  window 3, groups of 3, two queues and cursor writes, PLENTY 3 1,372,068    44 s   not run
+================ ============================================================= ========= ======= ========= =======
 
-Times are wall clock with four threads on a shared machine under load, about
-12 minutes for all seven runs. In pipeline-slots every group behind its own
-queue replays, as in the bank at depth 4. pipeline-plenty lets claim groups go
+States and times are from run r18, wall clock with three threads
+(``make model MODEL_THREADS=3``), and all twelve runs take about 20 minutes.
+Each b0 run repeats its a0 run with ``REVISION_B0`` set, so that a claim is
+granted min(n, A). The message model keeps no granted count, so both rules
+reach the same states there. In pipeline-slots every group behind its own queue
+replays, as in the bank at depth 4. pipeline-plenty lets claim groups go
 straight on, so that claims of one queue reach B4 back to back. The two-queue
-runs use claims of one entry, for which revisions a0 and b0 grant alike.
-pipeline-cursors leaves out cursor writes, because with them it grows to 6.2
-million states and about five and a half minutes here. pipeline-bypass checks
-them at window 3.
+runs use claims of one entry, for which revisions a0 and b0 grant alike, so
+they have no b0 run. pipeline-cursors leaves out cursor writes, because with
+them it grows to 6.2 million states and about five and a half minutes at four
+threads. pipeline-bypass checks them at window 3.
 
 The models found five faults in the first slot and lane rules, and the rules
 above are the fixed ones. Fill-pending must stay set until the line is written,
