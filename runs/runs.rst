@@ -75,6 +75,7 @@ r16   ``wqu``                      global route  \-4.2       \-8      +10.0    0
 r16   ``wqu``                      route top-up  +5.4        0        +9.4     \-       not run 80,374 core  r16_global_route_capacity.rst
 r16   ``wqu``                      routed        +2.2        0        \-4.7    0        2       80,374 core  r16_global_route_capacity.rst
 r16   ``wqu``                      sign-off      +2.2        0        \-4.7    0        2       81,629 die   r16_global_route_capacity.rst
+r18   ``wqu_bank_b0``, ``wqu_b0``  RTL bench     \-          \-       \-       \-       \-      \-           r18_b0_function.rst
 r20   all levels, window 4         RTL bench     \-          \-       \-       \-       \-      \-           r20_window_depth.rst
 ===== ============================ ============= =========== ======== ======== ======== ======= ============ ===========================
 
