@@ -297,7 +297,12 @@ foreach name $nets {
 puts "eco: [llength $nets] nets on changed cells, $rerouted of them routed again"
 global_route -end_incremental -congestion_report_file $build/reports/eco_congestion.rpt {*}[incremental_route_options]
 detailed_routing_layers
-detailed_route -output_drc $eco_report -droute_end_iter 64 -verbose 1
+# The level's own end pass, as in the route stage
+set end_iter 64
+if {[info exists route_end_iter]} {
+  set end_iter $route_end_iter
+}
+detailed_route -output_drc $eco_report -droute_end_iter $end_iter -verbose 1
 check_placement -verbose
 global_connect
 check_supplies

@@ -30,7 +30,7 @@ HANDOFF_CONSTRAINTS_wqu_b0 := wqu
 
 HANDOFF_RUN_wqu_bank := r14
 HANDOFF_RUN_wqu_refill := r14
-HANDOFF_RUN_wqu := r16
+HANDOFF_RUN_wqu := r17
 HANDOFF_RUN_wqu_bank_b0 = $(B0_RUN)
 HANDOFF_RUN_wqu_b0 = $(B0_RUN)
 
