@@ -10,9 +10,10 @@ in the interface document (Aracari-WQU interface), and the implementation in
 the design plan (Aracari-WQU design plan).
 
 The partitions of revision a0 are signed off (SIGNOFF PASS, run r14). The a0
-top is not: its sign-off run gives SIGNOFF FAIL, with routing, lvs, ir,
-electrical and hold at FF open (run r16). Revision b0 has no routed bank yet,
-so none of its views exist.
+top is not. Its sign-off run gives SIGNOFF FAIL with the static IR drop and the
+electrical rules open, while setup and hold pass at every corner and routing,
+DRC and LVS are clean (run r17, see What exists now). Revision b0 has no
+routed bank yet, so none of its views exist.
 
 Hand-off views
 --------------
@@ -42,9 +43,9 @@ revision level           cell           database partition views            para
 ======== =============== ============== ======== ========================== ===================
 a0       ``wqu_bank``    ``wqu_bank``   run r14  run r14                    sign-off of run r14
 a0       ``wqu_refill``  ``wqu_refill`` run r14  run r14                    sign-off of run r14
-a0       ``wqu``         ``wqu``        run r16  run r14                    sign-off of run r16
+a0       ``wqu``         ``wqu``        run r17  run r14                    sign-off of run r17
 b0       ``wqu_bank_b0`` ``wqu_bank``   b0 ECO   b0 ECO                     b0 sign-off
-b0       ``wqu_b0``      ``wqu``        run r16  b0 bank, refill of run r14 b0 sign-off
+b0       ``wqu_b0``      ``wqu``        run r17  b0 bank, refill of run r14 b0 sign-off
 ======== =============== ============== ======== ========================== ===================
 
 The b0 bank keeps the cell name ``wqu_bank``, since the frozen top's database
@@ -52,7 +53,7 @@ places that master. The b0 top is the a0 top's netlist, DEF and constraints,
 and its GDS is streamed again from the same DEF with the b0 bank's GDS, by the
 commands of the top's own GDS stage. Streamed that way with the a0 partitions,
 the a0 top's GDS compares equal, object by object, to that stage's
-(``strmcmp``, run r16).
+(``strmcmp``, run r17).
 
 The SPEF files are the sign-off run's own extraction. ASAP7 has one set of
 extraction rules, so the three corners' files hold the same extraction (their
@@ -72,7 +73,7 @@ clock arrival there. OpenSTA times a ``-max`` delay against the reference's
 late arrival and a ``-min`` delay against its early one, so an input delay
 becomes the budget plus that arrival and an output delay the budget less it.
 For example, the top's GPC inputs have a 500 ps budget, and their ``-max``
-delay in func mode becomes 500 + 451.7 = 951.7 ps (run r16).
+delay in func mode becomes 500 + 460.7 = 960.7 ps (run r17).
 
 The numbers hold at SS only. The trees are faster at TT and FF (see Clocks),
 so hold at FF must be timed with the project's SDC, or with references
@@ -86,18 +87,18 @@ passes a clock gate and every register behind one is left unclocked. The
 hand-off reads the clock gates without those conditions, and shift mode then
 refers to the same registers as func mode, as the sign-off runs' constraints
 do. Read as the kit gives them, the gates moved the refill's shift-mode
-reference 15 ps later and the top's 40 ps later (runs r14 and r16). Shift mode
-timed with the kit's Liberty as it is leaves the registers behind clock gates
-unclocked.
+reference 15 ps later (run r14) and the top's 22.5 ps earlier (run r17). Shift
+mode timed with the kit's Liberty as it is leaves the registers behind clock
+gates unclocked.
 
-============== ============== ============ =============================================== ========= ========== ===
-level          mode           clock        reference register (clock pin)                  late (ps) early (ps) run
-============== ============== ============ =============================================== ========= ========== ===
-``wqu``        func and shift ``clk``      ``g_lane[3].u_arbiter/req0_data[33]$_DFFE_PP_`` 451.7     390.8      r16
-``wqu``        func and shift ``ring_clk`` ``u_station_ring/fifo_data[1][8]$_DFFE_PP_``    208.2     176.1      r16
-``wqu_bank``   func and shift ``clk``      ``u_slots/rq_data_q[0][120]$_DFFE_PP_``         260.5     219.2      r14
-``wqu_refill`` func and shift ``clk``      ``u_intake/entry_q[300]$_DFFE_PP_``             251.3     211.9      r14
-============== ============== ============ =============================================== ========= ========== ===
+============== ============== ============ ====================================================== ========= ========== ===
+level          mode           clock        reference register (clock pin)                         late (ps) early (ps) run
+============== ============== ============ ====================================================== ========= ========== ===
+``wqu``        func and shift ``clk``      ``g_rsp_port[5].u_arbiter/result_data[106]$_DFFE_PP_`` 460.7     398.0      r17
+``wqu``        func and shift ``ring_clk`` ``u_station_ring/ring_out_data[13]$_DFFE_PP_``         206.0     175.0      r17
+``wqu_bank``   func and shift ``clk``      ``u_slots/rq_data_q[0][120]$_DFFE_PP_``                260.5     219.2      r14
+``wqu_refill`` func and shift ``clk``      ``u_intake/entry_q[300]$_DFFE_PP_``                    251.3     211.9      r14
+============== ============== ============ ====================================================== ========= ========== ===
 
 Every hand-off SDC is read back into OpenSTA on the final netlist with the SS
 parasitics. ``make handoff`` fails on any warning there, an unmatched name
@@ -105,15 +106,15 @@ above all, and when a worst slack differs from the original constraints' by
 more than 1 ps. Six figures are compared in each mode: the worst setup and
 hold slack over the whole level, over the paths from its inputs and over the
 paths to its outputs. On the a0 levels they agree within 0.0005 ps (``make
-handoff`` on the databases of runs r14 and r16). ``make handoff-check-bad``
+handoff-a0`` on the databases of runs r14 and r17). ``make handoff-check-bad``
 shows the read-back rejecting a name that matches nothing and a changed
 setup uncertainty (``tests/cases/handoff_sdc_*.sdc``).
 
 ============== ===== ================ =============== ======================= ===
 level          mode  worst setup (ps) worst hold (ps) largest difference (ps) run
 ============== ===== ================ =============== ======================= ===
-``wqu``        func  +2.2             +19.4           0.0001                  r16
-``wqu``        shift +457.8           +19.4           0.0005                  r16
+``wqu``        func  +12.2            +8.7            0.0000                  r17
+``wqu``        shift +490.1           +8.7            0.0005                  r17
 ``wqu_bank``   func  +15.0            +26.2           0.0001                  r14
 ``wqu_bank``   shift +8,904.0         +26.2           0.0000                  r14
 ``wqu_refill`` func  +49.7            +28.7           0.0001                  r14
@@ -126,29 +127,53 @@ sign-off run's own SS figure within 0.1 ps.
 Pins
 ----
 
-The top's pins were counted on run r16's final database, with the range of
+The top's pins were counted on run r17's final database, with the range of
 their centres along the edge (y on the west and east edges, x on the north and
 south edges). The die is 233.28 x 349.92 um.
 
-===== ===== ==== ================ ========================================
+===== ===== ==== ================ ===================================
 edge  layer pins range (um)       signals
-===== ===== ==== ================ ========================================
-west  M4    298  180.01 to 194.27 GPC ports 0 to 3
-west  M6    290  180.05 to 198.54 GPC ports 0 to 3
-east  M4    388  180.01 to 198.59 GPC ports 4 to 7
-east  M6    200  180.05 to 192.78 GPC ports 4 to 7
-north M5    142  58.04 to 190.00  clocks, resets, ring, test pins and scan
-north M7    36   57.10 to 169.55  clocks, resets, ring, test pins and scan
-south M5    203  88.00 to 128.32  AXI4 read master
-south M7    133  106.06 to 131.86 AXI4 read master
-===== ===== ==== ================ ========================================
+===== ===== ==== ================ ===================================
+west  M4    343  180.01 to 212.84 GPC ports 0 to 3
+west  M6    245  180.11 to 211.34 GPC ports 0 to 3
+east  M4    388  180.01 to 217.16 GPC ports 4 to 7
+east  M6    200  180.11 to 205.58 GPC ports 5 and 6
+north M5    40   114.73 to 168.20 clocks, resets, ring and test pins
+south M5    181  87.95 to 131.82  AXI4 read master
+south M7    155  99.09 to 129.17  AXI4 read master
+===== ===== ==== ================ ===================================
 
-Each GPC port has 147 pins, so each long edge carries 588. The partitions'
-pins are all on M5, counted on run r14's final databases in the master's own
-orientation. A bank has its 766 pins on its north edge (x = 21.52 to
-105.90 um of 108 um). The refill has 702 on its north edge (x = 28.33 to
-106.00 um) and its 336 AXI pins on its south edge (x = 28.04 to 71.92 um of
-113.4 um).
+The scan pins are listed separately. Each bank's scan pins are on the die
+edge at its corner of the band between the two bank rows, and the refill's are
+low on the east edge. The top's core chains have theirs beside the banks',
+three chains at each corner. Only the ring-side chain is on the north edge.
+
+============================== ===== ====== ==== ========================
+chains                         edge  layer  pins range (um)
+============================== ===== ====== ==== ========================
+0 to 11 (``u_bank0``)          west  M6     24   175.63 to 178.58
+24 to 35 (``u_bank2``)         west  M4     24   238.67 to 240.88
+12 to 23 (``u_bank1``)         east  M4     24   175.98 to 178.19
+36 to 47 (``u_bank3``)         east  M4     24   238.67 to 240.88
+48 to 55 (``u_refill``)        east  M4     16   59.05 to 60.49
+56 to 58 (top)                 west  M4, M6 6    174.86 to 178.96
+59 to 61 (top)                 west  M4     6    238.09 to 251.92
+62 to 64 (top)                 east  M4     6    166.09 to 175.02
+65 to 67 (top)                 east  M4     6    238.09 to 238.57
+68 (ring side)                 north M5     2    117.90 and 190.00
+============================== ===== ====== ==== ========================
+
+Chains 56 to 58 have their ``scan_in`` pins on M4 and their ``scan_out`` pins
+on M6. Each GPC port has 147 pins, so each long edge carries 588 GPC pins, and
+with the scan pins the west edge has 648 and the east 664. Pins on one layer
+of an edge are at least two tracks apart (0.096 um on M4 and M5, 0.128 um on
+M6 and M7).
+
+The partitions' pins are all on M5, counted on run r14's final databases in
+the master's own orientation. A bank has its 766 pins on its north edge
+(x = 21.52 to 105.90 um of 108 um). The refill has 702 on its north edge
+(x = 28.33 to 106.00 um) and its 336 AXI pins on its south edge (x = 28.04 to
+71.92 um of 113.4 um).
 
 Clocks
 ------
@@ -158,26 +183,26 @@ other. The specification allows at most 600 ps of insertion delay from the
 ``clk`` pin to every flop and SRAM clock pin, and 100 ps of skew over the core
 domain. The port budgets count from the mean clock arrival at the block's
 registers, and the GPC neighbours balance their own port registers to that
-mean, which is 421.3 ps after the ``clk`` pin at SS in func mode (run r16).
+mean, which is 429.4 ps after the ``clk`` pin at SS in func mode (run r17).
 
 ==================================================== ============== ===
 figure                                               SS (ps)        run
 ==================================================== ============== ===
-mean ``clk`` arrival at the top's own registers      421.3          r16
-mean ``ring_clk`` arrival at the top's own registers 192.1          r16
-``clk`` insertion delay, every flop and SRAM (flat)  436.6 to 520.9 r16
-core-domain skew (flat)                              84.3           r16
-``ring_clk`` insertion delay (flat)                  199.9 to 216.7 r16
-``u_bank0`` to ``u_bank3`` clock pins, early to late 215.5 to 266.6 r16
-``u_refill`` clock pin, early to late                225.0 to 257.4 r16
+mean ``clk`` arrival at the top's own registers      429.4          r17
+mean ``ring_clk`` arrival at the top's own registers 190.5          r17
+``clk`` insertion delay, every flop and SRAM (flat)  423.2 to 493.7 r17
+core-domain skew (flat)                              70.5           r17
+``ring_clk`` insertion delay (flat)                  199.9 to 215.1 r17
+``u_bank0`` to ``u_bank3`` clock pins, early to late 194.0 to 230.2 r17
+``u_refill`` clock pin, early to late                208.4 to 238.3 r17
 mean latency inside a bank, from its pin             239.9          r14
 mean latency inside the refill, from its pin         231.6          r14
 ==================================================== ============== ===
 
 The flat figures are those of ``make check-clock-tree`` on the final netlists
-and SPEF of every level. By group, the banks' registers sit at 454.8 to
-520.9 ps (``u_bank1`` is the latest), the refill's at 454.4 to 509.5 ps and
-the top's own at 436.6 to 502.0 ps. The partitions' clock pins hang on a
+and SPEF of every level. By group, the banks' registers sit at 430.5 to
+484.3 ps (``u_bank0`` is the latest), the refill's at 438.0 to 493.7 ps and
+the top's own at 423.2 to 487.9 ps. The partitions' clock pins hang on a
 branch of their own, delayed so that their registers land on the top's
 (Aracari-WQU design plan, Clock trees and routing).
 
@@ -261,14 +286,17 @@ pins     chains                         clock        flops                run
 ======== ============================== ============ ==================== ===
 0 to 47  bank b, chain k at pin 12b + k ``clk``      459, 456 on chain 11 r14
 48 to 55 refill, chains 0 to 7          ``clk``      276                  r14
-56 to 67 the top's core chains          ``clk``      495                  r16
-68       the ring-side chain            ``ring_clk`` 234                  r16
+56 to 61 the top's west chains          ``clk``      487, 483 on chain 59 r17
+62 to 67 the top's east chains          ``clk``      504, 502 on chain 67 r17
+68       the ring-side chain            ``ring_clk`` 234                  r17
 ======== ============================== ============ ==================== ===
 
 ASAP7's scan flop has only an inverted output, so a chain of odd length comes
-out inverted. ``make check-scan-shift`` shifts a pattern through 89 chains
-(a bank's 12 and the refill's 8 alone, then all 69 of the top with its
-partitions) and passes on the final netlists (run r16).
+out inverted (chains 0 to 10 of each bank and the top's chains 56 to 61, for
+example). ``make check-scan-shift`` shifts a pattern through 89 chains (a
+bank's 12 and the refill's 8 alone, then all 69 of the top with its
+partitions) and passes on the final netlists (run r17). The pins of every
+chain are listed under Pins.
 
 Supply
 ------
@@ -298,15 +326,16 @@ level          limit VDD             VSS             run
 ============== ===== =============== =============== ===
 ``wqu_bank``   1%    0.85% (5.97 mV) 0.97% (6.76 mV) r14
 ``wqu_refill`` 1%    0.42% (2.92 mV) 0.40% (2.79 mV) r14
-``wqu``        2%    5.77% (40.4 mV) 6.12% (42.8 mV) r16
+``wqu``        2%    4.78% (33.5 mV) 5.15% (36.0 mV) r17
 ============== ===== =============== =============== ===
 
-The drops are against 0.7 V. The top's drop is still open. Its worst points
-are the refill's own terminals, where the solver draws each partition's
-current at the centres of its supply pins. The top's own cells alone read
-1.88% on VDD and 2.09% on VSS (``make check-ir-top``, run r16), so VSS is over
-its share there too. Power on the workload is 35.0 mW for a bank and 28.3 mW
-for the refill (run r14), and 173.3 mW for the whole block (run r16).
+The drops are against 0.7 V. The top's drop is still open. Its worst point
+on both rails is a terminal of the refill, near (115.9, 34.2) um, where the
+solver draws each partition's current at the centres of its supply pins. The
+top's own cells alone read 1.58% on VDD and 1.67% on VSS (``make
+check-ir-top``, run r17), which is within their 2%. Power on the workload is
+35.0 mW for a bank and 28.3 mW for the refill (run r14), and 173.45 mW for the
+whole block (run r17).
 
 Revisions a0 and b0
 -------------------
@@ -336,7 +365,7 @@ These figures are estimates:
   the cells take 5%
 * the top's own timing, its hand-off SDC's references and its clock pin
   arrivals, which read the partitions through their timing views and
-  abstracts (runs r14 and r16)
+  abstracts (runs r14 and r17)
 * power and IR drop, which take 5 mW for each 256x64 and 64x256 SRAM and 3 mW
   for each of the others, as the specification assumes
 
@@ -344,8 +373,33 @@ What exists now
 ---------------
 
 ``build/handoff/a0/`` holds every view of ``wqu_bank``, ``wqu_refill`` and
-``wqu``, from the databases of runs r14 and r16, and its top is not signed off
-(run r16). Nothing of b0 exists yet. ``make handoff-b0`` stops at the first
-missing input: the b0 bank's database (``build/wqu_bank_b0/6_final.odb``), its
-views (``build/wqu_bank_b0/final/``), and the parasitics of the sign-off runs
-of ``wqu_bank_b0`` and ``wqu_b0``.
+``wqu``, from the databases of runs r14 and r17, and ``make handoff-a0``
+passes its read-back on all three levels (run r17). The partitions are signed
+off. The top is not, and its sign-off run leaves these items open (run r17):
+
+================ =====================================================================
+item             finding
+================ =====================================================================
+IR drop          4.78% on VDD and 5.15% on VSS against 2%, worst at ``u_refill``'s
+                 terminal (see Supply)
+slew             3 pins over 320 ps at SS (worst 416 ps, the D pin of
+                 ``u_station_ring/pin_data[5]``) and 1 pin at TT (326 ps)
+port buffers     405 ports meet a partition pin with no buffer between (318 AXI ports,
+                 which stand under ``u_refill`` inside its halo, and 87 scan ports
+                 beside the partitions). Three ``ring_in_data`` inputs meet logic
+                 directly.
+================ =====================================================================
+
+Sign-off's own timing passes, with setup at +12.2 ps at SS and hold at +4.6 ps
+at FF (run r17), and it times each partition through its timing view. Timed
+flat on the final netlists and SPEF of every level (``make
+check-flat-timing``, run r17), setup passes in both modes, but hold misses by
+7.4 ps at SS and 7.2 ps at FF, on paths from the banks' response registers
+(``u_bankN/u_rspbuf``) into the top's lane registers
+(``g_rsp_lanes[N].u_lanes``). The flat clock tree and the scan shift pass on
+the same netlists (run r17).
+
+Nothing of b0 exists yet. ``make handoff-b0`` stops at the first missing input:
+the b0 bank's database (``build/wqu_bank_b0/6_final.odb``), its views
+(``build/wqu_bank_b0/final/``), and the parasitics of the sign-off runs of
+``wqu_bank_b0`` and ``wqu_b0``.

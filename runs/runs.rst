@@ -75,9 +75,24 @@ r16   ``wqu``                      global route  \-4.2       \-8      +10.0    0
 r16   ``wqu``                      route top-up  +5.4        0        +9.4     \-       not run 80,374 core  r16_global_route_capacity.rst
 r16   ``wqu``                      routed        +2.2        0        \-4.7    0        2       80,374 core  r16_global_route_capacity.rst
 r16   ``wqu``                      sign-off      +2.2        0        \-4.7    0        2       81,629 die   r16_global_route_capacity.rst
+r17   ``wqu``                      placement     +0.1        0        \-33.1   not run  not run 80,374 core  r17_top_closure.rst
+r17   ``wqu``                      clock tree    +30.1       0        +10.0    not run  not run 80,374 core  r17_top_closure.rst
+r17   ``wqu`` (router fitted C)    global route  \-          \-       \-       191      not run 80,374 core  r17e_setup_margin.rst
+r17   ``wqu``                      global route  +4.2        0        +9.9     0        not run 80,374 core  r17_top_closure.rst
+r17   ``wqu``                      route top-up  +12.3       0        +10.0    \-       not run 80,374 core  r17_top_closure.rst
+r17   ``wqu``                      routed        +12.2       0        +4.3     0        0       80,374 core  r17_top_closure.rst
+r17   ``wqu``                      sign-off      +12.2       0        +4.6     0        0       81,629 die   r17_top_closure.rst
 r18   ``wqu_bank_b0``, ``wqu_b0``  RTL bench     \-          \-       \-       \-       \-      \-           r18_b0_function.rst
 r20   all levels, window 4         RTL bench     \-          \-       \-       \-       \-      \-           r20_window_depth.rst
 ===== ============================ ============= =========== ======== ======== ======== ======= ============ ===========================
+
+Run r17's routed row is the final report after the ECO stage, which found
+setup met on the extracted route (+12.2 ps) and swapped no cell, and repaired
+hold from -4.6 ps on 83 buffers; its DRC is the count after the ECO stage's
+route (the detailed route itself ended with 2). From run r17 the flow's
+estimates after global route use the band's fitted capacitance (r17e). The
+row "router fitted C" is the first global route of a first attempt that also
+gave the router those figures.
 
 Run r16's stages up to the tree are run r15's. Its routed row is the ECO
 stage's (Vt swaps, no cell moved) on the extracted route, and its DRC the

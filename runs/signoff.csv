@@ -2,19 +2,19 @@ name,figure,value
 wqu,bench_claim_latency_cycles,11
 wqu,bench_hot_claims_per_kcycle,2000
 wqu,bench_uniform_claims_per_kcycle,4883
-wqu,cell_area_um2,5340.61
+wqu,cell_area_um2,5406.12
 wqu,core_area_um2,80374.3
 wqu,die_area_um2,81629.3
 wqu,excepted_endpoints,424
 wqu,exceptions,10
-wqu,hold_slack_ns,-0.004688
+wqu,hold_slack_ns,0.004643
 wqu,max_delays_ns,1.111
 wqu,period_ns,1.111
-wqu,power_mw,173.306
-wqu,setup_slack_ns,0.002165
+wqu,power_mw,173.455
+wqu,setup_slack_ns,0.01224
 wqu,synth_cells,27470
 wqu,timed_endpoints,31362
-wqu,wire_length_um,755721
+wqu,wire_length_um,712896
 wqu_bank,bench_claim_latency_cycles,11
 wqu_bank,bench_hot_claims_per_kcycle,2000
 wqu_bank,bench_uniform_claims_per_kcycle,4883
