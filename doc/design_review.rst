@@ -111,10 +111,10 @@ the bank's RTL with the b0 patch.
        at its root. In run r12 the top's flops are at 466.9 ps mean after the
        tree, the bank pins at 258.1 to 259.4 ps against 257.1 ps and the
        refill's at 243.8 against 249.6 ps.
-     - flat skew script (``check-clock-tree``, run r16, the top's tree
-       built on the final partition views): every flop and SRAM clock pin
-       of ``clk`` at 436.6 to 520.9 ps, skew 84.3 ps against the 100 ps
-       limit (run r14: 71.4 ps; run r12: 100.7 ps). The top's flops (436.6
+     - flat skew script (``check-clock-tree``, run r17: every flop and SRAM
+       clock pin of ``clk`` at 423.2 to 493.7 ps, skew 70.5 ps against the
+       100 ps limit; run r16: 436.6 to 520.9 ps, 84.3 ps; run r14: 71.4 ps;
+       run r12: 100.7 ps). In run r16 the top's flops (436.6
        to 502.0 ps) span the partitions' (banks 454.8 to 520.9 ps, the
        refill 454.4 to 509.5 ps), so the top's leaves are balanced to the
        partitions; the latest sinks are ``u_bank1``'s, 19 ps after the other
