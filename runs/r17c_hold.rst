@@ -66,5 +66,8 @@ boundary paths about 12 ps better than flat timing, so the routed repair,
 which also times through the views, left them at +4.3 ps by its own count.
 A trial of the ECO stage with a 15 ps routed margin on the same route found
 2,017 endpoints and added 1,800 hold buffers, with 1,664 nets to route
-again; its result is in the run record. The view against flat difference
-of the boundary paths is the figure to set that margin from.
+again. Its detailed route started at 4,965 violations and was stopped in its
+second pass, to leave the machine to the sign-off work, so it gave no
+figure. The view against flat difference of the boundary paths (about
+12 ps) is the figure to set a margin from, and a margin on those paths alone
+would touch far fewer endpoints than one on every path.
