@@ -53,12 +53,12 @@ say what each run changed.
 | sign-off verdict, `wqu_bank` / `wqu_refill` | SIGNOFF PASS | PASS / PASS | not run / refill as a0 | r14, r19 |
 | sign-off setup / hold slack, `wqu_bank` | at least 0 | +15.0 / +7.7 ps | not run | r14, r19 |
 | sign-off setup / hold slack, `wqu_refill` | at least 0 | +49.7 / +11.6 ps | as a0 | r14 |
-| cursor loop setup slack at SS, `wqu_bank` | 100 ps (design plan) | +170.4 ps | +170.4 ps (estimate from the plan) | r14, r19 |
+| cursor loop setup slack at SS, `wqu_bank` | 100 ps (design plan) | +170.4 ps | +170.4 ps, estimated in the cursor loop note | r14 |
 | ECO size, `wqu_bank` | at most 150 gates, 2% of instances added or moved | \- | about 128 cells and 4 flops (RTL estimate) | r19 |
 | static IR drop, DRC and LVS, partitions | 1%, clean | pass, pass | not run | r14, r19 |
 | partition utilization after routing | at most 70% | bank 62.9%, refill 62.1% | \- | r17 |
 | outline (`die_area_um2`) | 81,630 / 11,665 / 6,369 um2 | 81,629 / 11,664 / 6,368.5 um2 | same | r17, r14 |
-| sign-off verdict, `wqu` | SIGNOFF PASS | FAIL: ir, electrical open | not run | r17 |
+| sign-off verdict, `wqu` | SIGNOFF PASS | not signed off: ir and electrical open, every other check passes | not run | r17 |
 | sign-off setup / hold slack, `wqu` | at least 0 | +12.2 / +4.6 ps | not run | r17 |
 | static IR drop, `wqu` / the top's own cells | at most 2% | 4.78% VDD, 5.15% VSS / 1.58%, 1.67% | not run | r17 |
 | DRC, LVS and router violations, `wqu` | clean | pass, pass, 0 | \- | r17 |
