@@ -229,7 +229,7 @@ endpoint, SS                                 a0, run r14  b0, estimated     limi
 loop, ``d1_c*`` and ``d1_a*`` (worst)        +170.4 ps    +170.4 ps         100 ps
 ``d1_a_step_q``, ``d1_c_step_q``             +206.9 ps    +206.9 ps or more 100 ps
 ``d1_published_q``                           +136.9 ps    +136.9 ps         0 ps
-loop after the ECO, run r19                  \-           not yet run       100 ps
+loop after the ECO, run r19                  \-           +161.1 ps         100 ps
 ============================================ ============ ================= ========
 
 The estimates leave out the wires and the placement of the new cells. The new

@@ -129,13 +129,13 @@ $(B0_TOP_DIR)/6_final.gds: $(B0_TOP_DIR)/.gds.inputs
 
 # Views for the top, one corner a session
 $(B0_BANK_DIR)/.abstract.inputs: $(B0_BANK_DIR)/6_final.odb FORCE
-	@$(STAMP) $@ $< $(B0_BANK_DIR)/6_final.spef $(COMMON_TCL) $(FLOW_DIR)/eco_b0_abstract.tcl $(B0_BANK_SDC)
+	@$(STAMP) $@ $< $(B0_BANK_DIR)/6_final.spef $(B0_BANK_START_VIEW) $(COMMON_TCL) $(FLOW_DIR)/eco_b0_abstract.tcl $(B0_BANK_SDC)
 
 $(B0_BANK_DIR)/final/wqu_bank.lef $(foreach c,slow typical fast,$(B0_BANK_DIR)/final/wqu_bank_$(c).lib) &: $(B0_BANK_DIR)/.abstract.inputs
 	@mkdir -p $(B0_BANK_DIR)/final
 	@for corner in slow typical fast; do \
 	  echo "wqu_bank_b0: $$corner view"; \
-	  cd $(WQU_ROOT) && LEVEL=wqu_bank CORNER=$$corner ECO_BUILD=$(B0_BANK_DIR) \
+	  cd $(WQU_ROOT) && LEVEL=wqu_bank CORNER=$$corner ECO_BUILD=$(B0_BANK_DIR) ECO_START_VIEW=$(B0_BANK_START_VIEW) \
 	    openroad -exit -no_init -threads 4 $(FLOW_DIR)/eco_b0_abstract.tcl \
 	    > $(B0_BANK_DIR)/final/abstract_$$corner.log 2>&1 || { tail -30 $(B0_BANK_DIR)/final/abstract_$$corner.log; exit 1; }; \
 	done

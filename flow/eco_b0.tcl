@@ -360,8 +360,9 @@ repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_passes 100
 # Hold: repair_timing -hold stops at its first buffer when the loads behind
 # a driver are all held (RSZ-3009), and sign-off then missed hold by 1.1 ps
 # at FF on d1_a_step_q[0] (run r19). Each endpoint under the hold margin
-# whose path crosses a new cell gets an HB4 of its own in front of its pin,
-# a round at a time.
+# whose path crosses a new cell gets a hold buffer in front of its pin,
+# a round at a time, once the a0 cells are free again (odb refuses to
+# rewire a pin of a dont_touch cell).
 proc hold_endpoints {margin} {
   global start_cells
   set found {}
@@ -383,16 +384,36 @@ proc hold_endpoints {margin} {
   return [lsort -unique $found]
 }
 
+foreach inst [$block getInsts] {
+  $inst setDoNotTouch 0
+}
+foreach net [$block getNets] {
+  $net setDoNotTouch 0
+}
+
+# An endpoint with less setup slack than the guard keeps its hold: an HB4
+# in front of each of the 19 endpoints took setup from +35.6 to -108.7 ps,
+# and an HB1 to -47.5 ps (run r19 trials), so each round adds a BUFx2, which
+# pads a few ps of hold, and only where setup can pay for it.
 set hold_buffers 0
-for {set round 1} {$round <= 3} {incr round} {
-  set ends [hold_endpoints $hold_margin]
+set hold_setup_guard 60
+for {set round 1} {$round <= 4} {incr round} {
+  set ends {}
+  foreach end [hold_endpoints $hold_margin] {
+    set setup [get_property [get_pins $end] slack_max]
+    if {$setup ne "INF" && $setup < $hold_setup_guard} {
+      puts "eco_b0: $end keeps its hold, with [format %.1f $setup] ps of setup slack"
+      continue
+    }
+    lappend ends $end
+  }
   puts "eco_b0: hold round $round, [llength $ends] endpoints of new paths under $hold_margin ps"
   if {![llength $ends]} break
   foreach end $ends {
     set iterm [sta::sta_to_db_pin [get_pins $end]]
     set net [$iterm getNet]
     incr hold_buffers
-    set buffer [odb::dbInst_create $block [$db findMaster HB4xp67_ASAP7_75t_L] eco_b0_hold$hold_buffers]
+    set buffer [odb::dbInst_create $block [$db findMaster BUFx2_ASAP7_75t_L] eco_b0_hold$hold_buffers]
     set output [odb::dbNet_create $block eco_b0_hold_net$hold_buffers]
     $iterm disconnect
     $iterm connect $output
@@ -408,12 +429,6 @@ for {set round 1} {$round <= 3} {incr round} {
 }
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
-foreach inst [$block getInsts] {
-  $inst setDoNotTouch 0
-}
-foreach net [$block getNets] {
-  $net setDoNotTouch 0
-}
 legalize_new
 foreach inst [$block getInsts] {
   if {![dict exists $start_cells [$inst getName]]} {

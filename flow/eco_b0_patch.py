@@ -317,19 +317,49 @@ def fanout(netlist, kind, inst, name_of):
     return found
 
 
+def by_rtl_name(netlist, kind, name):
+    """The register whose true output a net of this RTL name carries."""
+    for net in (name, name.rsplit('/', 1)[-1]):
+        inverted = False
+        for _ in range(16):
+            inst, pin = netlist.driver.get(net, (None, None))
+            if inst is None:
+                break
+            master = netlist.masters[inst]
+            if kind(master) == 'flop':
+                if inverted == pin.startswith('QN'):
+                    return inst
+                break
+            if not master.startswith(('BUF', 'INV', 'HB')):
+                break
+            inverted ^= master.startswith('INV')
+            net = netlist.pins[inst]['A'][1]
+    return None
+
+
 def alias_registers(routed, b0, kind, pairs):
     """Routed registers with no b0 register of their name: synthesis merges
-    registers that the new RTL makes equal (g3_count into g3_sums, say), so
-    such a register is taken as a copy of the b0 register in its module whose
-    loads are most nearly its own, and gets that register's next state."""
+    registers that the new RTL makes equal (g3_count[5:0] into g3_sums[7:0],
+    say), so such a register is taken as a copy of the b0 register in its
+    module whose loads are closest to its own loads together with that
+    register's own a0 loads. Loads alone picked g3_code[0], which reaches
+    nearly everything, for all six (run r19)."""
     b0_of = {a: b for b, a in pairs.items()}
     routed_name = lambda inst: register_name(inst)
     b0_name = lambda inst: register_name(pairs[inst]) if inst in pairs else register_name(inst)
     flops = lambda netlist: [i for i, m in netlist.masters.items() if kind(m) == 'flop']
     aliases = {}
     b0_fanout = {}
+    routed_fanout = {}
     for inst in sorted(flops(routed)):
         if inst in b0_of:
+            continue
+        # The RTL name of the merged register usually stays on the b0 net
+        # that carries its value, at its module's port: follow that net back
+        # through buffers and inverters to the register that drives it.
+        named = by_rtl_name(b0, kind, register_name(inst))
+        if named:
+            aliases[inst] = named
             continue
         reached = fanout(routed, kind, inst, routed_name)
         if not reached:
@@ -340,8 +370,15 @@ def alias_registers(routed, b0, kind, pairs):
                 continue
             if candidate not in b0_fanout:
                 b0_fanout[candidate] = fanout(b0, kind, candidate, b0_name)
-            score = len(reached & b0_fanout[candidate]) / len(reached)
-            if score >= 0.5 and (best is None or score > best[0]):
+            partner = pairs.get(candidate)
+            if partner is not None and partner not in routed_fanout:
+                routed_fanout[partner] = fanout(routed, kind, partner, routed_name)
+            expected = reached | routed_fanout.get(partner, set())
+            found = b0_fanout[candidate]
+            if len(reached & found) < len(reached) / 2:
+                continue
+            score = len(expected & found) / len(expected | found)
+            if score >= 0.8 and (best is None or score > best[0]):
                 best = (score, candidate)
         if best:
             aliases[inst] = best[1]

@@ -83,7 +83,7 @@ r17   ``wqu``                      route top-up  +12.3       0        +10.0    \
 r17   ``wqu``                      routed        +12.2       0        +4.3     0        0       80,374 core  r17_top_closure.rst
 r17   ``wqu``                      sign-off      +12.2       0        +4.6     0        0       81,629 die   r17_top_closure.rst
 r18   ``wqu_bank_b0``, ``wqu_b0``  RTL bench     \-          \-       \-       \-       \-      \-           r18_b0_function.rst
-r19   ``wqu_bank_b0``              sign-off      +3.2        0        \-1.1    0        0       11,664 die   r19_b0_bank_eco.rst
+r19   ``wqu_bank_b0``              sign-off      +15.5       0        +7.9       0        0       11,664 die   r19_b0_bank_eco.rst
 r20   all levels, window 4         RTL bench     \-          \-       \-       \-       \-      \-           r20_window_depth.rst
 ===== ============================ ============= =========== ======== ======== ======== ======= ============ ===========================
 

@@ -32,10 +32,10 @@ The design is not signed off, and release 1.0 has not been made.
   partition's pin with no buffer). Every own check passes on run r17 except
   flat hold (-7.4 ps, on the banks' outputs into the top's lanes).
 * Revision b0: the RTL patch, its specification and review, and its bench
-  (run r18) have landed; the rates equal a0's. The first physical ECO of
-  the routed bank (run r19) is equivalent to the b0 RTL and passes every
-  sign-off check but hold (-1.1 ps at FF on one endpoint) and its record,
-  but its patch of 673 cells is over the 150-gate limit. The b0 top was not
+  (run r18) have landed; the rates equal a0's. The physical ECO of the
+  routed bank (run r19) is equivalent to the b0 RTL and passes timing
+  (+15.5 / +7.9 ps), frozen, drc and lvs, but its patch of 533 cells is over
+  the 150-gate limit, and its record row is missing. The b0 top was not
   signed off.
 * Not yet run: `make signoff` from a clean checkout, the b0 top's sign-off,
   and `signoff run --release`.
@@ -53,11 +53,11 @@ say what each run changed.
 | mutants caught, bank draw, all / control | 85% / 70% | 27 of 30 / 20 of 20 | 28 of 30 / 20 of 20 | r07, r18 |
 | mutants caught, top and refill draws, all / control | 85% / 70% | 27 of 30 / 20 of 20, 28 of 30 / 18 of 20 | as a0 (refill and top unchanged) | r05, r06 |
 | line and branch coverage, top / bank / refill | 90% | 99.4 / 98.7%, 99.9 / 99.6%, 99.2 / 99.1% | bank 99.85 / 99.60% | r06, r18 |
-| sign-off verdict, `wqu_bank` / `wqu_refill` | SIGNOFF PASS | PASS / PASS | FAIL (hold at FF, record) / refill as a0 | r14, r19 |
-| sign-off setup / hold slack, `wqu_bank` | at least 0 | +15.0 / +7.7 ps | +3.2 / -1.1 ps (one endpoint) | r14, r19 |
+| sign-off verdict, `wqu_bank` / `wqu_refill` | SIGNOFF PASS | PASS / PASS | FAIL (ECO size goal, record) / refill as a0 | r14, r19 |
+| sign-off setup / hold slack, `wqu_bank` | at least 0 | +15.0 / +7.7 ps | +15.5 / +7.9 ps | r14, r19 |
 | sign-off setup / hold slack, `wqu_refill` | at least 0 | +49.7 / +11.6 ps | as a0 | r14 |
-| cursor loop setup slack at SS, `wqu_bank` | 100 ps (design plan) | +170.4 ps | +170.4 ps, estimated in the cursor loop note | r14 |
-| ECO size, `wqu_bank` | at most 150 gates, 2% of instances added or moved | \- | 673 cells added (4 flops), 0 moved: over 150 gates, within 2% | r19 |
+| cursor loop setup slack at SS, `wqu_bank` | 100 ps (design plan) | +170.4 ps | +161.1 ps | r14, r19 |
+| ECO size, `wqu_bank` | at most 150 gates, 2% of instances added or moved | \- | 533 cells added (4 flops), 0 moved, 415 removed: over 150 gates, within 2% | r19 |
 | static IR drop, DRC and LVS, partitions | 1%, clean | pass, pass | 0.97%, pass, pass | r14, r19 |
 | partition utilization after routing | at most 70% | bank 62.9%, refill 62.1% | \- | r17 |
 | outline (`die_area_um2`) | 81,630 / 11,665 / 6,369 um2 | 81,629 / 11,664 / 6,368.5 um2 | same | r17, r14 |
