@@ -397,12 +397,27 @@ proc legalize_outside_repair_blockages {} {
   release_repair_blockages $held
 }
 
-# Every input port that fans out to more than one pin gets a buffer of its
-# own, so that the boundary is a single known load. A port
-# with one load, such as one that feeds a partition's pin, is left as it is:
-# the partition buffers it inside. Clock ports are left to the tree builder.
-# Returns the ports that got a buffer.
-proc buffer_fanout_inputs {} {
+# Every input port that fans out to more than one pin gets a buffer at the
+# centre of its loads, so that the boundary is a single known load (beside a
+# macro a pin may lie further from any free row than the legalizer moves a
+# cell: DPL-0036 on scan_en). With buffer_all_ports set, every other port
+# that switches gets one at its pin too, as sign-off's electrical check asks:
+# in run r17, 318 AXI ports met the refill's pins and 87 scan ports the
+# partitions' pins with nothing between. Those are dont_touch, so that setup
+# repair can't take them out again. Clock ports are left to the tree
+# builder. Returns the ports that got a buffer.
+proc is_buffer_cell {inst} {
+  return [regexp {^(BUF|HB)} [get_property $inst ref_name]]
+}
+
+proc port_location {name} {
+  set box [[[ord::get_db_block] findBTerm $name] getBBox]
+  return [list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+    [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+}
+
+proc buffer_ports {} {
+  set all_ports [expr {[info exists ::buffer_all_ports] && $::buffer_all_ports}]
   set clock_ports {}
   foreach clock [all_clocks] {
     foreach source [get_property $clock sources] {
@@ -410,26 +425,40 @@ proc buffer_fanout_inputs {} {
     }
   }
   set buffered {}
-  foreach port [get_ports -filter "direction==input"] {
+  foreach port [get_ports *] {
     set name [get_full_name $port]
     if {$name in $clock_ports} continue
-    set net [get_nets $name]
-    set loads [get_pins -of_objects $net -filter "direction==input"]
-    if {[llength $loads] < 2} continue
-    # At the centre of its loads: a pin beside a macro may lie further from
-    # any free row than the legalizer moves a cell (DPL-0036 on scan_en).
-    set sum_x 0
-    set sum_y 0
-    foreach load $loads {
-      lassign [[sta::sta_to_db_inst [$load instance]] getLocation] x y
-      incr sum_x $x
-      incr sum_y $y
+    set net [get_nets -quiet $name]
+    if {$net eq ""} continue
+    set loads [get_pins -quiet -of_objects $net -filter "direction==input"]
+    set drivers [get_pins -quiet -of_objects $net -filter "direction==output"]
+    if {[get_property $port direction] eq "input"} {
+      if {![llength $loads]} continue
+      if {[llength $loads] == 1 && (!$all_ports || [is_buffer_cell [[lindex $loads 0] instance]])} continue
+      if {[llength $loads] > 1} {
+        set sum_x 0
+        set sum_y 0
+        foreach load $loads {
+          lassign [[sta::sta_to_db_inst [$load instance]] getLocation] x y
+          incr sum_x $x
+          incr sum_y $y
+        }
+        set count [llength $loads]
+        set location [list [ord::dbu_to_microns [expr {$sum_x / $count}]] [ord::dbu_to_microns [expr {$sum_y / $count}]]]
+      } else {
+        set location [port_location $name]
+      }
+    } else {
+      if {!$all_ports || [llength $drivers] != 1} continue
+      if {![llength $loads] && [is_buffer_cell [[lindex $drivers 0] instance]]} continue
+      set location [port_location $name]
     }
-    set count [llength $loads]
-    set location [list [ord::dbu_to_microns [expr {$sum_x / $count}]] [ord::dbu_to_microns [expr {$sum_y / $count}]]]
     set label [string map {[ _ ] _} $name]
-    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net $net -location $location \
-      -buffer_name port_buffer_$label -net_name ${label}_buffered
+    set buffer [insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net $net -location $location \
+      -buffer_name port_buffer_$label -net_name ${label}_buffered]
+    if {$all_ports} {
+      set_dont_touch $buffer
+    }
     lappend buffered $name
   }
   return $buffered

@@ -223,7 +223,7 @@ global_route -start_incremental
 if {[info exists ::env(ECO_PORT_BUFFERS)] && !$::env(ECO_PORT_BUFFERS)} {
   puts "eco: port buffers left out"
 } else {
-  set buffered [buffer_fanout_inputs]
+  set buffered [buffer_ports]
   puts "eco: [llength $buffered] input ports buffered: $buffered"
 }
 

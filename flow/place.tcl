@@ -6,9 +6,9 @@ set_layer_parasitics
 set_routing_layers -signal $min_layer-$max_layer -clock M4-$max_layer
 estimate_parasitics -placement
 
-# Input ports with more than one load get a buffer at the pin before repair.
+# Port buffers before repair.
 # The routed ECO used to add these, and then rerouted the whole block.
-set buffered [buffer_fanout_inputs]
+set buffered [buffer_ports]
 puts "place: [llength $buffered] input ports buffered: $buffered"
 
 # Repeaters in a region of their own down the south channel, one on every

@@ -29,3 +29,11 @@ source $sdc_dir/scan.sdc
 # less.
 set_input_delay {*}$clk_ref -min -25 $core_scan_in
 set_input_delay {*}$ring_ref -min -25 [get_ports {scan_in[68]}]
+
+# The partitions' views carry one clock-to-output delay per arc, taken from
+# the slow side of the partition's own analysis, so at FF they read hold at
+# the top about 12 ps better than flat timing does: u_bank1/rsp0_data[59]
+# into its lane register reads +5.3 ps through the view and -7.2 ps flat
+# (run r17). The flow repairs every path from a partition against 10 ps more
+# than the rest.
+set_min_delay 10 -from [get_cells {u_bank0 u_bank1 u_bank2 u_bank3 u_refill}] -to [all_registers -data_pins]

@@ -3,7 +3,7 @@
 # array: VDD and VSS bumps each on a 50 um pitch, VSS offset by half a pitch
 # in x and y, each a 16 um pad. A bump feeds every strap of its net under its
 # pad, at the pad's centre line and 6 um either side; a pad over no strap of
-# its net (the straps are 21.6 um apart) feeds the nearest one, at the
+# its net feeds the nearest one, at the
 # same three heights.
 #   LEVEL=wqu openroad -exit -no_init flow/wqu/bumps.tcl
 source [file dirname [info script]]/../common.tcl

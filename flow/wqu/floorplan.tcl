@@ -2,7 +2,10 @@
 # centre band between them, each bank's interface edge facing the band and
 # its lanes toward the centre line. Copies are mirrored by orientation: the
 # bank master has its interface on the north edge with the lanes to the east.
-place_macro -macro_name u_refill -location {59.94 2.16} -orientation R0
+# Eight rows under the refill take the AXI ports' buffers: at 2.16 um its
+# halo reached the core's edge, and those ports met its pins unbuffered
+# (run r17).
+place_macro -macro_name u_refill -location {59.94 5.4} -orientation R0
 place_macro -macro_name u_bank0 -location {2.16 69.12} -orientation R0
 place_macro -macro_name u_bank1 -location {122.04 69.12} -orientation MY
 place_macro -macro_name u_bank2 -location {2.16 239.76} -orientation MX

@@ -14,11 +14,14 @@ add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offs
 set m7_pitch 10.8
 set m7_offset 1.0
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch $m7_pitch -offset $m7_offset
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 2.0
-# Each bump is a 16 um pad, and feeds only the straps of its net beneath it:
-# at a 21.6 um pitch half of the VSS bumps lay over no VSS strap (run r12).
-# At 10.8 um every pad covers at least one strap of its net.
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 2.0
+# M8 and M9 carry each partition's whole current from the bumps to the line
+# of its M6 pins' midpoints, where the solver draws it. At 1.6 um on a 21.6
+# and 10.8 um pitch they held 60% of the drop over the partitions, 4.78% and
+# 5.15% in all (run r17). At the deck's widest, 2 um, with 1 um between the
+# nets, the same layout reads 1.08% and 1.85% (grid experiments on run r17's
+# database). Each bump is a 16 um pad over two or three straps of its net.
+add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 1.0
+add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 1.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
@@ -54,6 +57,13 @@ define_pdn_grid -name refill -macro -cells wqu_refill -halo [lrepeat 4 [expr {$m
 add_pdn_stripe -grid refill -layer M7 -width 0.544 -spacing 0.544 -pitch $m7_pitch -offset $refill_core_offset
 add_pdn_stripe -grid refill -layer M7 -width 0.544 -spacing 0.544 -pitch [expr {2 * $refill_width}] \
   -offset [expr {$refill_width / 2 - 0.544}]
+# That pair puts the VSS via 0.8 um from each midpoint, along an M6 pin of
+# 1.3 ohm/um. A VSS strap on the other side, and a VDD strap to balance it,
+# give each midpoint a via of each net on both sides.
+add_pdn_stripe -grid refill -layer M7 -width 0.544 -nets {VSS} -pitch [expr {2 * $refill_width}] \
+  -offset [expr {$refill_width / 2 - 1.632}]
+add_pdn_stripe -grid refill -layer M7 -width 0.544 -nets {VDD} -pitch [expr {2 * $refill_width}] \
+  -offset [expr {$refill_width / 2 + 1.632}]
 add_pdn_connect -grid refill -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid refill -layers {M7 M8}
 

@@ -13,6 +13,9 @@ set max_layer M7
 # but its logic spilled into the channels (run r10).
 set place_density 0.45
 
+# Every port gets a buffer at its pin (common.tcl, buffer_ports).
+set buffer_all_ports 1
+
 # One tie cell and a buffer fed a tied-low bit to all five partitions (run
 # r13): each constant load gets a tie cell of its own (gpl.tcl).
 set split_tie_buffers 1
