@@ -343,7 +343,8 @@ ports on the long west and east edges, AXI on the south edge, and the ring,
 clocks, resets, ``scan_en`` and ``test_mode`` on the north edge. The
 requirements fix no side for the scan pins, so they go where their chains
 start and end (below). The refill partition sits at the
-south, where the AXI pins are. The banks form two rows with a 62.6 um band
+south, where the AXI pins are, 5.4 um up from the die's edge, so that eight
+rows under it hold the AXI ports' buffers. The banks form two rows with a 62.6 um band
 between them, which holds the crossbars, lane buffers and port arbiters. Each
 bank's interface edge faces the band. The bank master has its interface on its
 north edge with the lanes toward the east, so ``u_bank0`` (R0) and ``u_bank1``
@@ -355,7 +356,7 @@ banks (run r09). The band now takes the height that a 1.5:1 outline leaves.
 
 The top's logic belongs in the band; the channels between the banks and the
 strip south of the bank row carry its wires to the refill and the north pins.
-The refill's fill pins lie on its north edge, in the 10.8 um strip under the
+The refill's fill pins lie on its north edge, in the 7.56 um strip under the
 bank row, so the global placer pulls the fill bus's register slices there: soft
 blockages over the strip and the channels did not keep 59 of its flops out, and
 the tree then put them on leaves with flops in the band (run r11). Those areas
@@ -472,7 +473,7 @@ height set by its line buffer at a width of 113.4 um. The top is then:
 dimension                    derivation
 ============================ ====================================================
 die width, 233.28 um         2.16 + 108 + 11.88 channel + 108 + 3.24 margin
-die height, 349.92 um        refill row to 69.12 (2.16 + 56.16 + 10.8 channel),
+die height, 349.92 um        refill row to 69.12 (5.4 + 56.16 + 7.56 channel),
                              bank row 108, band 62.64, bank row 108, 2.16 margin
 die area, 81,629 um2         233.28 x 349.92, 1.5:1
 ============================ ====================================================
@@ -486,12 +487,16 @@ pins. The top routes to M7, adds M7 straps, and uses M8 and M9 for power only.
 The top's grid has rails on M1 and M2 in its rows, M5 and M6 straps on a
 5.4 um pitch over them that end 1.08 um from each partition (half the
 placement halo, so that they still cross the last row's rail), M7 straps on
-10.8 um across everything, which reach the partitions' M6 straps, M8 on
-21.6 um and M9 on 10.8 um. The bumps are on a 50 um pitch for each of VDD and
-VSS, VSS offset by half a pitch, each a 16 um pad that feeds the M9 straps of
-its net beneath it: at 10.8 um every pad covers at least one. With M9 and the
-core straps at 21.6 um and 2.16 um (run r12), half of the VSS pads lay over no
-VSS strap, and the rail beside each partition had no vias.
+10.8 um across everything, which reach the partitions' M6 straps, and M8 and
+M9 straps 2 um wide (the deck's widest) with 1 um between the nets, so a
+strap of each net every 6 um. The bumps are on a 50 um pitch for each of VDD
+and VSS, VSS offset by half a pitch, each a 16 um pad that feeds the two or
+three M9 straps of its net beneath it. With M9 and the core straps at 21.6 um
+and 2.16 um (run r12), half of the VSS pads lay over no VSS strap, and the
+rail beside each partition had no vias. With M8 at 1.6 um on a 21.6 um
+pitch and M9 at 1.6 um on 10.8 um (run r17), M8 and M9 held most of the drop
+between the bumps and the partitions' pins (4.78% and 5.15%), and the grid
+was widened for run r21.
 
 Sign-off's static IR solver draws a partition's current at the midpoint of
 each of its supply pin shapes, and the partitions' M6 pins span their width.
@@ -500,8 +505,9 @@ refill's lay 4.5 to 5.5 um away, and each of its pins carried its share along
 its M6 strap to the nearest via: the worst drop of the die was at the
 refill's own terminals (5.77% on VDD and 6.12% on VSS, run r16). The refill
 therefore has a grid of its own on the top, which draws the core's M7 pitch
-over it again and adds a pair of M7 straps centred on its centre line, so
-that every midpoint has a via of its net within 0.56 um (run r17).
+over it again and adds four M7 straps (VSS, VDD, VSS, VDD) about its centre
+line, so that every midpoint has a via of each net on either side within
+1.4 um (runs r17 and r21).
 
 Budgets
 -------

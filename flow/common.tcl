@@ -403,9 +403,11 @@ proc legalize_outside_repair_blockages {} {
 # cell: DPL-0036 on scan_en). With buffer_all_ports set, every other port
 # that switches gets one at its pin too, as sign-off's electrical check asks:
 # in run r17, 318 AXI ports met the refill's pins and 87 scan ports the
-# partitions' pins with nothing between. Those are dont_touch, so that setup
-# repair can't take them out again. Clock ports are left to the tree
-# builder. Returns the ports that got a buffer.
+# partitions' pins with nothing between. They are not dont_touch: hold repair
+# then stopped on a port whose only load was held (RSZ-3009 on scan_in[57],
+# run r21 first attempt). A port buffer that repair takes out comes back in
+# the routed ECO stage, which runs this again. Clock ports are left to the
+# tree builder. Returns the ports that got a buffer.
 proc is_buffer_cell {inst} {
   return [regexp {^(BUF|HB)} [get_property $inst ref_name]]
 }
@@ -454,11 +456,8 @@ proc buffer_ports {} {
       set location [port_location $name]
     }
     set label [string map {[ _ ] _} $name]
-    set buffer [insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net $net -location $location \
-      -buffer_name port_buffer_$label -net_name ${label}_buffered]
-    if {$all_ports} {
-      set_dont_touch $buffer
-    }
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net $net -location $location \
+      -buffer_name port_buffer_$label -net_name ${label}_buffered
     lappend buffered $name
   }
   return $buffered
