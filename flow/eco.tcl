@@ -224,7 +224,7 @@ if {[info exists ::env(ECO_PORT_BUFFERS)] && !$::env(ECO_PORT_BUFFERS)} {
   puts "eco: port buffers left out"
 } else {
   set buffered [buffer_ports]
-  puts "eco: [llength $buffered] input ports buffered: $buffered"
+  puts "eco: [llength $buffered] ports buffered: $buffered"
 }
 
 # Repair reads the extracted parasitics of the routed nets. The nets that it
@@ -302,7 +302,30 @@ set end_iter 64
 if {[info exists route_end_iter]} {
   set end_iter $route_end_iter
 }
-detailed_route -output_drc $eco_report -droute_end_iter $end_iter -verbose 1
+# The router can stop on a pin of an untouched net that has lost its access
+# points beside a new cell (DRT-1231 on g_rsp_lanes[2].u_lanes/slot_data[1][156]
+# SE, run r21). That net's wires go too, and the route runs again. The error
+# carries only its code, so the pin is read from the route's own output.
+proc eco_detailed_route {} {
+  global eco_report end_iter
+  detailed_route -output_drc $eco_report -droute_end_iter $end_iter -verbose 1
+}
+set route_output $build/reports/eco_route.txt
+for {set attempt 1} {1} {incr attempt} {
+  if {![catch {tee -file $route_output eco_detailed_route} message]} {
+    break
+  }
+  set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [exec cat $route_output]]
+  if {$message ne "DRT-1231" || ![llength $pins] || $attempt > 4} {
+    error $message
+  }
+  set pin [lindex $pins end]
+  set net [sta::sta_to_db_net [get_nets -of_objects [get_pins $pin]]]
+  puts "eco: no access to $pin, [$net getName] routed again (attempt $attempt)"
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
 check_placement -verbose
 global_connect
 check_supplies

@@ -9,7 +9,7 @@ estimate_parasitics -placement
 # Port buffers before repair.
 # The routed ECO used to add these, and then rerouted the whole block.
 set buffered [buffer_ports]
-puts "place: [llength $buffered] input ports buffered: $buffered"
+puts "place: [llength $buffered] ports buffered: $buffered"
 
 # Repeaters in a region of their own down the south channel, one on every
 # net between the refill's fill pins and the band (channel_repeaters). With
