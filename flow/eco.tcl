@@ -326,6 +326,7 @@ for {set attempt 1} {1} {incr attempt} {
     odb::dbWire_destroy [$net getWire]
   }
 }
+source $root/flow/eco_mend.tcl
 check_placement -verbose
 global_connect
 check_supplies

@@ -126,7 +126,7 @@ $(BUILD)/$(2)/6_2_route.odb: $(BUILD)/$(2)/.route.inputs
 	$(call openroad_stage,$(2),route,6_2_route)
 
 $(BUILD)/$(2)/.eco.inputs: $(BUILD)/$(2)/6_2_route.odb FORCE
-	@$(STAMP) $$@ $$< $(COMMON_TCL) $(FLOW_DIR)/corners.tcl $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/extract.tcl $(FLOW_DIR)/$(2)/settings.tcl \
+	@$(STAMP) $$@ $$< $(COMMON_TCL) $(FLOW_DIR)/corners.tcl $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/eco_mend.tcl $(FLOW_DIR)/extract.tcl $(FLOW_DIR)/$(2)/settings.tcl \
 	  $(wildcard $(WQU_ROOT)/constraints/$(2)/*.sdc)
 
 $(BUILD)/$(2)/6_3_eco.odb: $(BUILD)/$(2)/.eco.inputs
