@@ -187,26 +187,54 @@ to the same cone in RTL. The same
 cones mapped by ABC in area mode (``abc -liberty`` on the LVT SS Liberty) come
 out larger, because ABC builds each select bit from an AND2 and an AO21.
 
-================================================ =========== ===========
-cone                                             by hand     ABC
-================================================ =========== ===========
-prefix fits (replaces the grant chain)           5           5
-cut prefix sums, 32 bits                         36          68
-granted counts (three 6-bit subtracts), partial  79          90
-B4 status bit 0 and refusal events               8           8
-total                                            128         171
-================================================ =========== ===========
+================================================ =========== =========== ===========
+cone                                             by hand     ABC         built, r22
+================================================ =========== =========== ===========
+prefix fits (replaces the grant chain)           5           5           9
+cut prefix sums, 32 bits                         36          68          48
+granted counts (three 6-bit subtracts), partial  79          90          51
+B4 status bit 0 and refusal events               8           8           7
+drivers of the four grant nets                   \-          \-          4
+hold buffers of the four partial flags           \-          \-          4
+total                                            128         171         123
+================================================ =========== =========== ===========
 
 The change adds 4 flops (``g3_partial``) and deletes the grant chain, 36 cells
 in the routed a0 bank. Before the cells are mapped, the patched bank holds
 exactly those 4 flop bits more than a0 (Yosys ``proc``, ``flatten`` and
 ``stat -width`` on both). The review rows B1 to B6 (Aracari-WQU design review)
-needed no change to the RTL, so these counts are those of the final patch. With a few buffers for the new loads of ``g2_a_q``,
-``g2_sums_q`` and ``g2_slots_q`` it stays near 140 instances, against 770
-(2% of the 38,510 placed cells of run r14). Whole-module syntheses of a0 and b0
-move by more than the change itself, since the flow's timing-driven ABC maps
-each module anew (an unchanged module moved by up to 250 cells between runs),
-so they are no measure of the ECO.
+needed no change to the RTL. Whole-module syntheses of a0 and b0 move by more
+than the change itself, since the flow's timing-driven ABC maps each module
+anew (an unchanged module moved by up to 250 cells between runs), so they are
+no measure of the ECO. Run r19 took its patch from them and added 533 cells.
+
+The cones as built (``eco/b0/cones.v``, run r22) differ from the count where
+the routed netlist asked for it:
+
+* The step select reads the sums of masks 7 and 15 inverted, at a NAND2 on
+  the register's QN net, so those two masks also get their cut in the other
+  polarity (16 AO22). The true cuts are AOI22 cells on the QN nets of
+  ``g2_sums_q`` and ``g2_a_q``, so they need no inverter.
+* The select needs both polarities of each fit: one AND4 of the bypass, big
+  and kind flags, then a NAND2 and an AND2 for each prefix.
+* Each subtract is a ripple of full adders (FAx1) whose borrow alternates in
+  polarity, ten cells and three operand inverters. The partial flag of a
+  claim is two AND3 and an AOI211.
+* The grant nets keep their a0 loads and buffers, and each takes an inverter
+  from the QN of ``g2_slots_q``. The register's true net lies behind two hold
+  buffers, which cost the first layout of run r19 164 ps on the loop.
+* Each partial flag passes an HB4xp67 on its way to ``g3_partial``. Its
+  count and slot registers are clocked through a clock gate, ahead of the
+  free leaf of the new flops, and the first layout of run r22 missed hold
+  there by 0.4 ps at FF.
+
+With the 4 flops and the 8 BUFx2 that the ECO stage put on scan paths whose
+load the patch removed, run r22 adds 135 cells and removes 83: the grant chain (36),
+the ``avail_big`` gate, the inverters of the eleven compares that are no
+longer read, and the inverters and hold buffers that took ``g2_count_q`` to
+``g3_count``. That is within the requirements' 150 gates and a few flops
+(154 in the sign-off configuration) and the 770 cells of 2% of run r14's
+38,510.
 
 Loop timing of b0
 ~~~~~~~~~~~~~~~~~
@@ -230,6 +258,9 @@ loop, ``d1_c*`` and ``d1_a*`` (worst)        +170.4 ps    +170.4 ps         100 
 ``d1_a_step_q``, ``d1_c_step_q``             +206.9 ps    +206.9 ps or more 100 ps
 ``d1_published_q``                           +136.9 ps    +136.9 ps         0 ps
 loop after the ECO, run r19                  \-           +161.1 ps         100 ps
+loop after the ECO, run r22                  \-           +148.3 ps         100 ps
+steps after the ECO, run r22                 \-           +456.8 ps         100 ps
+``d1_published_q`` after the ECO, run r22    \-           +117.3 ps         0 ps
 ============================================ ============ ================= ========
 
 The estimates leave out the wires and the placement of the new cells. The new
@@ -239,3 +270,11 @@ its new loads go behind a buffer, and the kind term joins the existing
 ``avail_big`` gate rather than loading ``g2_bypass_q`` again. The B3 region is
 kept at a lower placement density for this change (Aracari-WQU design plan,
 Floorplan).
+
+Run r22 followed neither of those two rules. Its fit gate reads the QN net of
+``g2_bypass_q`` ahead of the buffer tree, and its cuts read the QN nets of
+``g2_a_q`` with no buffer. The worst path kept its cells and its clocks, yet
+lost 22.1 ps against run r14, and ``d1_published_q`` on the same tree lost
+19.6 ps. About 19 ps of it lies on the QN net of ``g2_bypass_q``, which went
+from 1.9 to 4.2 fF. The steps, with ``g2_slots_q`` as their select, gained
+250 ps.

@@ -5,6 +5,12 @@
 # Every step reruns when the content of its inputs changes, the a0 database
 # and the RTL patch among them. The a0 database is read by its content only:
 # as a prerequisite, make would rebuild the a0 bank.
+#
+# The patch is the hand-mapped one of eco/b0/cones.v. B0_BANK_PATCH_FROM =
+# synthesis takes instead the difference between the a0 and b0 syntheses
+# (run r19), which maps the cursor module anew and adds about 530 cells.
+B0_BANK_PATCH_FROM ?= cones
+B0_BANK_CONES ?= $(WQU_ROOT)/eco/b0/cones.v
 
 B0_BANK_DIR := $(BUILD)/wqu_bank_b0
 B0_BANK_START := $(BUILD)/wqu_bank/6_final.odb
@@ -64,12 +70,43 @@ $(B0_BANK_DIR)/eco/b0_synth.txt: $(B0_BANK_DIR)/1_synth.v $(FLOW_DIR)/eco_b0_dum
 	$(call b0_bank_openroad,DUMP_SOURCE=$< DUMP_OUT=$@ \
 	  openroad -exit -no_init -threads 4 $(FLOW_DIR)/eco_b0_dump.tcl,$(B0_BANK_DIR)/eco/b0_synth.log)
 
+$(B0_BANK_DIR)/.plan.inputs: FORCE
+	@mkdir -p $(B0_BANK_DIR)/reports $(B0_BANK_DIR)/eco
+	@printf '%s\n' "$(B0_BANK_PATCH_FROM)" > $(B0_BANK_DIR)/.plan.from
+	@$(STAMP) $@ $(B0_BANK_DIR)/.plan.from $(B0_BANK_CONES) $(FLOW_DIR)/eco_b0_cones.py $(FLOW_DIR)/eco_b0_patch.py
+
+ifeq ($(B0_BANK_PATCH_FROM),synthesis)
 $(B0_BANK_DIR)/eco/plan.txt: $(B0_BANK_DIR)/eco/a0_routed.txt $(B0_BANK_DIR)/eco/a0_synth.txt \
-  $(B0_BANK_DIR)/eco/b0_synth.txt $(FLOW_DIR)/eco_b0_patch.py
-	@echo "wqu_bank_b0: patch"
+  $(B0_BANK_DIR)/eco/b0_synth.txt $(B0_BANK_DIR)/.plan.inputs
+	@echo "wqu_bank_b0: patch from the syntheses"
 	@$(PYTHON_EXE) $(FLOW_DIR)/eco_b0_patch.py --routed $(B0_BANK_DIR)/eco/a0_routed.txt \
 	  --a0 $(B0_BANK_DIR)/eco/a0_synth.txt --b0 $(B0_BANK_DIR)/eco/b0_synth.txt --liberty $(B0_BANK_LIBERTY) --work $(B0_BANK_DIR)/eco \
 	  --plan $@ --report $(B0_BANK_DIR)/reports/eco_b0_patch.txt
+else
+# The hand-mapped cones, proved equal to the b0 netlist before they are used
+$(B0_BANK_DIR)/eco/plan.txt: $(B0_BANK_DIR)/eco/a0_routed.txt $(B0_BANK_DIR)/eco/b0_synth.txt $(B0_BANK_DIR)/.plan.inputs
+	@echo "wqu_bank_b0: patch from $(notdir $(B0_BANK_CONES))"
+	@$(PYTHON_EXE) $(FLOW_DIR)/eco_b0_cones.py --cones $(B0_BANK_CONES) --routed $(B0_BANK_DIR)/eco/a0_routed.txt \
+	  --b0 $(B0_BANK_DIR)/eco/b0_synth.txt --liberty $(B0_BANK_LIBERTY) --work $(B0_BANK_DIR)/eco \
+	  --plan $@ --report $(B0_BANK_DIR)/reports/eco_b0_patch.txt \
+	  > $(B0_BANK_DIR)/eco/cones.log 2>&1 || { tail -30 $(B0_BANK_DIR)/eco/cones.log; rm -f $@; exit 1; }
+	@cat $(B0_BANK_DIR)/eco/cones.log
+endif
+
+# The proof must refuse cones with one wrong gate (claim 2's partial flag
+# reading claim 1's fit)
+.PHONY: b0-cones-check-bad
+b0-cones-check-bad: $(B0_BANK_DIR)/eco/a0_routed.txt $(B0_BANK_DIR)/eco/b0_synth.txt
+	@mkdir -p $(B0_BANK_DIR)/eco/bad
+	@if $(PYTHON_EXE) $(FLOW_DIR)/eco_b0_cones.py --cones $(WQU_ROOT)/tests/cases/eco_b0_cones_partial_wrong_fits.v \
+	    --routed $(B0_BANK_DIR)/eco/a0_routed.txt --b0 $(B0_BANK_DIR)/eco/b0_synth.txt --liberty $(B0_BANK_LIBERTY) \
+	    --work $(B0_BANK_DIR)/eco/bad --plan $(B0_BANK_DIR)/eco/bad/plan.txt --report $(B0_BANK_DIR)/eco/bad/report.txt \
+	    > $(B0_BANK_DIR)/eco/bad/cones.log 2>&1; then \
+	  echo "b0 cones: the wrong cones passed the proof"; exit 1; \
+	fi
+	@grep -q 'differs: register u_cursor/g3_partial' $(B0_BANK_DIR)/eco/bad/cones.log \
+	  || { tail -5 $(B0_BANK_DIR)/eco/bad/cones.log; echo "b0 cones: failed for another reason"; exit 1; }
+	@echo "b0 cones: the wrong cones fail the proof at g3_partial, as they must"
 
 # The patch placed and routed, then filled and extracted
 $(B0_BANK_DIR)/.eco.inputs: $(B0_BANK_DIR)/eco/plan.txt FORCE

@@ -1,8 +1,9 @@
-# Revision b0 on the routed a0 bank: the patch of flow/eco_b0_patch.py is
-# applied to a copy of the signed-off database, and only its cells and nets
-# are placed and routed again. ECO_START is that database, ECO_PLAN the patch
-# and ECO_BUILD the folder of the b0 bank; flow/eco_b0_final.tcl goes on
-# from the routed result.
+# Revision b0 on the routed a0 bank: the patch of flow/eco_b0_cones.py (or
+# of flow/eco_b0_patch.py) is applied to a copy of the signed-off database,
+# and only its cells and nets are placed and routed again. ECO_START is that
+# database, ECO_PLAN the patch and ECO_BUILD the folder of the b0 bank;
+# flow/eco_b0_final.tcl goes on from the routed result. With ECO_TRIAL set,
+# the stage stops before routing and writes no database.
 source [file dirname [info script]]/common.tcl
 source $root/flow/corners.tcl
 set build $::env(ECO_BUILD)
@@ -442,6 +443,16 @@ foreach inst [$block getInsts] {
 }
 global_connect
 stage_done repair
+
+# Trial: timing of the placed patch, an hour ahead of the routed one
+if {[info exists ::env(ECO_TRIAL)]} {
+  set loop_path [find_timing_paths -to [get_pins $cursor_loop_pins] -path_delay max]
+  puts "eco_b0: trial, [llength $new_cells] cells added, cursor loop slack [format %.1f [get_property $loop_path slack]] ps"
+  report_checks -to [get_pins $cursor_loop_pins] -path_delay max -format full -fields {fanout cap slew} -digits 1
+  report_checks -path_delay max -format full -fields {fanout cap slew} -digits 1
+  report_checks -path_delay min -format full -fields {fanout cap slew} -digits 1
+  exit
+}
 
 # Routing: the touched nets lose their wires and are routed again
 proc destroy_wires {names} {

@@ -30,6 +30,22 @@ wqu_bank,setup_slack_ns,0.015012
 wqu_bank,synth_cells,34436
 wqu_bank,timed_endpoints,23646
 wqu_bank,wire_length_um,231167
+wqu_bank_b0,bench_claim_latency_cycles,11
+wqu_bank_b0,bench_hot_claims_per_kcycle,2000
+wqu_bank_b0,bench_uniform_claims_per_kcycle,4883
+wqu_bank_b0,cell_area_um2,5333.74
+wqu_bank_b0,core_area_um2,11202.1
+wqu_bank_b0,die_area_um2,11664
+wqu_bank_b0,eco_cells,135
+wqu_bank_b0,excepted_endpoints,0
+wqu_bank_b0,exceptions,2
+wqu_bank_b0,hold_slack_ns,0.007948
+wqu_bank_b0,period_ns,1.111
+wqu_bank_b0,power_mw,34.9949
+wqu_bank_b0,setup_slack_ns,0.015675
+wqu_bank_b0,synth_cells,34166
+wqu_bank_b0,timed_endpoints,23662
+wqu_bank_b0,wire_length_um,233495
 wqu_refill,bench_claim_latency_cycles,11
 wqu_refill,bench_hot_claims_per_kcycle,2000
 wqu_refill,bench_uniform_claims_per_kcycle,4883
