@@ -303,8 +303,8 @@ Supply
 
 The block has one supply pair, VDD and VSS, fed from bumps on M9. The
 partitions' supply pins are their M5 and M6 straps, which the top's M7 straps
-(10.8 um pitch) reach from above. The top's grid adds M8 straps on a 21.6 um
-pitch and M9 on 10.8 um.
+(10.8 um pitch) reach from above. The top's grid adds M8 and M9 straps 2 um
+wide, a strap of each net every 6 um.
 
 === ================================================= ================
 net bump centres (um)                                 bumps
@@ -313,8 +313,8 @@ VDD x = 25 to 225 and y = 25 to 325, on a 50 um pitch 35 pads of 16 um
 VSS x = 50 to 200 and y = 50 to 300, on a 50 um pitch 24 pads of 16 um
 === ================================================= ================
 
-A pad feeds each M9 strap of its net beneath it, at its centre line and 6 um
-either side. ``flow/wqu/bumps.tcl`` writes these feed points from the top's
+A pad feeds each M9 strap of its net beneath it (two or three), at its centre
+line and 6 um either side. ``flow/wqu/bumps.tcl`` writes these feed points from the top's
 grid, and they are the sources of the top's IR analysis (``signoff/wqu.toml``,
 ``[power]``).
 
@@ -326,16 +326,17 @@ level          limit VDD             VSS             run
 ============== ===== =============== =============== ===
 ``wqu_bank``   1%    0.85% (5.97 mV) 0.97% (6.76 mV) r14
 ``wqu_refill`` 1%    0.42% (2.92 mV) 0.40% (2.79 mV) r14
-``wqu``        2%    4.78% (33.5 mV) 5.15% (36.0 mV) r17
+``wqu``        2%    1.20% (8.37 mV) 1.65% (11.6 mV) r21
 ============== ===== =============== =============== ===
 
-The drops are against 0.7 V. The top's drop is still open. Its worst point
-on both rails is a terminal of the refill, near (115.9, 34.2) um, where the
-solver draws each partition's current at the centres of its supply pins. The
-top's own cells alone read 1.58% on VDD and 1.67% on VSS (``make
-check-ir-top``, run r17), which is within their 2%. Power on the workload is
+The drops are against 0.7 V. The top's worst points are partition
+terminals, ``u_bank2`` on VDD and ``u_refill`` on VSS, where the solver draws
+each partition's current at the centres of its supply pins. Added to the
+partitions' own drops, the worst rail sums are 2.05% on VDD and 2.39% on VSS
+(``u_bank3``), within the 3%. The top's own cells alone read 0.36% on VDD and
+1.01% on VSS (``make check-ir-top``, run r21). Power on the workload is
 35.0 mW for a bank and 28.3 mW for the refill (run r14), and 173.45 mW for the
-whole block (run r17).
+whole block (run r21).
 
 Revisions a0 and b0
 -------------------

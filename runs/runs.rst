@@ -85,7 +85,18 @@ r17   ``wqu``                      sign-off      +12.2       0        +4.6     0
 r18   ``wqu_bank_b0``, ``wqu_b0``  RTL bench     \-          \-       \-       \-       \-      \-           r18_b0_function.rst
 r19   ``wqu_bank_b0``              sign-off      +15.5       0        +7.9       0        0       11,664 die   r19_b0_bank_eco.rst
 r20   all levels, window 4         RTL bench     \-          \-       \-       \-       \-      \-           r20_window_depth.rst
+r21   ``wqu``                      placement     +52.2       0        \-5.8    not run  not run 80,374 core  r21_top_rebuild.rst
+r21   ``wqu``                      clock tree    +32.1       0        +10.0    not run  not run 80,374 core  r21_top_rebuild.rst
+r21   ``wqu``                      global route  +3.1        0        +9.7     0        not run 80,374 core  r21_top_rebuild.rst
+r21   ``wqu``                      route top-up  +21.7       0        +10.0    \-       not run 80,374 core  r21_top_rebuild.rst
+r21   ``wqu``                      routed        +32.7       0        +5.4     0        1       80,374 core  r21_top_rebuild.rst
+r21   ``wqu``                      sign-off      +32.7       0        +5.4     0        1       81,629 die   r21_top_rebuild.rst
+r22   ``wqu_bank_b0``              sign-off      +15.7       0        +7.9     0        0       11,664 die   r22_b0_hand_patch.rst
 ===== ============================ ============= =========== ======== ======== ======== ======= ============ ===========================
+
+Run r21's rows are func mode (scan_en and test_mode held as sign-off holds
+them); its routed and sign-off hold rows include no flow margin, and its
+routed DRC is the marker that the ECO stage's route and two mend rounds left.
 
 Run r17's routed row is the final report after the ECO stage, which found
 setup met on the extracted route (+12.2 ps) and swapped no cell, and repaired

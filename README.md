@@ -12,7 +12,7 @@ times) and `wqu_refill` (placed once), with 20 SRAMs, closed in ASAP7 at
 than the available count; revision b0, a functional ECO of the bank, grants
 what is available and answers partial.
 
-![Routed top, run r17](runs/pictures/wqu_final.png)
+![Routed top, run r21](runs/pictures/wqu_final.png)
 
 The specification is in `doc/`: the interface (Aracari-WQU interface), the
 design plan, the cursor loop note, the integration notes and the design
@@ -20,28 +20,25 @@ review. Run records and the runs table are in `runs/`.
 
 ## Status
 
-The design is not signed off, and release 1.0 has not been made.
+The design is not signed off, and release 1.0 has not been made. The figures
+below come from commit `cd28681` (runs r21 and r22) unless a row names an
+earlier run.
 
 * Revision a0: both partitions are signed off (`signoff run` gives SIGNOFF
-  PASS, run r14). The top, rebuilt in run r17 from the flow of commit
-  `597835a`, passes setup (+12.2 ps), hold (+4.6 ps), routing, DRC and LVS
-  at sign-off, and lands with setup met before any Vt swap. Two items stay
-  open, so it is not signed off: static IR drop (4.78% on VDD and
-  5.15% on VSS against 2%, in the top's M8 and M9 over the partitions) and
-  electrical (4 pins over the slew limit, and 405 ports that meet a
-  partition's pin with no buffer). Every own check passes on run r17 except
-  flat hold (-7.4 ps, on the banks' outputs into the top's lanes).
-* Revision b0: the RTL patch, its specification and review, and its bench
-  (run r18) have landed; the rates equal a0's. The physical ECO of the
-  routed bank (run r19) is equivalent to the b0 RTL and passes timing
-  (+15.5 / +7.9 ps), frozen, drc and lvs, but its patch of 533 cells is over
-  the 150-gate limit, and its record row is missing. The b0 top was not
-  signed off.
-* Not yet run: `make signoff` from a clean checkout, the b0 top's sign-off,
-  and `signoff run --release`.
-
-Each open item has its row in `signoff/pending`, and the records in `runs/`
-say what each run changed.
+  PASS, run r14). The top, rebuilt in run r21 with a widened M8 and M9 grid,
+  a buffer at every port and a hold margin on the partitions' outputs,
+  passes setup (+32.7 ps), hold (+5.4 ps), DRC, LVS and the port-buffer
+  rule at sign-off, and every own check passes on it, flat timing included.
+  Static IR drop is now within the top's 2% (1.20% on VDD, 1.65% on VSS,
+  with the partitions' power; run r21). Three items are open, each on its
+  row in `signoff/pending`: one router
+  marker (M2 spacing at `u_bank1`'s edge), three pins over the slew limit at
+  SS and four clock pins over the clock slew limit at TT.
+* Revision b0: the bank's ECO is a hand-mapped patch of 135 cells (4 flops),
+  and `signoff run signoff/wqu_bank_b0.toml` gives SIGNOFF PASS (run r22).
+  The b0 top shares the a0 top's open items.
+* Not yet run: `make signoff` from a clean checkout and `signoff run
+  --release`.
 
 ## Targets and results
 
@@ -53,24 +50,24 @@ say what each run changed.
 | mutants caught, bank draw, all / control | 85% / 70% | 27 of 30 / 20 of 20 | 28 of 30 / 20 of 20 | r07, r18 |
 | mutants caught, top and refill draws, all / control | 85% / 70% | 27 of 30 / 20 of 20, 28 of 30 / 18 of 20 | as a0 (refill and top unchanged) | r05, r06 |
 | line and branch coverage, top / bank / refill | 90% | 99.4 / 98.7%, 99.9 / 99.6%, 99.2 / 99.1% | bank 99.85 / 99.60% | r06, r18 |
-| sign-off verdict, `wqu_bank` / `wqu_refill` | SIGNOFF PASS | PASS / PASS | FAIL (ECO size goal, record) / refill as a0 | r14, r19 |
-| sign-off setup / hold slack, `wqu_bank` | at least 0 | +15.0 / +7.7 ps | +15.5 / +7.9 ps | r14, r19 |
+| sign-off verdict, `wqu_bank` / `wqu_refill` | SIGNOFF PASS | PASS / PASS | PASS / refill as a0 | r14, r22 |
+| sign-off setup / hold slack, `wqu_bank` | at least 0 | +15.0 / +7.7 ps | +15.7 / +7.9 ps | r14, r22 |
 | sign-off setup / hold slack, `wqu_refill` | at least 0 | +49.7 / +11.6 ps | as a0 | r14 |
-| cursor loop setup slack at SS, `wqu_bank` | 100 ps (design plan) | +170.4 ps | +161.1 ps | r14, r19 |
-| ECO size, `wqu_bank` | at most 150 gates, 2% of instances added or moved | \- | 533 cells added (4 flops), 0 moved, 415 removed: over 150 gates, within 2% | r19 |
-| static IR drop, DRC and LVS, partitions | 1%, clean | pass, pass | 0.97%, pass, pass | r14, r19 |
+| cursor loop setup slack at SS, `wqu_bank` | 100 ps (design plan) | +170.4 ps | +148.3 ps | r14, r22 |
+| ECO size, `wqu_bank` | at most 150 gates, 2% of instances added or moved | \- | 135 cells added (4 flops), 0 moved, 83 removed | r22 |
+| static IR drop, DRC and LVS, partitions | 1%, clean | pass, pass | 0.97%, pass, pass | r14, r22 |
 | partition utilization after routing | at most 70% | bank 62.9%, refill 62.1% | \- | r17 |
-| outline (`die_area_um2`) | 81,630 / 11,665 / 6,369 um2 | 81,629 / 11,664 / 6,368.5 um2 | same | r17, r14 |
-| sign-off verdict, `wqu` | SIGNOFF PASS | not signed off: ir and electrical open, every other check passes | not run | r17 |
-| sign-off setup / hold slack, `wqu` | at least 0 | +12.2 / +4.6 ps | not run | r17 |
-| static IR drop, `wqu` / the top's own cells | at most 2% | 4.78% VDD, 5.15% VSS / 1.58%, 1.67% | not run | r17 |
-| DRC, LVS and router violations, `wqu` | clean | pass, pass, 0 | \- | r17 |
-| slew and ports, `wqu` | Liberty limits, a buffer at each port | 3 pins at SS, 1 at TT; 405 ports unbuffered | \- | r17 |
-| power on the workload, `wqu` | recorded | 173.5 mW | \- | r17 |
-| scan shift, four-state reset | every chain, no unknown | 89 of 89, 22 of 22 | \- | r17 |
-| SLVT share, whole block | at most 32% | 13.0% | \- | r17 |
-| flat timing, setup / hold | at least 0 | +12.2 ps / -7.4 ps (SS), -7.2 ps (FF) | \- | r17 |
-| clock insertion delay / core-domain skew, flat | at most 600 / 100 ps | 493.7 / 70.5 ps | \- | r17 |
+| outline (`die_area_um2`) | 81,630 / 11,665 / 6,369 um2 | 81,629 / 11,664 / 6,368.5 um2 | same | r21, r14 |
+| sign-off verdict, `wqu` | SIGNOFF PASS | not signed off: routing (1 marker), clocks (slew at TT) and electrical (slew) open | not run on run r21 yet | r21 |
+| sign-off setup / hold slack, `wqu` | at least 0 | +32.7 / +5.4 ps | \- | r21 |
+| static IR drop, `wqu` / the top's own cells | at most 2% | 1.20% VDD (at `u_bank2`), 1.65% VSS (at `u_refill`) / 0.36%, 1.01% | \- | r21 |
+| DRC, LVS and router violations, `wqu` | clean | pass, pass, 1 | \- | r21 |
+| slew and ports, `wqu` | Liberty limits, a buffer at each port | 3 pins at SS; every port buffered | \- | r21 |
+| power on the workload, `wqu` | recorded | 173.45 mW | \- | r21 |
+| scan shift, four-state reset | every chain, no unknown | 89 of 89, 22 of 22 | \- | r21 |
+| SLVT share, whole block | at most 32% | 12.9% | \- | r21 |
+| flat timing, setup / hold | at least 0 | +18.6 ps (SS) / +5.4 ps (FF) | \- | r21 |
+| clock insertion delay / core-domain skew, flat | at most 600 / 100 ps | 505.6 / 87.8 ps | \- | r21 |
 | window depth 4 (bench only) | \- | hot 2,000, uniform 3,930 | \- | r20 |
 
 ## Tools
@@ -101,7 +98,8 @@ CI runs it through `.ci/run`.
 | `make bank-cts`, `-grt`, `-route`, `-final`, `-gds` (and `refill-`, `top-`) | one level through its clock tree, global route, detailed route, the routed ECO, fill and extraction, and GDS |
 | `make bank-abstract`, `refill-abstract` | the routed partition's LEF and Liberty views, one corner a session |
 | `make b0-sources`, `b0-bank`, `b0-bank-abstract` | revision b0: the patched sources in `build/b0/`, the bank's ECO on its routed database, and its views |
-| `make signoff` | every level to GDS, a full `signoff run` of each, then the hand-off views (hours) |
+| `make signoff` | every level of both revisions to GDS, `signoff run` on all five configurations, the own checks on both revisions and the hand-off views (hours) |
+| `make release` | the release bars on every configuration, after `make signoff` |
 | `make handoff` | GDS, netlist, DEF, SPEF per corner, flat SDC per mode, LEF and Liberty of every level of both revisions in `build/handoff/` |
 | `make check-scan-shift`, `check-four-state` | shift through every scan chain, and a four-state reset simulation, on the final netlists |
 | `make check-flat-timing`, `check-clock-tree`, `check-utilization`, `check-vt-share` | flat timing across the hierarchy, insertion delay and skew, partition utilization and the SLVT share |
