@@ -132,6 +132,17 @@ on the workload is 173.45 mW. The ``record`` check still compares with run
 r17's row of ``runs/signoff.csv``; no complete run in a full checkout has
 written run r21's row yet.
 
+The b0 top, ``signoff run signoff/wqu_b0.toml -j 6`` on the same layout with
+the b0 bank of run r22 (its GDS streamed again with the b0 bank), gives the
+same figures (setup +32.7 ps, hold +5.4 ps, IR 1.196% and 1.652%, DRC and
+LVS pass) and the same three failures. ``frozen`` stops with "frozen.start
+is the final layout itself", since the b0 top is the a0 database, and
+``record`` finds no ``wqu_b0`` row:
+
+.. code-block:: text
+
+   SIGNOFF FAIL wqu_b0 (not signed off): 26 passed; failed: frozen, routing, clocks, electrical, record
+
 Own checks
 ----------
 

@@ -36,7 +36,10 @@ earlier run.
   SS and four clock pins over the clock slew limit at TT.
 * Revision b0: the bank's ECO is a hand-mapped patch of 135 cells (4 flops),
   and `signoff run signoff/wqu_bank_b0.toml` gives SIGNOFF PASS (run r22).
-  The b0 top shares the a0 top's open items.
+  The b0 top (run r21's top on the b0 bank) passes setup, hold, IR, DRC and
+  LVS, and shares the a0 top's three open items; its `frozen` check errors
+  because its start names the final layout itself, and it has no record
+  row yet.
 * Not yet run: `make signoff` from a clean checkout and `signoff run
   --release`.
 
@@ -58,8 +61,8 @@ earlier run.
 | static IR drop, DRC and LVS, partitions | 1%, clean | pass, pass | 0.97%, pass, pass | r14, r22 |
 | partition utilization after routing | at most 70% | bank 62.9%, refill 62.1% | \- | r17 |
 | outline (`die_area_um2`) | 81,630 / 11,665 / 6,369 um2 | 81,629 / 11,664 / 6,368.5 um2 | same | r21, r14 |
-| sign-off verdict, `wqu` | SIGNOFF PASS | not signed off: routing (1 marker), clocks (slew at TT) and electrical (slew) open | not run on run r21 yet | r21 |
-| sign-off setup / hold slack, `wqu` | at least 0 | +32.7 / +5.4 ps | \- | r21 |
+| sign-off verdict, `wqu` | SIGNOFF PASS | not signed off: routing (1 marker), clocks (slew at TT) and electrical (slew) open | not signed off: the same three items as a0, frozen (its start names the final layout itself) and no record row; every other check passes | r21 |
+| sign-off setup / hold slack, `wqu` | at least 0 | +32.7 / +5.4 ps | +32.7 / +5.4 ps | r21 |
 | static IR drop, `wqu` / the top's own cells | at most 2% | 1.20% VDD (at `u_bank2`), 1.65% VSS (at `u_refill`) / 0.36%, 1.01% | \- | r21 |
 | DRC, LVS and router violations, `wqu` | clean | pass, pass, 1 | \- | r21 |
 | slew and ports, `wqu` | Liberty limits, a buffer at each port | 3 pins at SS; every port buffered | \- | r21 |
