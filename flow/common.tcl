@@ -528,3 +528,120 @@ proc rehang_far_clock_sinks {reach} {
   }
   puts "clock sinks: $moved far clock sinks moved to a nearer leaf"
 }
+
+# A leaf whose registers lie further than reach um from its driver is split:
+# its registers are halved across their wider spread, and the half that
+# holds the farthest register gets a twin of the driver, on the driver's own
+# input net, at that half's centre; the other half's driver moves to the
+# centre of its own. Each half is split again until every register lies
+# within reach of its driver. The twins branch where the leaf's driver
+# branched, so the leaf keeps its place in the tree; a shorter leaf clocks
+# its registers a little earlier, which the hold repair that follows sees.
+# One leaf at the top had its 17 registers over 73 um of the band, from
+# x = 80.7 to 153.8 um, and its far clock pins read 75.3 ps at TT against
+# the limit's 60 (run r21). Returns the number of twins added.
+proc leaf_sink_points {net} {
+  set driver ""
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+      continue
+    }
+    if {![$iterm isInputSignal]} continue
+    set master [$inst getMaster]
+    # internal tree nets (buffers, gates' and partitions' branches) are no leaves
+    if {[$master isBlock] || [string match {BUF*} [$master getName]] || [string match {INV*} [$master getName]]} {
+      return {}
+    }
+    lassign [$iterm getAvgXY] - x y
+    lappend sinks [list $iterm $x $y]
+  }
+  if {$driver eq "" || ![llength $sinks]
+      || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    return {}
+  }
+  return [list $driver $sinks]
+}
+
+proc split_wide_clock_leaves {reach} {
+  set block [ord::get_db_block]
+  set reach_dbu [ord::microns_to_dbu $reach]
+  set pending {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] eq "CLOCK"} {
+      lappend pending $net
+    }
+  }
+  set added 0
+  set widest 0
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    set points [leaf_sink_points $net]
+    if {![llength $points]} continue
+    lassign $points driver sinks
+    lassign [$driver getAvgXY] - dx dy
+    set far 0
+    foreach sink $sinks {
+      lassign $sink - x y
+      set far [expr {max($far, abs($x - $dx) + abs($y - $dy))}]
+    }
+    if {$far <= $reach_dbu || [llength $sinks] < 2} continue
+    set widest [expr {max($widest, $far)}]
+    # halve across the wider spread
+    set xs [lsort -integer [lmap sink $sinks {lindex $sink 1}]]
+    set ys [lsort -integer [lmap sink $sinks {lindex $sink 2}]]
+    set axis [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 1 : 2}]
+    set sorted [lsort -integer -index $axis $sinks]
+    set half [expr {[llength $sorted] / 2}]
+    set groups [list [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]]
+    # the twin takes the half with the farthest register
+    set twin_group 0
+    set far_at 0
+    foreach group $groups index {0 1} {
+      foreach sink $group {
+        lassign $sink - x y
+        set distance [expr {abs($x - $dx) + abs($y - $dy)}]
+        if {$distance > $far_at} {
+          set far_at $distance
+          set twin_group $index
+        }
+      }
+    }
+    set inst [$driver getInst]
+    set input_net [[$inst findITerm A] getNet]
+    set name clksplit_$added
+    set twin [odb::dbInst_create $block [$inst getMaster] $name]
+    set out [odb::dbNet_create $block ${name}_net]
+    $out setSigType CLOCK
+    [$twin findITerm A] connect $input_net
+    [$twin findITerm Y] connect $out
+    foreach group $groups index {0 1} {
+      set sx 0
+      set sy 0
+      foreach sink $group {
+        lassign $sink iterm x y
+        incr sx $x
+        incr sy $y
+        if {$index == $twin_group} {
+          $iterm disconnect
+          $iterm connect $out
+        }
+      }
+      set cx [expr {$sx / [llength $group]}]
+      set cy [expr {$sy / [llength $group]}]
+      set target [expr {$index == $twin_group ? $twin : $inst}]
+      $target setLocation $cx $cy
+      $target setPlacementStatus PLACED
+    }
+    puts [format "clock leaves: %s split, farthest register %.1f um from its driver, %d of %d registers to %s" \
+      [$net getName] [ord::dbu_to_microns $far] [llength [lindex $groups $twin_group]] [llength $sinks] $name]
+    incr added
+    lappend pending $net $out
+  }
+  puts [format "clock leaves: %d twins added for leaves wider than %.1f um (widest %.1f um)" \
+    $added $reach [ord::dbu_to_microns $widest]]
+  return $added
+}

@@ -20,9 +20,33 @@ proc load_database_corners {odb} {
     }
   }
   set_dont_use [get_lib_cells $::flow_dont_use]
+  if {![delay_cells_for_hold_only]} {
+    unset_dont_use [get_lib_cells */HB*]
+  }
+}
+
+# A level with delay_cells_for_hold_only keeps the HB delay cells out of
+# every repair but hold's. Freed for the whole session, they were taken as
+# repeaters too: the routed ECO stage's repair_design put an HB1xp67 on an
+# 80 um wire of the fill bus, whose far end then read 0.38 ns at SS (run
+# r21). The resizer fixes its list of repeaters at its first use in a
+# session, with the delay cells barred from the start; hold repair reads the
+# free cells at each call.
+proc delay_cells_for_hold_only {} {
+  return [expr {[info exists ::delay_cells_for_hold_only] && $::delay_cells_for_hold_only}]
+}
+
+proc repair_hold {args} {
+  if {![delay_cells_for_hold_only]} {
+    return [repair_timing -hold {*}$args]
+  }
   unset_dont_use [get_lib_cells */HB*]
+  set status [catch {repair_timing -hold {*}$args} result options]
+  set_dont_use [get_lib_cells */HB*]
+  return -options $options $result
 }
 
 # Weak and odd-size cells stay out of repair, as in synthesis. The HB delay
-# cells are left free for hold repair.
+# cells are left free for hold repair (with delay_cells_for_hold_only, for
+# hold repair alone).
 set flow_dont_use {*/*x1p*_ASAP7* */*xp*_ASAP7* */DFFHQx4_ASAP7* */ICG* */SDF* */DFF* */DHL* */DLL*}

@@ -17,17 +17,25 @@ if {[info exists clock_sink_reach]} {
   rehang_far_clock_sinks $clock_sink_reach
   estimate_parasitics -placement
 }
+# A level with clock_leaf_reach (um) then splits each leaf whose registers
+# lie further than that from its driver (common.tcl).
+if {[info exists clock_leaf_reach]} {
+  if {[split_wide_clock_leaves $clock_leaf_reach]} {
+    legalize_outside_repair_blockages
+    estimate_parasitics -placement
+  }
+}
 
 set_max_fanout 32 [current_design]
 repair_design
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_passes 100
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 40
+repair_hold -hold_margin $hold_margin -max_buffer_percent 40
 legalize_outside_repair_blockages
 check_placement -verbose
 
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_passes 30
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 40
+repair_hold -hold_margin $hold_margin -max_buffer_percent 40
 legalize_outside_repair_blockages
 check_placement -verbose
 global_connect

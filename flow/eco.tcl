@@ -252,7 +252,7 @@ if {$routed_design_eco && !$routed_timing_eco} {
   # parasitics, so that each hold buffer sits on a wire that is already
   # repaired.
   if {[info exists routed_hold_margin]} {
-    repair_timing -hold -hold_margin $routed_hold_margin -max_buffer_percent 5
+    repair_hold -hold_margin $routed_hold_margin -max_buffer_percent 5
   }
   report_worst_slack -max -digits 1
   report_worst_slack -min -digits 1
@@ -260,7 +260,7 @@ if {$routed_design_eco && !$routed_timing_eco} {
 if {$routed_timing_eco} {
   repair_design -slew_margin 10 -cap_margin 10
   repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_passes 100
-  repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10
+  repair_hold -hold_margin $hold_margin -max_buffer_percent 10
   report_worst_slack -max -digits 1
   report_worst_slack -min -digits 1
 }

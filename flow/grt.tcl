@@ -9,6 +9,14 @@ set_layer_parasitics
 global_routing_layers
 global_routing_adjustments
 
+# The repair and legalization after the tree can take registers away from
+# their leaf's driver: the leaves are split again before the route where
+# they have grown wider than clock_leaf_reach (common.tcl).
+if {[info exists clock_leaf_reach] && [split_wide_clock_leaves $clock_leaf_reach]} {
+  legalize_outside_repair_blockages
+  check_placement -verbose
+}
+
 # The tree builder gives every gated subtree's root net, and every delay
 # buffer's net on the way, a non-default rule (180 nets at the top). Where the
 # router runs short it drops them a few at a time and starts again, and at the
@@ -82,12 +90,12 @@ for {set round 1} {$round <= $design_rounds} {incr round} {
 
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_passes 50
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 40
+repair_hold -hold_margin $hold_margin -max_buffer_percent 40
 # A level with global_route_design_after_hold repairs the hold buffers' slew
 # and load, and then hold once more.
 if {[info exists global_route_design_after_hold] && $global_route_design_after_hold} {
   repair_design {*}$design_margins
-  repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 40
+  repair_hold -hold_margin $hold_margin -max_buffer_percent 40
 }
 global_route -start_incremental
 legalize_outside_repair_blockages

@@ -58,6 +58,27 @@ foreach inst [macro_insts] {
 }
 puts "floorplan: $closed open strips of the partitions' outlines closed to routing"
 
+# The top's vertical M3 tracks stop short of the partitions' east and west
+# edges. A net from the refill climbed the south channel on the last M3 track
+# before u_bank1's closed strip, and its M2 via pad landed 13 nm from the
+# strip, an M2 spacing marker that two reroutes moved along the edge without
+# removing (run r21). With the three M3 tracks beside each such edge closed,
+# a via pad on the nearest open track lies about 0.08 um from the strip, past
+# every M2 spacing of the kit's rules. The partitions' signal pins on those
+# edges are M4, which the keep-out leaves open.
+set keepout [ord::microns_to_dbu 0.108]
+set m3 [[ord::get_db_tech] findLayer M3]
+set kept 0
+foreach inst [macro_insts] {
+  if {[[$inst getMaster] getName] ni $partitions} continue
+  set box [$inst getBBox]
+  foreach {x0 x1} [list [expr {[$box xMin] - $keepout}] [$box xMin] [$box xMax] [expr {[$box xMax] + $keepout}]] {
+    odb::dbObstruction_create $block $m3 $x0 [$box yMin] $x1 [$box yMax]
+    incr kept
+  }
+}
+puts "floorplan: $kept M3 keep-outs beside the partitions' east and west edges"
+
 # The top's logic belongs in the band. The channels between the banks carry
 # the wires from the refill and to the north pins: the placer put the lane
 # arbiters' muxes up to 65 um down them, and their wires back to the band

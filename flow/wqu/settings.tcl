@@ -169,6 +169,17 @@ set vt_swap_hold_guard 10
 # broke the slew limit after routing (run r12). Before the repair that follows
 # the tree, such registers move to the nearest leaf of the same clock gate.
 set clock_sink_reach 40
+# After that, a leaf whose registers lie further than clock_leaf_reach um
+# from its driver is split (common.tcl), and again before the global route.
+# One leaf's 17 registers spread over 73 um of the band, and its far clock
+# pins read 75.3 ps at TT against 60 (run r21). Within 30 um, the farthest
+# register sits at two thirds of that leaf's 45 um, and a wire's own slew,
+# which grows with the square of its length, at under half.
+set clock_leaf_reach 30
+# The HB delay cells serve hold repair alone (corners.tcl): the routed ECO
+# stage's repair_design took an HB1xp67 as the repeater of an 80 um wire of
+# the fill bus, 0.38 ns at its far end at SS (run r21).
+set delay_cells_for_hold_only 1
 # repair_design's buffers on nets over the partitions are legalized up to
 # 110 um from where it put them (run r12), and their wires then break the slew
 # limit: the global route stage repairs again after its incremental route.
