@@ -54,9 +54,19 @@ test: check-function check-coverage check-mutants check-flow check-early check-f
 
 # Every level of both revisions to GDS, the sign-off command on each
 # configuration, the own checks on both revisions and the hand-off views.
-# The partitions build and sign off side by side at four threads each. Each
-# step's wall time goes to build/signoff/times.txt.
+# The partitions build side by side (their detailed routes pinned at 10 and
+# 5 threads). The top's build then runs beside the partitions' sign-off runs
+# and revision b0's bank, whose sign-off follows it; then the sign-off runs
+# of both tops go side by side, and the own checks of both revisions and the
+# hand-off views after them. A sign-off verdict short of SIGNOFF PASS lets
+# the run go on, and the run then ends with an error. Each step's wall time
+# goes to build/signoff/times.txt.
 SIGNOFF_CONFIGS := wqu_bank wqu_refill wqu wqu_bank_b0 wqu_b0
+SIGNOFF_JOBS_wqu_bank := 4
+SIGNOFF_JOBS_wqu_refill := 4
+SIGNOFF_JOBS_wqu_bank_b0 := 4
+SIGNOFF_JOBS_wqu := 7
+SIGNOFF_JOBS_wqu_b0 := 7
 B0_CHECKS := STA_NETLIST_wqu_bank=build/wqu_bank_b0/6_final.v \
   STA_SPEF_wqu_bank_slow=build/wqu_bank_b0/6_final.spef STA_SPEF_wqu_bank_fast=build/wqu_bank_b0/6_final.spef \
   STA_ODB_wqu_bank=build/wqu_bank_b0/6_final.odb STA_OUT=build/checks-sta-b0 \
@@ -67,24 +77,35 @@ OWN_CHECKS := check-flat-timing check-clock-tree check-vt-share check-utilizatio
 timed = start=$$(date +%s); $(2); status=$$?; \
   echo "$(1) $$(( $$(date +%s) - start )) s, exit $$status" >> build/signoff/times.txt; [ $$status -eq 0 ]
 
+.PHONY: signoff-top-build signoff-b0-bank signoff-own-a0 signoff-own-b0 signoff-handoff
+signoff-run-%:
+	@$(call timed,signoff-$*,signoff run signoff/$*.toml -j $(SIGNOFF_JOBS_$*) --out build/signoff/$* > build/signoff/$*.log 2>&1)
+	@tail -1 build/signoff/$*.log
+signoff-top-build:
+	@$(call timed,top,$(MAKE) top-gds)
+signoff-b0-bank:
+	@$(call timed,b0-bank,$(MAKE) b0-bank b0-bank-abstract)
+	@$(MAKE) signoff-run-wqu_bank_b0
+signoff-own-a0:
+	@$(call timed,own-a0,$(MAKE) -k $(OWN_CHECKS) > build/signoff/own-a0.log 2>&1)
+signoff-own-b0:
+	@$(call timed,own-b0,$(MAKE) -k $(OWN_CHECKS) $(B0_CHECKS) > build/signoff/own-b0.log 2>&1)
+signoff-handoff:
+	@$(call timed,handoff,$(MAKE) handoff-a0 handoff-b0 > build/signoff/handoff.log 2>&1)
+
 signoff:
 	@mkdir -p build/signoff && : > build/signoff/times.txt
-	@$(call timed,partitions,$(MAKE) -j2 bank-abstract refill-abstract)
-	@$(call timed,top,$(MAKE) top-gds)
-	@$(call timed,b0,$(MAKE) b0-bank b0-bank-abstract b0-top-gds)
-	@$(call timed,signoff-partitions,( signoff run signoff/wqu_bank.toml -j 4 --out build/signoff/wqu_bank & \
-	  signoff run signoff/wqu_refill.toml -j 4 --out build/signoff/wqu_refill & wait ))
-	@for config in wqu wqu_bank_b0 wqu_b0; do \
-	  $(call timed,signoff-$$config,signoff run signoff/$$config.toml -j 8 --out build/signoff/$$config); \
-	done
-	@$(call timed,own-a0,$(MAKE) -k $(OWN_CHECKS))
-	@$(call timed,own-b0,$(MAKE) -k $(OWN_CHECKS) $(B0_CHECKS))
-	@$(call timed,handoff,$(MAKE) handoff-a0 handoff-b0)
-	@grep -H "SIGNOFF" build/signoff/*/report.json > /dev/null || true
-	@for config in $(SIGNOFF_CONFIGS); do \
-	  python3 -c "import json,sys; print(sys.argv[1], json.load(open(sys.argv[2]))['verdict'])" \
-	    $$config build/signoff/$$config/report.json; \
-	done
+	@$(call timed,partitions,$(MAKE) -j2 bank-abstract refill-abstract bank-gds refill-gds)
+	-@$(MAKE) -k -j4 signoff-top-build signoff-run-wqu_bank signoff-run-wqu_refill signoff-b0-bank
+	@$(call timed,b0-top,$(MAKE) b0-top-gds)
+	-@$(MAKE) -k -j2 signoff-run-wqu signoff-run-wqu_b0
+	-@$(MAKE) -k -j3 signoff-own-a0 signoff-own-b0 signoff-handoff
+	@cat build/signoff/times.txt
+	@failed=0; for config in $(SIGNOFF_CONFIGS); do \
+	  verdict=$$(python3 -c "import json,sys; print(json.load(open(sys.argv[1]))['verdict'])" \
+	    build/signoff/$$config/report.json 2>/dev/null || echo "no verdict"); \
+	  echo "$$config: $$verdict"; case "$$verdict" in *PASS*) ;; *) failed=1;; esac; \
+	done; grep -q "exit [1-9]" build/signoff/times.txt && failed=1; exit $$failed
 
 # The release bars, once every configuration of make signoff has passed
 release:
