@@ -94,6 +94,7 @@ signoff-handoff:
 	@$(call timed,handoff,$(MAKE) handoff-a0 handoff-b0 > build/signoff/handoff.log 2>&1)
 
 signoff:
+	@[ -n "$(RUN)" ] || { echo "make signoff: name the run for the records and the hand-off views (RUN=rNN)"; exit 1; }
 	@mkdir -p build/signoff && : > build/signoff/times.txt
 	@$(call timed,partitions,$(MAKE) -j2 bank-abstract refill-abstract bank-gds refill-gds)
 	-@$(MAKE) -k -j4 signoff-top-build signoff-run-wqu_bank signoff-run-wqu_refill signoff-b0-bank

@@ -3,7 +3,8 @@
 HANDOFF ?= $(BUILD)/handoff
 HANDOFF_LOGS = $(HANDOFF)/logs
 HANDOFF_THREADS ?= 2
-B0_RUN ?=
+# The run whose sign-off made the views (RUN=rNN), named in each view's header
+RUN ?=
 
 HANDOFF_LEVELS_a0 := wqu_bank wqu_refill wqu
 HANDOFF_LEVELS_b0 := wqu_bank_b0 wqu_b0
@@ -28,11 +29,11 @@ HANDOFF_CONSTRAINTS_wqu := wqu
 HANDOFF_CONSTRAINTS_wqu_bank_b0 := wqu_bank
 HANDOFF_CONSTRAINTS_wqu_b0 := wqu
 
-HANDOFF_RUN_wqu_bank := r14
-HANDOFF_RUN_wqu_refill := r14
-HANDOFF_RUN_wqu := r17
-HANDOFF_RUN_wqu_bank_b0 = $(B0_RUN)
-HANDOFF_RUN_wqu_b0 = $(B0_RUN)
+HANDOFF_RUN_wqu_bank = $(RUN)
+HANDOFF_RUN_wqu_refill = $(RUN)
+HANDOFF_RUN_wqu = $(RUN)
+HANDOFF_RUN_wqu_bank_b0 = $(RUN)
+HANDOFF_RUN_wqu_b0 = $(RUN)
 
 HANDOFF_MAKER_wqu_bank := the bank's flow (make bank-gds bank-abstract)
 HANDOFF_MAKER_wqu_refill := the refill's flow (make refill-gds refill-abstract)
@@ -120,7 +121,7 @@ $(HANDOFF_TARGETS):
 	@$(call handoff_require,$(foreach c,SS TT FF,$(call handoff_spef,$(level),$(c))),its sign-off run (signoff run signoff/$(level).toml --out build/signoff/$(level)))
 	@$(call handoff_fresh,$(call handoff_layout,$(level)) $(call handoff_views,$(level)) $(foreach c,SS TT FF,$(call handoff_spef,$(level),$(c))))
 	@if [ -z "$(HANDOFF_RUN_$(level))" ]; then \
-	  echo "hand-off $(revision) $(level): name the sign-off run of these views (B0_RUN=rNN)"; exit 1; \
+	  echo "hand-off $(revision) $(level): name the sign-off run of these views (RUN=rNN)"; exit 1; \
 	fi
 
 	@rm -rf $(out) $(out_log)

@@ -101,7 +101,7 @@ CI runs it through `.ci/run`.
 | `make bank-cts`, `-grt`, `-route`, `-final`, `-gds` (and `refill-`, `top-`) | one level through its clock tree, global route, detailed route, the routed ECO, fill and extraction, and GDS |
 | `make bank-abstract`, `refill-abstract` | the routed partition's LEF and Liberty views, one corner a session |
 | `make b0-sources`, `b0-bank`, `b0-bank-abstract` | revision b0: the patched sources in `build/b0/`, the bank's ECO on its routed database, and its views |
-| `make signoff` | every level of both revisions to GDS, `signoff run` on all five configurations, the own checks on both revisions and the hand-off views (hours) |
+| `make signoff RUN=rNN` | every level of both revisions to GDS, `signoff run` on all five configurations, the own checks on both revisions and the hand-off views (hours) |
 | `make release` | the release bars on every configuration, after `make signoff` |
 | `make handoff` | GDS, netlist, DEF, SPEF per corner, flat SDC per mode, LEF and Liberty of every level of both revisions in `build/handoff/` |
 | `make check-scan-shift`, `check-four-state` | shift through every scan chain, and a four-state reset simulation, on the final netlists |
