@@ -65,8 +65,11 @@ SIGNOFF_CONFIGS := wqu_bank wqu_refill wqu wqu_bank_b0 wqu_b0
 SIGNOFF_JOBS_wqu_bank := 4
 SIGNOFF_JOBS_wqu_refill := 4
 SIGNOFF_JOBS_wqu_bank_b0 := 4
-SIGNOFF_JOBS_wqu := 7
-SIGNOFF_JOBS_wqu_b0 := 7
+# Both tops' sign-off runs at 7 jobs each, with the own checks' flat timing
+# beside them, ran out of the machine's 47 GB and the kernel ended the wqu
+# run (run r23): they now run at 6 each, and the own checks after them.
+SIGNOFF_JOBS_wqu := 6
+SIGNOFF_JOBS_wqu_b0 := 6
 B0_CHECKS := STA_NETLIST_wqu_bank=build/wqu_bank_b0/6_final.v \
   STA_SPEF_wqu_bank_slow=build/wqu_bank_b0/6_final.spef STA_SPEF_wqu_bank_fast=build/wqu_bank_b0/6_final.spef \
   STA_ODB_wqu_bank=build/wqu_bank_b0/6_final.odb STA_OUT=build/checks-sta-b0 \

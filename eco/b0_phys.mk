@@ -143,20 +143,24 @@ $(B0_BANK_DIR)/6_final.gds: $(B0_BANK_DIR)/6_final.odb
 
 # The frozen a0 top streamed with the b0 bank, for the b0 top's sign-off. Its
 # DEF is copied beside the GDS, since the .lyt finds its LEFs from the DEF's
-# folder. The b0 top's database is a copy of the a0 top's, which its
-# sign-off's [frozen] table then compares with the a0 top as its start.
+# folder. The b0 top's database is the a0 top's DEF read on the b0 bank's
+# view (flow/eco_b0_top.tcl), which its sign-off's [frozen] table compares
+# with the a0 top's database as its start: a copy of that database was
+# refused as the start itself (run r23).
 B0_TOP_DIR := $(B0_BANK_DIR)/top
 B0_TOP_LEFS = $(B0_BANK_DIR)/final/wqu_bank.lef $(BUILD)/wqu_refill/final/wqu_refill.lef
 B0_TOP_GDS = $(B0_BANK_DIR)/6_final.gds $(BUILD)/wqu_refill/6_final.gds
 
 $(B0_TOP_DIR)/.gds.inputs: $(B0_BANK_DIR)/6_final.gds $(B0_BANK_DIR)/final/wqu_bank.lef FORCE
 	@mkdir -p $(B0_TOP_DIR)
-	@$(STAMP) $@ $(BUILD)/wqu/6_final.def $(BUILD)/wqu/6_final.odb $(B0_TOP_LEFS) $(B0_TOP_GDS)
+	@$(STAMP) $@ $(BUILD)/wqu/6_final.def $(FLOW_DIR)/eco_b0_top.tcl $(B0_TOP_LEFS) $(B0_TOP_GDS)
 
 $(B0_TOP_DIR)/6_final.gds: $(B0_TOP_DIR)/.gds.inputs
 	@echo "wqu_b0: GDS of the a0 top with the b0 bank"
 	@cp $(BUILD)/wqu/6_final.def $(B0_TOP_DIR)/6_final.def
-	@cp $(BUILD)/wqu/6_final.odb $(B0_TOP_DIR)/6_final.odb
+	@cd $(WQU_ROOT) && LEVEL=wqu B0_BANK_VIEW=$(B0_BANK_DIR)/final/wqu_bank.lef B0_TOP_OUT=$(B0_TOP_DIR)/6_final.odb \
+	  openroad -exit -no_init -threads 4 $(FLOW_DIR)/eco_b0_top.tcl > $(B0_TOP_DIR)/6_final_odb.log 2>&1 \
+	  || { tail -20 $(B0_TOP_DIR)/6_final_odb.log; rm -f $(B0_TOP_DIR)/6_final.odb; exit 1; }
 	@cd $(B0_TOP_DIR) && $(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py \
 	  --template $(PLATFORM_DIR)/KLayout/asap7.lyt --output klayout.lyt --reference-dir . \
 	  --lef-files $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(CELL_LEFS) $(B0_TOP_LEFS) \

@@ -418,6 +418,22 @@ proc port_location {name} {
     [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
 }
 
+# With port_buffer_reach (um), an output whose buffer lies further than that
+# from its pin counts as unbuffered. The resizer does not judge the slew at
+# an output port itself, only at cell pins: ring_out_data[6], driven by a
+# repair buffer (BUFx2) 199 um from its pin, read 321.4 ps at the port at SS
+# against 320, in the flow's own extraction and at sign-off alike (run r23).
+# A buffer at the pin ends that wire on a cell pin, where repair sees it.
+proc far_from_port {pin port} {
+  if {![info exists ::port_buffer_reach]} {
+    return 0
+  }
+  lassign [[sta::sta_to_db_pin $pin] getAvgXY] - x y
+  lassign [port_location $port] px py
+  set distance [expr {abs([ord::dbu_to_microns $x] - $px) + abs([ord::dbu_to_microns $y] - $py)}]
+  return [expr {$distance > $::port_buffer_reach}]
+}
+
 proc buffer_ports {} {
   set all_ports [expr {[info exists ::buffer_all_ports] && $::buffer_all_ports}]
   set clock_ports {}
@@ -452,7 +468,9 @@ proc buffer_ports {} {
       }
     } else {
       if {!$all_ports || [llength $drivers] != 1} continue
-      if {![llength $loads] && [is_buffer_cell [[lindex $drivers 0] instance]]} continue
+      set driver [lindex $drivers 0]
+      if {![llength $loads] && [is_buffer_cell [$driver instance]]
+          && ![far_from_port $driver $name]} continue
       set location [port_location $name]
     }
     set label [string map {[ _ ] _} $name]

@@ -13,8 +13,13 @@ set max_layer M7
 # but its logic spilled into the channels (run r10).
 set place_density 0.45
 
-# Every port gets a buffer at its pin (common.tcl, buffer_ports).
+# Every port gets a buffer at its pin (common.tcl, buffer_ports), and an
+# output whose buffer lies more than port_buffer_reach um from its pin gets
+# one at the pin as well: five ring outputs were driven by repair buffers 57
+# to 199 um from their pins, and one of them read 321.4 ps at the port at SS
+# (run r23).
 set buffer_all_ports 1
+set port_buffer_reach 10
 
 # One tie cell and a buffer fed a tied-low bit to all five partitions (run
 # r13): each constant load gets a tie cell of its own (gpl.tcl).
