@@ -92,7 +92,23 @@ r21   ``wqu``                      route top-up  +21.7       0        +10.0    \
 r21   ``wqu``                      routed        +32.7       0        +5.4     0        1       80,374 core  r21_top_rebuild.rst
 r21   ``wqu``                      sign-off      +32.7       0        +5.4     0        1       81,629 die   r21_top_rebuild.rst
 r22   ``wqu_bank_b0``              sign-off      +15.7       0        +7.9     0        0       11,664 die   r22_b0_hand_patch.rst
+r23   ``wqu_refill``               sign-off      +49.7       0        +11.6    0        0       6,368 die    r23_top_closure.rst
+r23   ``wqu_bank``                 sign-off      +15.0       0        +7.7     0        0       11,664 die   r23_top_closure.rst
+r23   ``wqu``                      placement     +52.2       0        \-5.8    not run  not run 80,374 core  r23_top_closure.rst
+r23   ``wqu``                      clock tree    +31.0       0        +10.0    not run  not run 80,374 core  r23_top_closure.rst
+r23   ``wqu``                      global route  +12.7       0        +10.0    0        not run 80,374 core  r23_top_closure.rst
+r23   ``wqu``                      route top-up  +12.7       0        +10.0    \-       not run 80,374 core  r23_top_closure.rst
+r23   ``wqu``                      routed        +13.2       0        +5.3     0        0       80,374 core  r23_top_closure.rst
+r23   ``wqu``                      sign-off      +13.2       0        +5.3     0        0       81,629 die   r23_top_closure.rst
+r23   ``wqu_bank_b0``              sign-off      +15.7       0        +7.9     0        0       11,664 die   r23_top_closure.rst
+r23   ``wqu_b0``                   sign-off      +13.2       0        +5.3     0        0       81,629 die   r23_top_closure.rst
 ===== ============================ ============= =========== ======== ======== ======== ======= ============ ===========================
+
+Run r23 builds every level again on a machine whose build folder started
+empty (commits a152535 to af904c1): the partitions' sign-off rows equal run
+r14's. Its top rows are func mode; the routed row is the final report after
+the ECO stage, whose route and the detailed route before it ended with no
+violation.
 
 Run r21's rows are func mode (scan_en and test_mode held as sign-off holds
 them); its routed and sign-off hold rows include no flow margin, and its
