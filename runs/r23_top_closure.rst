@@ -240,4 +240,8 @@ Next
   this schedule has not yet been run whole. Run r23's steps, side by side by
   hand, took 55 min (partitions), about 3 h (top), 45 to 60 min (each top's
   sign-off) and 10 min (own checks).
-* The hand-off views were not built in this run.
+* ``make handoff RUN=r23`` built the views of all five levels (a0: bank,
+  refill, top; b0: bank, top) in 15 minutes, from the final databases and
+  the sign-off runs' parasitics; its own check timed each level's flat
+  hand-off SDC against the constraints with 0.0000 ps difference on every
+  boundary figure it compares.
