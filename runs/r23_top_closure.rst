@@ -243,5 +243,5 @@ Next
 * ``make handoff RUN=r23`` built the views of all five levels (a0: bank,
   refill, top; b0: bank, top) in 15 minutes, from the final databases and
   the sign-off runs' parasitics; its own check timed each level's flat
-  hand-off SDC against the constraints with 0.0000 ps difference on every
-  boundary figure it compares.
+  hand-off SDC against the constraints: of the 60 boundary figures it
+  compares, 55 agree to 0.0000 ps and 5 differ by 0.0001 ps.
