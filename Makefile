@@ -81,8 +81,10 @@ timed = start=$$(date +%s); $(2); status=$$?; \
   echo "$(1) $$(( $$(date +%s) - start )) s, exit $$status" >> build/signoff/times.txt; [ $$status -eq 0 ]
 
 .PHONY: signoff-top-build signoff-b0-bank signoff-own-a0 signoff-own-b0 signoff-handoff
+# SIGNOFF_RECORD=--record has each run write its figures to runs/signoff.csv
+SIGNOFF_RECORD ?=
 signoff-run-%:
-	@$(call timed,signoff-$*,signoff run signoff/$*.toml -j $(SIGNOFF_JOBS_$*) --out build/signoff/$* > build/signoff/$*.log 2>&1)
+	@$(call timed,signoff-$*,signoff run signoff/$*.toml -j $(SIGNOFF_JOBS_$*) $(SIGNOFF_RECORD) --out build/signoff/$* > build/signoff/$*.log 2>&1)
 	@tail -1 build/signoff/$*.log
 signoff-top-build:
 	@$(call timed,top,$(MAKE) top-gds)
