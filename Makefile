@@ -113,8 +113,17 @@ signoff:
 	  echo "$$config: $$verdict"; case "$$verdict" in *PASS*) ;; *) failed=1;; esac; \
 	done; grep -q "exit [1-9]" build/signoff/times.txt && failed=1; exit $$failed
 
-# The release bars, once every configuration of make signoff has passed
+# The release bars, once every configuration of make signoff has passed:
+# the three partition-level runs side by side, then both tops, at the jobs
+# of their sign-off runs; each verdict is the last line of its log
 release:
-	for config in $(SIGNOFF_CONFIGS); do \
-	  signoff run signoff/$$config.toml --release -j 8 --out build/signoff/$$config-release || exit 1; \
-	done
+	-@$(MAKE) -k -j3 release-wqu_bank release-wqu_refill release-wqu_bank_b0
+	-@$(MAKE) -k -j2 release-wqu release-wqu_b0
+	@failed=0; for config in $(SIGNOFF_CONFIGS); do \
+	  echo "$$config: $$(tail -1 build/signoff/$$config-release.log 2>/dev/null || echo 'no verdict')"; \
+	  tail -1 build/signoff/$$config-release.log 2>/dev/null | grep -q "SIGNOFF PASS" || failed=1; \
+	done; exit $$failed
+release-%:
+	@mkdir -p build/signoff
+	@$(call timed,release-$*,signoff run signoff/$*.toml --release -j $(SIGNOFF_JOBS_$*) --out build/signoff/$*-release > build/signoff/$*-release.log 2>&1)
+	@tail -1 build/signoff/$*-release.log
