@@ -95,6 +95,25 @@ input_ns = [0.0, 0.4]
 [[timing.port]]
 name = "fill_req*_ready"
 output_ns = [0.0, 0.5]
+load_ff = 35.0
+
+# The outputs that cross the south channel take the top's load (constraints,
+# load.sdc)
+[[timing.port]]
+name = "fill_wr_data*"
+load_ff = 35.0
+
+[[timing.port]]
+name = "fill_wr_queue*"
+load_ff = 35.0
+
+[[timing.port]]
+name = "fill_wr_valid*"
+load_ff = 35.0
+
+[[timing.port]]
+name = "fill_wr_status*"
+load_ff = 35.0
 
 [[timing.port]]
 name = "fill_wr_credit*"
@@ -103,6 +122,7 @@ input_ns = [0.0, 0.35]
 [[timing.port]]
 name = "init_done"
 output_ns = [0.0, 0.55]
+load_ff = 35.0
 
 [[timing.port]]
 name = "scan_in*"
