@@ -550,6 +550,17 @@ tree and the refill's scale apart: with 0 ps they missed hold at the top by
 11.9 ps, and their hold buffers found no row in the refill's halo (run r10).
 With -30 ps the refill repairs them inside, beside its pins.
 
+Each partition output drives 3 fF in its constraints, except the refill's
+outputs that cross the south channel (``fill_wr_*``, ``fill_req*_ready`` and
+``init_done``), which drive 35 fF. The top loads those with up to 24.0 fF
+(``fill_wr_data``) and 32.1 fF (``init_done``), and with a 3 fF budget the
+refill left ``fill_wr_data`` on INVx1 drivers, one of which read 323.5 ps of
+slew at its pin at SS against the 320 ps limit (run r24). The bank's outputs
+see up to 15.8 fF at the top (``scan_out``, ``cfg_rsp_rdata``, ``rsp*_data``)
+on their 3 fF budget and pass the slew limit there (run r24); their budget
+was left as it is, so the bank's own sign-off does not judge them at that
+load.
+
 Clock trees and routing
 -----------------------
 

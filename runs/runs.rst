@@ -102,7 +102,28 @@ r23   ``wqu``                      routed        +13.2       0        +5.3     0
 r23   ``wqu``                      sign-off      +13.2       0        +5.3     0        0       81,629 die   r23_top_closure.rst
 r23   ``wqu_bank_b0``              sign-off      +15.7       0        +7.9     0        0       11,664 die   r23_top_closure.rst
 r23   ``wqu_b0``                   sign-off      +13.2       0        +5.3     0        0       81,629 die   r23_top_closure.rst
+r24   ``wqu_refill``               sign-off      +49.7       0        +11.6    0        0       6,368 die    r24_clean_signoff.rst
+r24   ``wqu_bank``                 sign-off      +15.0       0        +7.7     0        0       11,664 die   r24_clean_signoff.rst
+r24   ``wqu``                      placement     +52.2       0        \-5.8    not run  not run 80,374 core  r24_clean_signoff.rst
+r24   ``wqu``                      clock tree    +31.0       0        +10.0    not run  not run 80,374 core  r24_clean_signoff.rst
+r24   ``wqu``                      global route  +11.0       0        +10.0    0        not run 80,374 core  r24_clean_signoff.rst
+r24   ``wqu``                      route top-up  +14.5       0        +10.0    \-       not run 80,374 core  r24_clean_signoff.rst
+r24   ``wqu``                      routed        +25.2       0        +5.2     0        0       80,374 core  r24_clean_signoff.rst
+r24   ``wqu``                      sign-off      +25.2       0        +7.2     0        0       81,629 die   r24_clean_signoff.rst
+r24   ``wqu_bank_b0``              sign-off      +15.7       0        +7.9     0        0       11,664 die   r24_clean_signoff.rst
+r24   ``wqu_b0``                   sign-off      +25.2       0        +7.2     0        0       81,629 die   r24_clean_signoff.rst
+r24b  ``wqu_refill`` (35 fF)       routed        +17.8       0        +12.7    0        0       6,007 core   r24_clean_signoff.rst
+r24b  ``wqu_refill`` (35 fF)       timing only   +17.9       0        +12.7    \-       \-      6,368 die    r24_clean_signoff.rst
 ===== ============================ ============= =========== ======== ======== ======== ======= ============ ===========================
+
+Run r24 is the clean ``make signoff RUN=r24`` from a fresh clone of commit
+b4bf108 with an empty build folder (5 h 38 min). Its top rows are func
+mode; both tops' sign-off runs fail ``electrical`` alone, on the refill's
+output ``fill_wr_data[44]`` (record). Run r24b is the refill alone, built
+again in a scratch clone of commit 42be374 with the 35 fF budget on its
+channel outputs; its sign-off row is ``signoff run --only`` with the timing
+checks (sdc, slack, electrical, constrained, exceptions, clocks, corners,
+parasitics), which passed.
 
 Run r23 builds every level again on a machine whose build folder started
 empty (commits a152535 to af904c1): the partitions' sign-off rows equal run

@@ -2,19 +2,35 @@ name,figure,value
 wqu,bench_claim_latency_cycles,11
 wqu,bench_hot_claims_per_kcycle,2000
 wqu,bench_uniform_claims_per_kcycle,4883
-wqu,cell_area_um2,5406.12
+wqu,cell_area_um2,5694.99
 wqu,core_area_um2,80374.3
 wqu,die_area_um2,81629.3
 wqu,excepted_endpoints,424
 wqu,exceptions,10
-wqu,hold_slack_ns,0.004643
+wqu,hold_slack_ns,0.007205
 wqu,max_delays_ns,1.111
 wqu,period_ns,1.111
-wqu,power_mw,173.455
-wqu,setup_slack_ns,0.01224
+wqu,power_mw,173.542
+wqu,setup_slack_ns,0.025164
 wqu,synth_cells,27470
 wqu,timed_endpoints,31362
-wqu,wire_length_um,712896
+wqu,wire_length_um,718325
+wqu_b0,bench_claim_latency_cycles,11
+wqu_b0,bench_hot_claims_per_kcycle,2000
+wqu_b0,bench_uniform_claims_per_kcycle,4883
+wqu_b0,cell_area_um2,5694.99
+wqu_b0,core_area_um2,80374.3
+wqu_b0,die_area_um2,81629.3
+wqu_b0,excepted_endpoints,424
+wqu_b0,exceptions,10
+wqu_b0,hold_slack_ns,0.007205
+wqu_b0,max_delays_ns,1.111
+wqu_b0,period_ns,1.111
+wqu_b0,power_mw,173.584
+wqu_b0,setup_slack_ns,0.025164
+wqu_b0,synth_cells,27470
+wqu_b0,timed_endpoints,31362
+wqu_b0,wire_length_um,718325
 wqu_bank,bench_claim_latency_cycles,11
 wqu_bank,bench_hot_claims_per_kcycle,2000
 wqu_bank,bench_uniform_claims_per_kcycle,4883

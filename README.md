@@ -12,7 +12,7 @@ times) and `wqu_refill` (placed once), with 20 SRAMs, closed in ASAP7 at
 than the available count; revision b0, a functional ECO of the bank, grants
 what is available and answers partial.
 
-![Routed top, run r23](runs/pictures/wqu_final.png)
+![Routed top, run r24](runs/pictures/wqu_final.png)
 
 The specification is in `doc/`: the interface (Aracari-WQU interface), the
 design plan, the cursor loop note, the integration notes and the design
@@ -21,25 +21,23 @@ review. Run records and the runs table are in `runs/`.
 ## Status
 
 The design is not signed off, and release 1.0 has not been made. The figures
-below come from run r23 (commits a152535 to e4e43bc), which built every level
-again on a machine whose build folder started empty, unless a row names
+below come from run r24, the clean `make signoff RUN=r24` from a fresh clone
+of commit b4bf108 with an empty build folder (5 h 38 min), unless a row names
 another run.
 
-* Revision a0: both partitions give SIGNOFF PASS (run r23, the same figures
-  as run r14). The top, with the flow fixes of run r23 (delay cells for hold
-  repair only, clock leaves split past 30 um, M3 keep-outs beside the
-  partitions), passes setup, hold, clock slew, routing, DRC, LVS and static
-  IR at sign-off. One item is open, on its row in `signoff/pending`: the
-  output port `ring_out_data[6]` at 0.3214 ns against 0.32 at SS, driven by
-  a repair buffer 199 um from its pin; the flow's fix (a buffer at the pin of
-  every output whose buffer lies further than 10 um) has landed and has not
-  yet been run.
-* Revision b0: the bank's ECO (135 cells, 4 flops) gives SIGNOFF PASS (run
-  r23). The b0 top shares the a0 top's open item; its `frozen` check passes
-  on the a0 top's DEF read on the b0 bank's view, and it has no record row
-  yet.
-* Not yet run: `make signoff RUN=rNN` from a clean checkout and `signoff run
-  --release`.
+* `wqu_bank`, `wqu_refill` and `wqu_bank_b0` give SIGNOFF PASS, and pass
+  `signoff run --release` too (run r24).
+* Both tops (`wqu`, `wqu_b0`) fail one check, `electrical`: the refill's
+  output `fill_wr_data[44]` reads 323.5 ps at its pin and 328.1 ps at its
+  channel repeater at SS, against 320 ps. Inside the refill an INVx1 sized
+  for the 3 fF output budget drives 24.0 fF of the top's wire. The fix, a
+  35 fF budget on the refill's outputs that cross the south channel, has
+  landed (commit 42be374); a refill built with it passes its timing checks
+  and drives that pin by an INVx2, and it has not yet run at the top. Every
+  other check of both tops passes (setup +25.2 ps, hold +7.2 ps). The item
+  is on its rows in `signoff/pending`.
+* The own checks pass on both revisions (run r24).
+* Next: the clean `make signoff` with the fix, then `make release`.
 
 ## Targets and results
 
@@ -51,24 +49,24 @@ another run.
 | mutants caught, bank draw, all / control | 85% / 70% | 27 of 30 / 20 of 20 | 28 of 30 / 20 of 20 | r07, r18 |
 | mutants caught, top and refill draws, all / control | 85% / 70% | 27 of 30 / 20 of 20, 28 of 30 / 18 of 20 | as a0 (refill and top unchanged) | r05, r06 |
 | line and branch coverage, top / bank / refill | 90% | 99.4 / 98.7%, 99.9 / 99.6%, 99.2 / 99.1% | bank 99.85 / 99.60% | r06, r18 |
-| sign-off verdict, `wqu_bank` / `wqu_refill` | SIGNOFF PASS | PASS / PASS | PASS / refill as a0 | r23 |
-| sign-off setup / hold slack, `wqu_bank` | at least 0 | +15.0 / +7.7 ps | +15.7 / +7.9 ps | r23 |
-| sign-off setup / hold slack, `wqu_refill` | at least 0 | +49.7 / +11.6 ps | as a0 | r23 |
+| sign-off verdict, `wqu_bank` / `wqu_refill` | SIGNOFF PASS | PASS / PASS, and with `--release` | PASS / refill as a0, and with `--release` | r24 |
+| sign-off setup / hold slack, `wqu_bank` | at least 0 | +15.0 / +7.7 ps | +15.7 / +7.9 ps | r24 |
+| sign-off setup / hold slack, `wqu_refill` | at least 0 | +49.7 / +11.6 ps (+17.9 / +12.7 ps with the 35 fF budget, timing checks only, r24b) | as a0 | r24 |
 | cursor loop setup slack at SS, `wqu_bank` | 100 ps (design plan) | +170.4 ps | +148.3 ps | r14, r22 |
-| ECO size, `wqu_bank` | at most 150 gates, 2% of instances added or moved | \- | 135 cells added (4 flops), 0 moved, 83 removed | r23 |
+| ECO size, `wqu_bank` | at most 150 gates, 2% of instances added or moved | \- | 135 cells added (4 flops), 0 moved, 83 removed | r24 |
 | static IR drop, DRC and LVS, partitions | 1%, clean | pass, pass | 0.97%, pass, pass | r14, r22 |
-| partition utilization after routing | at most 70% | bank 62.9%, refill 62.1% | \- | r23 |
-| outline (`die_area_um2`) | 81,630 / 11,665 / 6,369 um2 | 81,629 / 11,664 / 6,368.5 um2 | same | r23 |
-| sign-off verdict, `wqu` | SIGNOFF PASS | not signed off: electrical open (1 port over the slew limit by 1.4 ps); clocks and routing pass with the pending list brought up to date (the items under their stale rows passed); drc, lvs and mutants not ended when this table was written | not signed off: the same electrical item, no record row; frozen passes on its own run (`--only`) | r23 |
-| sign-off setup / hold slack, `wqu` | at least 0 | +13.2 / +5.3 ps | +13.2 / +5.3 ps | r23 |
-| static IR drop, `wqu` / the top's own cells | at most 2% | 1.20% VDD, 1.65% VSS / 0.38%, 1.01% | 1.20% VDD, 1.65% VSS / 0.38%, 1.01% | r23 |
-| DRC, LVS and router violations, `wqu` | clean | not ended, not ended, 0 | pass, pass, 0 | r23 |
-| slew and ports, `wqu` | Liberty limits, a buffer at each port | 1 port at SS (`ring_out_data[6]`, 0.3214 ns); every port buffered | the same port | r23 |
-| power on the workload, `wqu` | recorded | not ended (each bank 34.98 mW, refill 28.26 mW) | 173.59 mW | r23 |
-| scan shift, four-state reset | every chain, no unknown | 89 of 89, 22 of 22 | 89 of 89, 22 of 22 | r23 |
-| SLVT share, whole block | at most 32% | 12.9% | 12.8% | r23 |
-| flat timing, setup / hold | at least 0 | +10.2 ps (SS) / +5.3 ps (FF) | +13.2 ps (SS) / +5.3 ps (FF) | r23 |
-| clock insertion delay / core-domain skew, flat | at most 600 / 100 ps | 501.7 / 78.8 ps | 501.7 / 78.8 ps | r23 |
+| partition utilization after routing | at most 70% | bank 62.9%, refill 62.1% | bank 63.1% | r24 |
+| outline (`die_area_um2`) | 81,630 / 11,665 / 6,369 um2 | 81,629 / 11,664 / 6,368.5 um2 | same | r24 |
+| sign-off verdict, `wqu` | SIGNOFF PASS | FAIL: electrical alone (2 pins over the slew limit at SS, on the refill's output `fill_wr_data[44]`); 28 checks pass | FAIL: the same item alone; 29 checks pass, frozen included | r24 |
+| sign-off setup / hold slack, `wqu` | at least 0 | +25.2 / +7.2 ps | +25.2 / +7.2 ps | r24 |
+| static IR drop, `wqu` / the top's own cells | at most 2% | 1.20% VDD, 1.65% VSS / 0.36%, 1.01% | 1.20% VDD, 1.65% VSS / 0.36%, 1.01% | r24 |
+| DRC, LVS and router violations, `wqu` | clean | pass, pass, 0 | pass, pass, 0 | r24 |
+| slew and ports, `wqu` | Liberty limits, a buffer at each port | 2 pins at SS (`u_refill/fill_wr_data[44]` 0.3235 ns, its channel repeater 0.3281 ns); every port buffered | the same pins | r24 |
+| power on the workload, `wqu` | recorded | 173.54 mW | 173.58 mW | r24 |
+| scan shift, four-state reset | every chain, no unknown | 89 of 89, 22 of 22 | 89 of 89, 22 of 22 | r24 |
+| SLVT share, whole block | at most 32% | 12.9% | 12.8% | r24 |
+| flat timing, setup / hold | at least 0 | +18.6 ps (SS) / +7.2 ps (FF) | +19.3 ps (SS) / +7.2 ps (FF) | r24 |
+| clock insertion delay / core-domain skew, flat | at most 600 / 100 ps | 500.7 / 77.6 ps | 500.7 / 77.6 ps | r24 |
 | window depth 4 (bench only) | \- | hot 2,000, uniform 3,930 | \- | r20 |
 
 ## Tools
