@@ -353,8 +353,9 @@ a0       refused 0         unchanged
 b0       partial A = P - C C + A
 ======== ======= ========= ============
 
-On the register ring, the ID register reads 0x5751_00A0 in a0 and 0x5751_00B0
-in b0, and bank counter 1 counts refused claims in a0 and partial ones in b0.
+On the register ring, the ID register lives in the frozen top and reads
+0x5751_00A0 in both revisions. Bank counter 1 counts refused claims in a0 and
+partial ones in b0.
 
 Estimates
 ---------

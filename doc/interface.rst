@@ -43,8 +43,9 @@ signal             dir    bits  meaning
 ================== ====== ===== =====================================================
 
 A request transfers in a cycle where ``req_valid`` and ``req_ready`` are both
-high at the rising edge of ``clk``. The GPC must hold ``req_data`` stable while
-``req_valid`` is high and ``req_ready`` is low. ``req_ready`` is low throughout a
+high at the rising edge of ``clk``. ``req_valid`` stays high until the transfer,
+and the GPC must hold ``req_data`` stable while ``req_valid`` is high and
+``req_ready`` is low. ``req_ready`` is low throughout a
 core reset and until every bank and the refill partition have cleared their
 memories after it (see Resets). There is no ready on the response side: the GPC
 takes every response in the cycle it is presented. ``rsp_data`` keeps the last
@@ -101,17 +102,17 @@ n > A, revision b0                  partial  A          C         C + A
 In revision b0 the status of a claim to an enabled queue is ok when g = n and
 partial when g < n. So a claim with 0 < A < n is answered partial with granted
 A and moves C to P, and a claim of 1 or more with A = 0 is answered partial
-with granted 0 and leaves C unchanged. A claim of 0 answers ok with granted 0
-in both revisions, whatever A is. In both revisions C afterwards is old C plus
+with granted 0 and leaves C unchanged. A claim of 0 to an enabled queue answers
+ok with granted 0 in both revisions, whatever A is. In both revisions C afterwards is old C plus
 granted, and a claim never moves C past P.
 
 A granted claim owns indices old C to old C + granted - 1. The response's
 staged bit is set only when granted is at least 1 and the descriptor for index
 old C was already fetched and kept by the block, and this holds for a partial
-claim of revision b0 with granted 1 or more as for any other. Staging is a
-shortcut, never a promise: a granted claim can answer unstaged whenever its
-line has not arrived, was lost to an AXI error, or when two claims in one cycle
-need the same descriptor memory. The consumer reads every descriptor that it
+claim of revision b0 with granted 1 or more as for any other. A granted claim
+answers unstaged only when its line has not arrived (not yet asked for, or still
+in flight), was lost to an AXI error, or when two claims in one cycle need the
+same descriptor memory. The consumer reads every descriptor that it
 was not handed from memory.
 
 A bank decides up to four claims to one queue in one cursor update. Such a
@@ -177,7 +178,7 @@ A + n > D                           full     0          P         unchanged
 =================================== ======== ========== ========= ===============
 
 A publish never carries a descriptor, and its staged bit is 0. A publish of 0
-answers ok with granted 0.
+to an enabled queue answers ok with granted 0.
 
 Other requests
 ~~~~~~~~~~~~~~
@@ -201,7 +202,7 @@ Order
   tag matches them to their requests.
 * Ring accesses and GPC requests to one queue are not ordered against each
   other. A ring write takes effect between two GPC requests, never inside one.
-* Without contention a claim's response is presented at most 12 cycles after
+* Without contention (no request of another port to the same bank) a claim's response is presented at most 12 cycles after
   the cycle in which the request transferred (10 is the design point).
 
 Rules for software
@@ -249,10 +250,10 @@ signal             dir    bits  meaning
 At most 64 reads are outstanding, one for each ID, and an ID is not reused until
 its data has arrived. Responses may return in any order. A response with an
 error code drops its line, which then stays unstaged, and counts an AXI error.
-The block reads line L of a queue only when all four of its indices are
-published (P - 4L is at least 4, modulo 2^32) and the consumer cursor is in
-that line. ``axi_rready`` is low in reset, and the block may also hold it low
-for a cycle to make room in its line buffer.
+The block asks for line L of a queue, at a cursor update, only when all four of
+its indices are published (P - 4L is at least 4, modulo 2^32) and the consumer
+cursor is in that line. The read may follow later. ``axi_rready`` is low in
+reset, and in any cycle in which the line buffer sends a line to a bank.
 
 Register ring
 -------------
@@ -273,8 +274,10 @@ Packets
 ~~~~~~~
 
 A packet is four flits on consecutive valid cycles. After a ring reset the
-first valid flit starts a packet. The sender leaves at least four idle cycles
-between packets.
+first valid flit starts a packet. The ring master leaves at least four idle
+cycles between packets. A node's output may carry packets back to back. The
+node starts a response in a cycle in which its input is idle, so the 40-cycle
+bound below holds while the master's idle cycles reach it.
 
 ====== ================================================================================
 flit   content
@@ -285,7 +288,8 @@ flit   content
 3      data [15:0]
 ====== ================================================================================
 
-A request has the response bit and status at 0. A request whose node ID is 0x01
+A request has the response bit and status at 0, and a read request's data flits
+are ignored. A request whose node ID is 0x01
 is taken off the ring and performed, and a response packet takes its place
 later: the same header with the response bit set and the status filled in, the
 same address, and the read data (zero for a write or an error). Every other
@@ -303,8 +307,8 @@ status meaning
 The node performs one access at a time. The sender waits for the response before
 it sends the next request to node 0x01. A request to node 0x01 that arrives while
 an access is still in progress is forwarded unchanged, still marked as a request,
-so the sender sees that it was not taken. Once the core is ready, an access
-answers within 40 ring cycles of its last flit.
+so the sender sees that it was not taken. Once the core is ready, the
+response's first flit leaves within 40 ring cycles of the request's last flit.
 
 Register map
 ~~~~~~~~~~~~
@@ -381,6 +385,9 @@ signal           dir    meaning
 ``scan_out``     out    69 scan chain outputs
 ================ ====== =================================================================
 
+Every rule of this document holds with ``clk`` from 250 to 900 MHz and
+``ring_clk`` up to 100 MHz, at any phase between them.
+
 Resets
 ~~~~~~
 
@@ -390,10 +397,13 @@ the AXI link and the core side of the ring node. It must be held low for at leas
 memories (128 cycles) and the refill engine its fetch cursors (256 cycles). The
 GPC ports hold ``req_ready`` low until both are done, which is at most 300
 cycles after ``rst_n`` rises. Ring accesses to this node answer status 1 until
-then, and a write that answers ok after it is kept.
+then and for up to three ``ring_clk`` cycles after, and a write that answers ok
+after it is kept.
 
 ``ring_rst_n`` resets the ring side of the node. It must be held low for at least
-4 ``ring_clk`` cycles. Packets in flight through the node are lost. An access that
+4 ``ring_clk`` cycles. ``ring_out_valid`` is low from the first ``ring_clk``
+edge of a ring reset until the reset ends. Packets in flight through the node
+are lost. An access that
 the core side had already started is finished there, and its response is
 dropped. The core side and the GPC ports carry on unaffected. The first flit
 after ``ring_rst_n`` rises starts a packet.
