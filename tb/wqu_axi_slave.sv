@@ -33,6 +33,8 @@ module wqu_axi_slave
   logic [13:0] ar_ctrl_held = 0;
   int low_edges = 0;
   bit r_error = 0;
+  logic arvalid_last = 0;
+  logic rready_last = 0;
 
   initial begin
     arready = 0;
@@ -59,9 +61,13 @@ module wqu_axi_slave
     if (!rst_n) begin
       // the link resets with the core: every outstanding read is dropped
       low_edges++;
-      if (low_edges > RESET_GRACE) begin
-        if (arvalid) fail("axi_arvalid high in reset");
-        if (rready) fail("axi_rready high in reset");
+      if (low_edges == 1) begin
+        fall_arvalid |= arvalid_last;
+        fall_rready |= rready_last;
+      end
+      if (powered_up || low_edges > RESET_GRACE) begin
+        if (arvalid) fail($sformatf("axi_arvalid high at clk edge %0d of the core reset, so a read address can transfer in reset", low_edges));
+        if (rready) fail($sformatf("axi_rready high at clk edge %0d of the core reset, so read data can transfer in reset", low_edges));
       end
       for (int i = 0; i < 64; i++) o_valid[i] = 0;
       o_order.delete();
@@ -70,6 +76,8 @@ module wqu_axi_slave
       rvalid <= 0;
     end else begin
       low_edges = 0;
+      arvalid_last = arvalid;
+      rready_last = rready;
 
       // address channel
       if (ar_waiting && (!arvalid || araddr != ar_addr_held || arid != ar_id_held || {arlen, arsize, arburst} != ar_ctrl_held))

@@ -22,6 +22,11 @@ module wqu_gpc_agent
   bit port_ready_seen [PORTS];
   bit rsp_seen [PORTS];
   logic [111:0] rsp_last [PORTS];
+  logic [7:0] ready_last = '0;
+  logic [7:0] rsp_valid_last = '0;
+  realtime fall_time = 0;
+
+  always @(negedge rst_n) fall_time = $realtime;
 
   initial begin
     req_valid = '0;
@@ -91,6 +96,8 @@ module wqu_gpc_agent
       since_release = 0;
       waiting_ready = 0;
       if (low_edges == 1) begin
+        fall_ready |= ready_last;
+        fall_rsp |= rsp_valid_last;
         in_reset = 1;
         in_grace = 1;
         model_core_reset();
@@ -105,13 +112,20 @@ module wqu_gpc_agent
         in_grace = 0;
         drop_doomed();
       end
-      if (low_edges > RESET_GRACE) begin
-        for (int p = 0; p < PORTS; p++) begin
-          if (req_ready[p]) fail($sformatf("port %0d: req_ready high %0d cycles into the core reset", p, low_edges));
-          if (rsp_valid[p]) fail($sformatf("port %0d: response %0d cycles into the core reset", p, low_edges));
-        end
+      // Only the power-on reset gets a grace, because flops start at random
+      // values there until the first edge.
+      if (powered_up || low_edges > RESET_GRACE) begin
+        if (req_ready != 0)
+          fail($sformatf("req_ready high on ports %b at clk edge %0d of the core reset, %0.3f ns after rst_n fell, so requests can transfer in reset",
+                         req_ready, low_edges, $realtime - fall_time));
+        if (rsp_valid != 0)
+          fail($sformatf("rsp_valid high on ports %b at clk edge %0d of the core reset, %0.3f ns after rst_n fell, so responses transfer in reset",
+                         rsp_valid, low_edges, $realtime - fall_time));
       end
     end else begin
+      powered_up = 1;
+      ready_last = req_ready;
+      rsp_valid_last = rsp_valid;
       if (low_edges > 0) begin
         if (low_edges < RESET_GRACE) begin
           in_grace = 0;

@@ -66,6 +66,13 @@ package wqu_model_pkg;
   longint unsigned core_ready_cycle /*verilator public_flat_rw*/ = 0;
   longint unsigned core_ready_rcycle /*verilator public_flat_rw*/ = 0;
   longint unsigned first_ready_cycle [PORTS];
+  bit powered_up /*verilator public_flat_rw*/ = 0;
+
+  // port handshake signals high at the last clk edge before a core reset, gathered over the run
+  logic [7:0] fall_ready /*verilator public_flat_rw*/ = '0;
+  logic [7:0] fall_rsp /*verilator public_flat_rw*/ = '0;
+  bit fall_arvalid /*verilator public_flat_rw*/ = 0;
+  bit fall_rready /*verilator public_flat_rw*/ = 0;
 
   function automatic void fail(string msg);
     errors++;

@@ -2059,6 +2059,59 @@ package wqu_test_pkg;
       counters_exact = 0;
     endtask
 
+    // rst_n falls before_edge_ns ahead of a rising clk edge
+    task core_reset_at(real before_edge_ns, int len);
+      @(clk_tick);
+      #(clk_period_ns - before_edge_ns);
+      reset_gen++;
+      core_rst_n = 0;
+      #(real'(len) * clk_period_ns);
+      core_rst_n = 1;
+    endtask
+
+    // Core resets that start at set points of the clk period, 400 ps ahead of
+    // an edge among them, while every port offers a request in every cycle
+    // and a line read waits at AR. The GPC agent and the AXI slave check that
+    // every handshake signal of the block is low at each clk edge of the reset.
+    task reset_edges();
+      real offsets [4] = '{0.400, clk_period_ns - 0.001, 0.001, 0.750};
+      int q;
+      int idle [$];
+
+      q = pick_queue(urand(4));
+      for (int b = 0; b < BANKS; b++) idle.push_back(pick_queue(b));
+      fall_ready = '0;
+      fall_rsp = '0;
+      fall_arvalid = 0;
+      fall_rready = 0;
+      foreach (offsets[i]) begin
+        if (i == 0) setup_queue(q, 4096, 0, 4096);
+        else setup_again(q, 4096, 0, 4096);
+        wait_axi_quiet(50);
+
+        // claims of four on q ask for a line each, the other ports claim disabled queues
+        axi_fast();
+        traffic_q = idle;
+        traffic_q.push_back(q);
+        traffic_ports = 8'hFF;
+        traffic_pct = 100;
+        traffic_mode = TRAFFIC_LINES;
+        clk_wait(150);
+        axi_arready_pct = 0;
+        clk_wait(30);
+        core_reset_at(offsets[i], 16);
+        traffic_mode = TRAFFIC_OFF;
+        axi_default();
+        wait_core_ready();
+        wait_idle();
+        info($sformatf("core reset from rst_n falling %0.3f ns before a clk edge", offsets[i]));
+      end
+      if (fall_ready == 0) fail("bench: no port had req_ready high at the clk edge before a core reset");
+      if (fall_rsp == 0) fail("bench: no port had rsp_valid high at the clk edge before a core reset");
+      if (!fall_arvalid) fail("bench: axi_arvalid was never high at the clk edge before a core reset");
+      if (!fall_rready) fail("bench: axi_rready was never high at the clk edge before a core reset");
+    endtask
+
     // Core resets under traffic, with reads outstanding and with a ring access in flight.
     task test_reset_core();
       int qs [$];
@@ -2067,6 +2120,7 @@ package wqu_test_pkg;
       int st;
       longint unsigned staged_before;
 
+      reset_edges();
       for (int i = 0; i < 8; i++) qs.push_back(pick_queue(i % 4));
       scratch = pick_queue(0);
       ring_fwd_on = 1;
