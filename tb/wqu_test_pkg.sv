@@ -31,6 +31,15 @@ package wqu_test_pkg;
     int lane_ids [5];
     logic [111:0] lane_rsp [2];
 
+    // the producer of the fed hot queue runs until feed_stop
+    bit feed_stop;
+
+    // requests of the timing comparison, and their answer cycles counted from
+    // its start, by port * 1000 + the port's request number
+    int timing_ids [$];
+    int timing_keys [$];
+    int timing_at [2][int];
+
     // ------------------------------------------------------------------ basics
     task wait_pin(bit level);
       while (core_rst_n != level) @(clk_tick);
@@ -712,56 +721,339 @@ package wqu_test_pkg;
       axi_default();
     endtask
 
+    // A publish of 8 makes the bank ask for line X/4 of queue q, and the
+    // request waits behind 64 held reads and more requests of other banks
+    // while C is written to X, its own value. The write's invalidation of the
+    // fetch cursor must act after that request, so the next request for line
+    // X/4 is read again and staged rather than dropped.
+    task write_behind_request(int probe_bank, int first, int count);
+      int q;
+      logic [31:0] x;
+      logic [31:0] drops [2];
+      int unsigned reads;
+      logic [111:0] r;
+      int st;
+      string what;
+
+      q = pick_queue(probe_bank);
+      x = rand32() & ~32'd3;
+      setup_queue(q, 64, x, x);
+      wait_axi_quiet(50);
+      what = $sformatf("queue %0d, C written to %h behind its own request for line %h", q, x, x >> 2);
+      reg_read(ADDR_REFILL + 16'd2, drops[0], st);
+
+      // every AXI ID held by reads of the other banks, more requests behind them
+      axi_fast();
+      base0_queue = BASE0_ANY;
+      axi_hold = 1;
+      for (int k = first; k < first + count; k++) begin
+        if (qbank(k) == probe_bank) continue;
+        line_trigger(k, k % PORTS);
+        clk_wait(2);
+      end
+      wait_idle();
+      if (axi_outstanding != 64) fail($sformatf("%s: %0d AXI reads outstanding, not 64", what, axi_outstanding));
+
+      reads = q_reads[q];
+      gpc_publish(probe_bank, q, 8, r);
+      expect_rsp(r, ST_OK, 8, x, {what, ", publish of 8"});
+      clk_wait(20);
+      if (q_reads[q] != reads) fail($sformatf("%s: line read before the write, so the case was not reached", what));
+      write_cursor(q, 1, x);
+      axi_hold = 0;
+      wait_idle();
+      wait_axi_quiet(50);
+
+      gpc_publish(probe_bank, q, 4, r);
+      expect_rsp(r, ST_OK, 4, x + 8, {what, ", publish of 4"});
+      clk_wait(100);
+      gpc_do((probe_bank + 1) % PORTS, OP_CLAIM, q, 1, r);
+      expect_rsp(r, ST_OK, 1, x, {what, ", claim 100 cycles after the publish of 4"});
+      expect_staged(r, 1, {what, ", claim 100 cycles after the publish of 4"});
+      reg_read(ADDR_REFILL + 16'd2, drops[1], st);
+      if (drops[1] != drops[0])
+        fail($sformatf("%s: refill dropped counter went from %0d to %0d, expected no drop", what, drops[0], drops[1]));
+      base0_queue = -1;
+      axi_default();
+    endtask
+
+    // Ports 0 to 3 claim 1 from q in every cycle for 240 cycles and port 4
+    // publishes 16 in every eighth, from C = c and A = avail. Every answer's
+    // cycle from the start goes into timing_at[run].
+    task timing_run(int q, int run, logic [31:0] c, int avail);
+      longint unsigned start;
+      int issued [5];
+      logic [111:0] r;
+
+      setup_queue(q, 65536, c, c + avail, 0, 0, 1);
+      wait_axi_quiet(50);
+
+      // Claims of 0, one at a time, leave the round robins of the bank's lane
+      // pair and of the five ports' responses alike in both runs.
+      for (int p = 0; p < 5; p++) gpc_do(p, OP_CLAIM, q, 0, r);
+      gpc_do(7, OP_CLAIM, q, 0, r);
+      clk_wait(20);
+
+      timing_ids.delete();
+      timing_keys.delete();
+      timing_at[run].delete();
+      foreach (issued[p]) issued[p] = 0;
+      start = cycle;
+      for (int t = 0; t < 240; t++) begin
+        for (int p = 0; p < 5; p++) begin
+          if (p < 4 ? gpc_fifo[p].size() < 2 : t % 8 == 0) begin
+            timing_ids.push_back(p < 4 ? push_req(p, OP_CLAIM, q, 1, 0, 1) : push_publish(p, q, 16, 1));
+            timing_keys.push_back(1000 * p + issued[p]);
+            issued[p]++;
+          end
+        end
+        @(clk_tick);
+      end
+      foreach (timing_ids[i]) begin
+        wait_rsp(timing_ids[i], r);
+        if (r[110:109] != ST_OK) fail($sformatf("timing from A = %0d: request not granted: %s", avail, rsp_text(r)));
+        timing_at[run][timing_keys[i]] = int'(rsp_cycle[timing_ids[i]] - start);
+      end
+      wait_idle();
+    endtask
+
+    // The same traffic on one queue from A = 60000 and from A = 200 must be
+    // answered in the same cycles, since no stall of the bank may depend on A.
+    task timing_against_a(int q);
+      int moved;
+      int k;
+      string first;
+      logic [31:0] c;
+
+      c = rand32();
+      timing_run(q, 0, c, 60000);
+      timing_run(q, 1, c, 200);
+      moved = 0;
+      first = "";
+      if (timing_at[1].first(k)) begin
+        do begin
+          if (!timing_at[0].exists(k) || timing_at[0][k] != timing_at[1][k]) begin
+            if (moved == 0)
+              first = $sformatf("port %0d request %0d answered %0d cycles after the start from A = 200, %0d from A = 60000",
+                                k / 1000, k % 1000, timing_at[1][k], timing_at[0].exists(k) ? timing_at[0][k] : -1);
+            moved++;
+          end
+        end while (timing_at[1].next(k));
+      end
+      if (timing_at[0].size() != timing_at[1].size())
+        fail($sformatf("queue %0d: %0d requests sent from A = 60000, %0d from A = 200, under the same traffic",
+                       q, timing_at[0].size(), timing_at[1].size()));
+      if (moved != 0)
+        fail($sformatf("queue %0d: %0d of %0d answers come in another cycle from A = 200 than from A = 60000; first %s",
+                       q, moved, timing_at[1].size(), first));
+      info($sformatf("queue %0d: %0d answers from A = 60000 and %0d from A = 200, %0d in another cycle",
+                     q, timing_at[0].size(), timing_at[1].size(), moved));
+    endtask
+
     // ----------------------------------------------------------------- tests
 
-    // Sustained claims: one hot queue, then random queues over all banks.
+    // Claims of 1 to queue q from the given ports in every cycle, counted
+    // per 1000 cycles after a warm-up
+    task hot_rate(int q, logic [7:0] ports, int warm, int cycles, output int rate);
+      longint unsigned g0;
+      traffic_q = {q};
+      traffic_ports = ports;
+      traffic_pct = 100;
+      traffic_mode = TRAFFIC_CLAIM1;
+      clk_wait(warm);
+      g0 = granted_total;
+      clk_wait(cycles);
+      rate = int'((granted_total - g0) * 1000 / longint'(cycles));
+      traffic_mode = TRAFFIC_OFF;
+      wait_idle();
+    endtask
+
+    // Ports 0 to 6 claim 1 from q in every cycle and port 7 publishes what
+    // they take, 63 at a time, so that A stays under level. The publishes
+    // share the bank's two response lanes with the claims, so the rate counts
+    // every answer of the queue, and claim_rate the granted claims alone.
+    task hot_rate_fed(int q, int level, int warm, int cycles, output int rate, output int claim_rate);
+      longint unsigned n0;
+      longint unsigned g0;
+      longint unsigned k0;
+      feed_stop = 0;
+      traffic_q = {q};
+      traffic_ports = 8'h7F;
+      traffic_pct = 100;
+      traffic_mode = TRAFFIC_CLAIM1;
+      fork
+        while (!feed_stop) begin
+          int a;
+          a = sdiff(q_pw[q], q_cl[q]);
+          if (gpc_fifo[7].size() == 0 && pq_issued[7][q] == pq_answered[7][q] && a < level)
+            void'(push_publish(7, q, (level - a > 63) ? 63 : level - a));
+          @(clk_tick);
+        end
+        begin
+          clk_wait(warm);
+          n0 = responses_total;
+          g0 = granted_total;
+          k0 = claims_total;
+          clk_wait(cycles);
+          rate = int'((responses_total - n0) * 1000 / longint'(cycles));
+          claim_rate = int'((granted_total - g0) * 1000 / longint'(cycles));
+          if (claims_total - k0 != granted_total - g0)
+            fail($sformatf("bench: %0d claims found the fed hot queue empty", (claims_total - k0) - (granted_total - g0)));
+          traffic_mode = TRAFFIC_OFF;
+          feed_stop = 1;
+        end
+      join
+      wait_idle();
+    endtask
+
+    // Claims of 1 sent back to back from one port, alone in the block, with a
+    // publish of 1 to 3 ahead of each when fed. Returns the worst latency of
+    // the claims.
+    task back_to_back(int port, int q, int claims, bit fed, string what, output int worst);
+      int ids [$];
+      logic [111:0] r;
+      worst = 0;
+      for (int i = 0; i < claims; i++) begin
+        if (fed) void'(push_publish(port, q, urange(1, 3)));
+        ids.push_back(push_req(port, OP_CLAIM, q, 1, 0, 1));
+      end
+      foreach (ids[i]) begin
+        int lat;
+        wait_rsp(ids[i], r);
+        lat = int'(rsp_cycle[ids[i]] - acc_cycle[ids[i]]);
+        if (r[110:109] != ST_OK) fail($sformatf("%s: claim %0d not granted: %s", what, i, rsp_text(r)));
+        if (lat > worst) worst = lat;
+      end
+      wait_idle();
+      info($sformatf("%s: worst claim latency %0d cycles", what, worst));
+    endtask
+
+    // one claim at a time on every port to one queue of every bank
+    task single_claims(output int worst);
+      int qs [BANKS];
+      logic [111:0] r;
+      for (int b = 0; b < BANKS; b++) begin
+        qs[b] = pick_queue(b);
+        setup_queue(qs[b], 256, 0, 256);
+      end
+      wait_axi_quiet(50);
+      worst = 0;
+      for (int round = 0; round < 2; round++) begin
+        for (int p = 0; p < PORTS; p++) begin
+          for (int b = 0; b < BANKS; b++) begin
+            int id;
+            int lat;
+            clk_wait(round == 0 ? urange(20, 60) : urange(0, 3));
+            id = push_req(p, OP_CLAIM, qs[b], 1, 0, 1);
+            wait_rsp(id, r);
+            lat = int'(rsp_cycle[id] - acc_cycle[id]);
+            if (r[110:109] != ST_OK) fail($sformatf("uncontended claim not granted: %s", rsp_text(r)));
+            if (lat > worst) worst = lat;
+          end
+        end
+      end
+      info($sformatf("one claim at a time on every port and bank: worst latency %0d cycles", worst));
+    endtask
+
+    // Every one of the 512 queues at depth 1024 and A = 1024, and every port
+    // claiming 1 in every cycle from a queue drawn uniformly. Queues that this
+    // run has not used stay at base 0, so their line reads answer error, and
+    // P is moved by publishes rather than over the ring.
+    task uniform_rate(int warm, int cycles, output int rate);
+      longint unsigned g0;
+      int all [$];
+      base0_queue = BASE0_ANY;
+      for (int q = 0; q < QUEUES; q++) begin
+        all.push_back(q);
+        q_taken[q] = 1;
+        if (q_used[q]) begin
+          logic [31:0] c;
+          c = rand32();
+          setup_queue(q, 1024, c, c + 1024);
+        end else begin
+          reg_wr(reg_of(q, 2), 32'd1024);
+          q_used[q] = 1;
+          for (int k = 0; k < 1024; k += 63) void'(push_req(q % PORTS, OP_PUBLISH, q, (1024 - k > 63) ? 63 : 1024 - k));
+        end
+      end
+      wait_idle();
+      for (int q = 0; q < QUEUES; q++)
+        if (sdiff(q_pf[q], q_cf[q]) != 1024) fail($sformatf("bench: queue %0d starts the uniform case with A = %0d", q, sdiff(q_pf[q], q_cf[q])));
+
+      traffic_q = all;
+      traffic_ports = 8'hFF;
+      traffic_pct = 100;
+      traffic_mode = TRAFFIC_CLAIM1;
+      clk_wait(warm);
+      g0 = granted_total;
+      clk_wait(cycles);
+      rate = int'((granted_total - g0) * 1000 / longint'(cycles));
+      traffic_mode = TRAFFIC_OFF;
+      wait_idle();
+      wait_axi_quiet(50);
+      base0_queue = -1;
+    endtask
+
+    // The three goals, each measured under the traffic that its requirement
+    // names; each figure is the worst of its cases.
     task test_workload();
       int hot;
-      int uni [$];
-      longint unsigned g0;
-      int hot_rate;
+      int fed;
+      int rate;
+      int claim_rate;
+      int hot_worst;
       int uni_rate;
+      int lat;
+      int lat_worst;
       logic [31:0] c;
       logic [31:0] merges;
+      logic [7:0] port_sets [3] = '{8'h03, 8'h07, 8'hFF};
       int st;
 
+      // hot queue with plenty available, from two, three and eight ports
       hot = pick_queue(urand(4));
       c = rand32();
       setup_queue(hot, 65536, c, c + 65536);
-      traffic_q = {hot};
-      traffic_mode = TRAFFIC_CLAIM1;
-      traffic_ports = 8'hFF;
-      traffic_pct = 100;
-      clk_wait(500);
-      g0 = granted_total;
-      clk_wait(4000);
-      hot_rate = int'((granted_total - g0) / 4);
-      traffic_mode = TRAFFIC_OFF;
-      wait_idle();
-      $display("FIGURE hot_claims_per_kcycle %0d", hot_rate);
-      if (hot_rate < 1990) info($sformatf("hot claim rate %0d per 1000 cycles misses the target of 1990", hot_rate));
-      wait_axi_quiet();
-      reg_read(ADDR_COUNTERS + 16'(16 * qbank(hot) + 2), merges, st);
-      if (hot_rate > 1100 && merges == 0)
-        fail($sformatf("hot queue granted %0d claims per 1000 cycles with no merge counted", hot_rate));
-
-      for (int i = 0; i < 32; i++) begin
-        int q;
-        q = pick_queue(i % 4);
-        c = rand32();
-        setup_queue(q, 1024, c, c + 1024);
-        uni.push_back(q);
+      hot_worst = 2000;
+      foreach (port_sets[i]) begin
+        hot_rate(hot, port_sets[i], 300, 2000, rate);
+        info($sformatf("hot queue, %0d ports claiming, A from 65536: %0d claims per 1000 cycles", $countones(port_sets[i]), rate));
+        if (rate < hot_worst) hot_worst = rate;
       end
-      traffic_q = uni;
-      traffic_mode = TRAFFIC_CLAIM1;
-      clk_wait(500);
-      g0 = granted_total;
-      clk_wait(4000);
-      uni_rate = int'((granted_total - g0) / 4);
-      traffic_mode = TRAFFIC_OFF;
-      wait_idle();
+      reg_read(ADDR_COUNTERS + 16'(16 * qbank(hot) + 2), merges, st);
+      if (merges == 0) fail("hot queue claimed from up to eight ports with no merge counted");
+
+      // hot queue with A under 256, fed by a producer
+      fed = pick_queue(urand(4));
+      c = rand32();
+      setup_queue(fed, 65536, c, c + 200);
+      hot_rate_fed(fed, 240, 300, 2000, rate, claim_rate);
+      info($sformatf("hot queue, 7 ports claiming and 1 publishing, A under 240: %0d answers (%0d claims) per 1000 cycles", rate, claim_rate));
+      if (rate < hot_worst) hot_worst = rate;
+      $display("FIGURE hot_claims_per_kcycle %0d", hot_worst);
+      if (hot_worst < 1990) fail($sformatf("hot queue rate %0d per 1000 cycles, worst of its cases, misses the goal of 1990", hot_worst));
+
+      // latency: one claim at a time, then back to back from one port
+      single_claims(lat_worst);
+      setup_queue(hot, 65536, 1000, 1600);
+      wait_axi_quiet(50);
+      back_to_back(0, hot, 120, 0, "120 claims back to back from one port, A from 600", lat);
+      if (lat > lat_worst) lat_worst = lat;
+      setup_queue(hot, 65536, 1000, 1240);
+      wait_axi_quiet(50);
+      back_to_back(1, hot, 120, 0, "120 claims back to back from one port, A from 240", lat);
+      if (lat > lat_worst) lat_worst = lat;
+      setup_queue(hot, 65536, 1000, 1040);
+      wait_axi_quiet(50);
+      back_to_back(2, hot, 60, 1, "60 claims back to back from one port between publishes of 1 to 3, A from 40", lat);
+      if (lat > lat_worst) lat_worst = lat;
+      $display("FIGURE claim_latency_cycles %0d", lat_worst);
+      if (lat_worst > 12) fail($sformatf("claim latency %0d cycles, worst of its cases, exceeds 12", lat_worst));
+
+      // uniform over all 512 queues
+      uniform_rate(600, 4000, uni_rate);
       $display("FIGURE uniform_claims_per_kcycle %0d", uni_rate);
-      if (uni_rate < 3980) info($sformatf("uniform claim rate %0d per 1000 cycles misses the target of 3980", uni_rate));
+      if (uni_rate < 3980) fail($sformatf("uniform claim rate %0d per 1000 cycles over all 512 queues misses the goal of 3980", uni_rate));
       check_counters();
     endtask
 
@@ -775,6 +1067,8 @@ package wqu_test_pkg;
       fill_all_ids(0, 128);
       for (int b = 0; b < BANKS; b++) refill_under_load(b, 0, 128);
       for (int b = 0; b < BANKS; b++) refill_turn(b, 0, 128);
+      write_behind_request(urand(4), 0, 128);
+      timing_against_a(pick_queue(urand(4)));
       for (int b = 0; b < 4; b++) begin
         qs[b] = pick_queue(b);
         setup_queue(qs[b], 256, 0, 256);
@@ -803,7 +1097,7 @@ package wqu_test_pkg;
           end
         end
       end
-      $display("FIGURE claim_latency_cycles %0d", worst);
+      info($sformatf("worst uncontended claim latency %0d cycles", worst));
       if (worst > 12) fail($sformatf("uncontended claim latency %0d cycles exceeds 12", worst));
       if (staged_total == 0) fail("no uncontended claim was ever staged");
       check_counters();
