@@ -33,8 +33,9 @@ package wqu_model_pkg;
   localparam logic [31:0] REGION = 32'h4000_0000;
   localparam int REGION_SHIFT = 21;
 
-  // Responses and accepts within this many clk edges of the core reset pin
-  // falling are not judged, because the reset needs that long to reach the ports.
+  // Responses within this many clk edges of the core reset pin falling are
+  // not held against the model. After power-on the port outputs also go
+  // unchecked for that long, because flops start at random values.
   localparam int RESET_GRACE = 6;
 
   // ---------------------------------------------------------------- run state

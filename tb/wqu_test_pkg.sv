@@ -868,10 +868,11 @@ package wqu_test_pkg;
       wait_idle();
     endtask
 
-    // Ports 0 to 6 claim 1 from q in every cycle and port 7 publishes what
-    // they take, 63 at a time, so that A stays under level. The publishes
-    // share the bank's two response lanes with the claims, so the rate counts
-    // every answer of the queue, and claim_rate the granted claims alone.
+    // Ports 0 to 6 claim 1 from q in every cycle, and port 7 publishes what
+    // they have taken, up to 63, whenever its last publish has been answered,
+    // so A stays under level. The publishes share the bank's two response
+    // lanes with the claims, so the rate counts every answer of the queue,
+    // and claim_rate the granted claims alone.
     task hot_rate_fed(int q, int level, int warm, int cycles, output int rate, output int claim_rate);
       longint unsigned n0;
       longint unsigned g0;
