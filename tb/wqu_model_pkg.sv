@@ -33,8 +33,9 @@ package wqu_model_pkg;
   localparam logic [31:0] REGION = 32'h4000_0000;
   localparam int REGION_SHIFT = 21;
 
-  // Responses and accepts within this many clk edges of the core reset pin
-  // falling are not judged, because the reset needs that long to reach the ports.
+  // Responses within this many clk edges of the core reset pin falling are
+  // not held against the model. After power-on the port outputs also go
+  // unchecked for that long, because flops start at random values.
   localparam int RESET_GRACE = 6;
 
   // ---------------------------------------------------------------- run state
@@ -66,6 +67,13 @@ package wqu_model_pkg;
   longint unsigned core_ready_cycle /*verilator public_flat_rw*/ = 0;
   longint unsigned core_ready_rcycle /*verilator public_flat_rw*/ = 0;
   longint unsigned first_ready_cycle [PORTS];
+  bit powered_up /*verilator public_flat_rw*/ = 0;
+
+  // port handshake signals high at the last clk edge before a core reset, gathered over the run
+  logic [7:0] fall_ready /*verilator public_flat_rw*/ = '0;
+  logic [7:0] fall_rsp /*verilator public_flat_rw*/ = '0;
+  bit fall_arvalid /*verilator public_flat_rw*/ = 0;
+  bit fall_rready /*verilator public_flat_rw*/ = 0;
 
   function automatic void fail(string msg);
     errors++;
