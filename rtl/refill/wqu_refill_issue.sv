@@ -69,13 +69,18 @@ module wqu_refill_issue (
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      arvalid_q <= 1'b0;
       skid_valid_q <= 1'b0;
     end else begin
-      if (ar_load) begin
-        arvalid_q <= skid_valid_q | alloc;
-      end
       skid_valid_q <= (skid_valid_q | alloc) & ~ar_load;
+    end
+  end
+
+  // arvalid resets asynchronously, so that no read is sent at the first edge of a reset.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      arvalid_q <= 1'b0;
+    end else if (ar_load) begin
+      arvalid_q <= skid_valid_q | alloc;
     end
   end
 

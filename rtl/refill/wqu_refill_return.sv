@@ -38,11 +38,18 @@ module wqu_refill_return (
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      rready_q <= 1'b0;
       beat_valid_q <= 1'b0;
     end else begin
-      rready_q <= ~read_next;
       beat_valid_q <= take | (beat_valid_q & ~retire);
+    end
+  end
+
+  // rready resets asynchronously, so that no beat is taken at the first edge of a reset.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rready_q <= 1'b0;
+    end else begin
+      rready_q <= ~read_next;
     end
   end
 

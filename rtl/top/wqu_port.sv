@@ -53,12 +53,20 @@ module wqu_port (
       write_ptr <= 1'b0;
       read_ptr <= 1'b0;
       head_bank <= 4'd0;
-      req_ready <= 1'b0;
     end else begin
       entry_valid <= valid_next;
       write_ptr <= write_ptr ^ push;
       read_ptr <= read_next;
       head_bank <= valid_next[read_next] ? bank_next[read_next] : 4'd0;
+    end
+  end
+
+  // The port's handshake flops reset asynchronously, so that a reset that
+  // falls just ahead of an edge already holds them low at that edge.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      req_ready <= 1'b0;
+    end else begin
       req_ready <= init_ready && (valid_next != 2'b11);
     end
   end
@@ -76,7 +84,7 @@ module wqu_port (
   assign head_data = entry[read_ptr];
 
   // Response register
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       rsp_valid <= 1'b0;
     end else begin
