@@ -1,7 +1,10 @@
 // Response buffer of the bank (B5). Responses are kept in grant order in four columns
 // of ROWS entries, the group of B4 being written at the tail every cycle. The two
-// oldest of buffer and B4 group move into the output lane registers, and a response
-// never goes to a lane while the other lane's register holds one for the same port.
+// oldest of buffer and B4 group move into the output lane registers. A response never
+// goes to a lane while the other lane's register keeps one for the same port, so the
+// two registers never hold one port at once. One that leaves in this cycle does not
+// block, because the top's lane buffers hold each entry behind the older ones of its
+// port in the sibling lane.
 module wqu_bank_rspbuf #(
   parameter int ROWS = 3
 ) (
@@ -114,13 +117,14 @@ module wqu_bank_rspbuf #(
   // Lane choice
   assign free0 = !rsp0_valid || rsp0_ready;
   assign free1 = !rsp1_valid || rsp1_ready;
-  assign first_to0 = first_valid && free0 && !(rsp1_valid && rsp1_data[114:112] == first[114:112]);
+  assign first_to0 = first_valid && free0
+                     && !(rsp1_valid && !rsp1_ready && rsp1_data[114:112] == first[114:112]);
   assign first_to1 = first_valid && !first_to0 && free1
-                     && !(rsp0_valid && rsp0_data[114:112] == first[114:112]);
+                     && !(rsp0_valid && !rsp0_ready && rsp0_data[114:112] == first[114:112]);
   assign second_to1 = first_to0 && second_valid && free1 && second[114:112] != first[114:112]
-                      && !(rsp0_valid && rsp0_data[114:112] == second[114:112]);
+                      && !(rsp0_valid && !rsp0_ready && rsp0_data[114:112] == second[114:112]);
   assign second_to0 = first_to1 && second_valid && free0 && second[114:112] != first[114:112]
-                      && !(rsp1_valid && rsp1_data[114:112] == second[114:112]);
+                      && !(rsp1_valid && !rsp1_ready && rsp1_data[114:112] == second[114:112]);
   assign moved = 2'(first_to0 || first_to1) + 2'(second_to0 || second_to1);
 
   always_ff @(posedge clk) begin
