@@ -86,8 +86,9 @@ module wqu (
   logic [111:0] gpc_rsp_data [8];
 
   logic [3:0]   head_bank [8];
-  logic [31:0]  head_data [8];
-  logic [7:0]   head_pop;
+  logic [31:0]  head_data [8][4];
+  logic [3:0]   head_pop [8];
+  logic [31:0]  bank_head_data [4][8];
   logic [7:0]   lane_grant [4];
   logic [3:0]   req0_valid;
   logic [3:0]   req0_ready;
@@ -211,7 +212,10 @@ module wqu (
 
   // Port units
   for (genvar k = 0; k < 8; k++) begin : g_port
-    assign head_pop[k] = lane_grant[0][k] | lane_grant[1][k] | lane_grant[2][k] | lane_grant[3][k];
+    for (genvar b = 0; b < 4; b++) begin : g_bank
+      assign head_pop[k][b] = lane_grant[b][k];
+      assign bank_head_data[b][k] = head_data[k][b];
+    end
 
     wqu_port u_port (
       .clk          (clk),
@@ -238,7 +242,7 @@ module wqu (
       .clk        (clk),
       .rst_n      (core_rst_n),
       .head_bank  (head_bank),
-      .head_data  (head_data),
+      .head_data  (bank_head_data[b]),
       .grant      (lane_grant[b]),
       .req0_valid (req0_valid[b]),
       .req0_ready (req0_ready[b]),

@@ -1,9 +1,13 @@
-// GPC port unit: a two-entry request queue in front of the crossbar, and the
-// port's response register. req_ready is a flop, high while an entry is free
-// and the partitions have finished their clearing sweep. The head's bank is
-// decoded a cycle ahead into head_bank (one-hot, zero when the queue is empty)
-// so that the lane arbiters start from a flop.
-module wqu_port (
+// GPC port unit: a small pool of request entries in front of the crossbar, and
+// the port's response register. Each bank has its own head, the oldest entry
+// for that bank, so a request waiting for a busy bank never holds back one for
+// an idle bank. Each entry records the older entries of its bank, which keeps a
+// port's requests to one bank in order. req_ready is a flop, high while an
+// entry is free and the partitions have finished their clearing sweep, and the
+// heads are registered a cycle ahead so that the lane arbiters start from flops.
+module wqu_port #(
+  parameter int ENTRIES = 4
+) (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         init_ready,
@@ -13,8 +17,8 @@ module wqu_port (
   input  logic [31:0]  req_data,
 
   output logic [3:0]   head_bank,
-  output logic [31:0]  head_data,
-  input  logic         head_pop,
+  output logic [31:0]  head_data [4],
+  input  logic [3:0]   head_pop,
 
   input  logic         result_valid,
   input  logic [111:0] result_data,
@@ -22,42 +26,107 @@ module wqu_port (
   output logic [111:0] rsp_data
 );
 
-  logic [31:0] entry [2];
-  logic [3:0]  entry_bank [2];
-  logic [1:0]  entry_valid;
-  logic        write_ptr;
-  logic        read_ptr;
-  logic        push;
-  logic [1:0]  written;
-  logic [1:0]  popped;
-  logic [1:0]  valid_next;
-  logic        read_next;
-  logic [3:0]  bank_next [2];
+  logic [31:0]        entry [ENTRIES];
+  logic [ENTRIES-1:0] entry_valid;
+  logic [ENTRIES-1:0] entry_wait [ENTRIES];
+  logic [ENTRIES-1:0] head_sel [4];
 
+  logic               push;
+  logic [3:0]         push_bank;
+  logic [ENTRIES-1:0] free_slot;
+  logic [ENTRIES-1:0] written;
+  logic [ENTRIES-1:0] popped;
+  logic [ENTRIES-1:0] valid_next;
+  logic [ENTRIES-1:0] arrival_wait;
+  logic [ENTRIES-1:0] wait_next [ENTRIES];
+  logic [ENTRIES-1:0] second [4];
+  logic [3:0]         has_second;
+  logic [ENTRIES-1:0] sel_next [4];
+  logic [3:0]         head_next;
+
+  // Push into the lowest free entry
   assign push = req_valid && req_ready;
-  assign written = push ? (write_ptr ? 2'b10 : 2'b01) : 2'b00;
-  assign popped = head_pop ? (read_ptr ? 2'b10 : 2'b01) : 2'b00;
-  assign valid_next = (entry_valid & ~popped) | written;
-  assign read_next = read_ptr ^ head_pop;
+  assign push_bank = push ? 4'd1 << req_data[3:2] : 4'd0;
 
   always_comb begin
-    for (int slot = 0; slot < 2; slot++) begin
-      bank_next[slot] = written[slot] ? 4'd1 << req_data[3:2] : entry_bank[slot];
+    logic taken;
+
+    taken = 1'b0;
+    for (int e = 0; e < ENTRIES; e++) begin
+      free_slot[e] = !entry_valid[e] && !taken;
+      taken = taken || !entry_valid[e];
     end
   end
 
-  // Queue control
+  assign written = push ? free_slot : '0;
+
+  always_comb begin
+    popped = '0;
+    for (int b = 0; b < 4; b++) begin
+      if (head_pop[b]) begin
+        popped = popped | head_sel[b];
+      end
+    end
+  end
+
+  assign valid_next = (entry_valid & ~popped) | written;
+
+  // Older entries of the same bank
+  always_comb begin
+    for (int e = 0; e < ENTRIES; e++) begin
+      arrival_wait[e] = entry_valid[e] && !popped[e] && entry[e][3:2] == req_data[3:2];
+    end
+    for (int e = 0; e < ENTRIES; e++) begin
+      for (int o = 0; o < ENTRIES; o++) begin
+        if (o == e) begin
+          wait_next[e][o] = 1'b0;
+        end else if (written[e]) begin
+          wait_next[e][o] = arrival_wait[o];
+        end else begin
+          wait_next[e][o] = entry_wait[e][o] && !popped[o];
+        end
+      end
+    end
+  end
+
+  // Next heads
+  // Only a bank's head can pop, so its next head is the entry whose one older
+  // entry is that head. The late pop then only steers the choice.
+  always_comb begin
+    for (int b = 0; b < 4; b++) begin
+      for (int e = 0; e < ENTRIES; e++) begin
+        second[b][e] = entry_valid[e] && head_bank[b] && entry_wait[e] == head_sel[b];
+      end
+      has_second[b] = second[b] != '0;
+      if (head_pop[b]) begin
+        sel_next[b] = has_second[b] ? second[b] : (push_bank[b] ? written : '0);
+      end else begin
+        sel_next[b] = head_bank[b] ? head_sel[b] : (push_bank[b] ? written : '0);
+      end
+      head_next[b] = sel_next[b] != '0;
+    end
+  end
+
+  // Pool control
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      entry_valid <= 2'b00;
-      write_ptr <= 1'b0;
-      read_ptr <= 1'b0;
+      entry_valid <= '0;
       head_bank <= 4'd0;
+      for (int e = 0; e < ENTRIES; e++) begin
+        entry_wait[e] <= '0;
+      end
+      for (int b = 0; b < 4; b++) begin
+        head_sel[b] <= '0;
+      end
     end else begin
       entry_valid <= valid_next;
-      write_ptr <= write_ptr ^ push;
-      read_ptr <= read_next;
-      head_bank <= valid_next[read_next] ? bank_next[read_next] : 4'd0;
+      head_bank <= head_next;
+      for (int e = 0; e < ENTRIES; e++) begin
+        entry_wait[e] <= wait_next[e];
+      end
+      for (int b = 0; b < 4; b++) begin
+        head_sel[b] <= sel_next[b];
+      end
     end
   end
 
@@ -67,21 +136,33 @@ module wqu_port (
     if (!rst_n) begin
       req_ready <= 1'b0;
     end else begin
-      req_ready <= init_ready && (valid_next != 2'b11);
+      req_ready <= init_ready && !(&valid_next);
     end
   end
 
-  // Queue storage
+  // Entries
   always_ff @(posedge clk) begin
-    for (int slot = 0; slot < 2; slot++) begin
-      if (written[slot]) begin
-        entry[slot] <= req_data;
-        entry_bank[slot] <= bank_next[slot];
+    for (int e = 0; e < ENTRIES; e++) begin
+      if (written[e]) begin
+        entry[e] <= req_data;
       end
     end
   end
 
-  assign head_data = entry[read_ptr];
+  always_comb begin
+    for (int b = 0; b < 4; b++) begin
+      head_data[b] = '0;
+      for (int e = 0; e < ENTRIES; e++) begin
+        head_data[b] = head_data[b] | ({32{head_sel[b][e]}} & entry[e]);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert ((head_pop & ~head_bank) == 4'd0);
+    end
+  end
 
   // Response register
   always_ff @(posedge clk or negedge rst_n) begin
