@@ -123,16 +123,34 @@ numbers them.
 Request path
 ------------
 
-Each port unit holds a two-entry queue of requests. ``req_ready`` is high while
-the queue has a free entry, and low from a core reset until every partition's
-``init_done`` is high. The head entry decodes its bank from queue bits [1:0].
+Each port unit holds a pool of four request entries with a head for each bank,
+the oldest entry that addresses it (bank from queue bits [1:0]). Each entry
+records the older entries of its own bank, so a port's requests to one bank
+leave in the order it sent them, while a request to one bank may pass one to
+another, as the interface allows. A request waiting for a busy bank therefore
+never holds back one for an idle bank. The heads are registered a cycle ahead
+for the lane arbiters, which start from flops. ``req_ready`` is a flop, high
+while an entry is free, and low from a core reset until every partition's
+``init_done`` is high. It resets asynchronously from the core reset, because a
+reset that falls just ahead of a clock edge must already hold it low at that
+edge.
+
+With every port claiming one entry a cycle from queues drawn at random from all
+512, the banks grant about 3,970 claims per 1,000 cycles (3,935 to 4,017 over
+sixteen seeds), against about 3,790 with the earlier in-order two-entry queue.
+The rest is lost in cycles where no request for a bank has reached it, and
+only more port entries recover it. Six entries give about 4,015 and eight about
+4,040, but six would take the top past the 7,200 flops of its twelve core scan
+chains. A deeper window does not help (``WINDOW`` of 10 or 12 gives the same
+rate as 8).
 
 For each bank a lane pair grants up to two port heads per cycle, by round robin
-over the eight ports, lane 0 first. A port gets at most one grant per cycle, so
-its requests reach a bank in the order it sent them. A bank's ``req0_ready`` and
-``req1_ready`` are one signal: the bank raises it only when its window can take
-both lanes, and both lanes enter the window in the same cycle, lane 0 as the
-older. A request on lane 1 therefore never waits behind a younger one.
+over the eight ports, lane 0 first. A port gets at most one grant per bank per
+cycle, so its requests reach a bank in the order it sent them. A bank's
+``req0_ready`` and ``req1_ready`` are one signal: the bank raises it only when
+its window can take both lanes, and both lanes enter the window in the same
+cycle, lane 0 as the older. A request on lane 1 therefore never waits behind a
+younger one.
 
 Bank pipeline and the cursor loop
 ---------------------------------
@@ -233,9 +251,13 @@ Response buffer
 
 B5 keeps the responses of each group in grant order and moves them into the two
 output lane registers in that order. A response never goes to one lane while the
-other lane's register holds a response for the same port. So a port never has
-two responses from one bank presented at once, and the top's round robin cannot
-reverse them.
+other lane's register keeps a response for the same port (its ready is low).
+The two registers therefore never hold one port at once. A response that leaves the other
+register in the same cycle does not block, since it reaches its lane buffer a
+cycle ahead and the lane buffer entries keep each port's order (Response path).
+Three ports on one hot queue need this to get 2 claims a cycle. With the stricter
+rule, each port's response sat beside its previous one every other cycle, and
+they got 1.5.
 
 The response buffer holds twelve responses. Twelve is the least that sustains
 two responses a cycle when a full group of four must fit behind eight in flight.
@@ -445,10 +467,12 @@ level          cells   flops area (um2)    outline (um)      utilization at star
 The whole block is about 155,000 cells (4 x 31,766 + 7,971 + 27,451), 38% over
 the planned 113,000. ``WINDOW`` can't close that gap: the window is about 2,600
 cells of a bank, and a window of 4 would save about 1,300 cells a bank, or 5,000
-in all. At 4 the uniform rate falls to 3,930 claims per 1,000 cycles against
-its goal of 3,980, while the hot queue keeps 2,000 (run r20). So ``WINDOW``
-stays at 8, where both throughput goals are met, and the planned size is
-corrected to about 155,000 cells. Nothing was padded or cut.
+in all. With the ports' request pools (Request path), a window of 4 still
+gives 4,390 claims per 1,000 cycles on the bench's 32 queues, but about 3,840
+with claims spread over all 512 queues, against about 3,970 at 8 and a goal
+of 3,980. The hot queue keeps 2,000 at either depth. So ``WINDOW`` stays at
+8, and the planned size is corrected to about 155,000 cells. Nothing was
+padded or cut.
 
 The outlines are set for about 52% at the start. The clock tree, hold
 buffers and repair then add cells, mostly hold buffers on the scan chains, so
