@@ -123,7 +123,7 @@ numbers them.
 Request path
 ------------
 
-Each port unit holds a pool of four request entries with a head for each bank,
+Each port unit holds a pool of six request entries with a head for each bank,
 the oldest entry that addresses it (bank from queue bits [1:0]). Each entry
 records the older entries of its own bank, so a port's requests to one bank
 leave in the order it sent them, while a request to one bank may pass one to
@@ -135,14 +135,24 @@ while an entry is free, and low from a core reset until every partition's
 reset that falls just ahead of a clock edge must already hold it low at that
 edge.
 
+An entry keeps 24 bits rather than the request's 32: bits [23:2], the publish
+bit, and one error bit that stands for a nonzero reserved field or opcode 2
+or 3, because all of these answer error alike. The head is rebuilt in the
+request format, so the bank decodes it as before.
+
 With every port claiming one entry a cycle from queues drawn at random from all
-512, the banks grant about 3,970 claims per 1,000 cycles (3,935 to 4,017 over
-sixteen seeds), against about 3,790 with the earlier in-order two-entry queue.
-The rest is lost in cycles where no request for a bank has reached it, and
-only more port entries recover it. Six entries give about 4,015 and eight about
-4,040, but six would take the top past the 7,200 flops of its twelve core scan
-chains. A deeper window does not help (``WINDOW`` of 10 or 12 gives the same
-rate as 8).
+512, the banks grant about 4,020 claims per 1,000 cycles (3,968 to 4,065 over
+sixteen seeds, two of them under 3,980). Four full-width entries gave about
+3,970 and the earlier in-order two-entry queue about 3,790. What is left is
+lost in cycles where a bank has run dry. Per bank and 4,000 cycles there are
+about 88 such cycles: in 14 no port holds a request for the bank, in 19 a head
+waits for the lane arbiter, and in 55 the next pair is in the lane registers on
+its way to B0. In 60 of the 88 a request for that bank is held at the input of
+a full port. The response side never stops an issue. Seven entries would clear
+every seed (3,990 to 4,067) but cost 41 more flops a port than six, which takes
+the top past the 7,200 flops of its twelve core scan chains. A deeper window
+does not help. At 12 the dry cycles fall from about 126 to 110 a bank, but the
+merged claims fall from about 100 to 86, and the rate stays where it was at 8.
 
 For each bank a lane pair grants up to two port heads per cycle, by round robin
 over the eight ports, lane 0 first. A port gets at most one grant per bank per
@@ -467,7 +477,7 @@ level          cells   flops area (um2)    outline (um)      utilization at star
 The whole block is about 155,000 cells (4 x 31,766 + 7,971 + 27,451), 38% over
 the planned 113,000. ``WINDOW`` can't close that gap: the window is about 2,600
 cells of a bank, and a window of 4 would save about 1,300 cells a bank, or 5,000
-in all. With the ports' request pools (Request path), a window of 4 still
+in all. With four-entry request pools (Request path), a window of 4 still
 gives 4,390 claims per 1,000 cycles on the bench's 32 queues, but about 3,840
 with claims spread over all 512 queues, against about 3,970 at 8 and a goal
 of 3,980. The hot queue keeps 2,000 at either depth. So ``WINDOW`` stays at

@@ -6,7 +6,7 @@
 // entry is free and the partitions have finished their clearing sweep, and the
 // heads are registered a cycle ahead so that the lane arbiters start from flops.
 module wqu_port #(
-  parameter int ENTRIES = 4
+  parameter int ENTRIES = 6
 ) (
   input  logic         clk,
   input  logic         rst_n,
@@ -26,7 +26,9 @@ module wqu_port #(
   output logic [111:0] rsp_data
 );
 
-  logic [31:0]        entry [ENTRIES];
+  logic [23:0]        entry [ENTRIES];
+  logic [23:0]        entry_in;
+  logic [23:0]        head_entry [4];
   logic [ENTRIES-1:0] entry_valid;
   logic [ENTRIES-1:0] entry_wait [ENTRIES];
   logic [ENTRIES-1:0] head_sel [4];
@@ -71,10 +73,15 @@ module wqu_port #(
 
   assign valid_next = (entry_valid & ~popped) | written;
 
+  // An entry keeps bits [23:2] and the kind. A nonzero reserved field and
+  // opcodes 2 and 3 all answer error, so they share one bit, and the head is
+  // rebuilt with reserved field 1 and opcode 0 for the bank to decode.
+  assign entry_in = {req_data[31:24] != 8'd0 || req_data[1], req_data[0], req_data[23:2]};
+
   // Older entries of the same bank
   always_comb begin
     for (int e = 0; e < ENTRIES; e++) begin
-      arrival_wait[e] = entry_valid[e] && !popped[e] && entry[e][3:2] == req_data[3:2];
+      arrival_wait[e] = entry_valid[e] && !popped[e] && entry[e][1:0] == req_data[3:2];
     end
     for (int e = 0; e < ENTRIES; e++) begin
       for (int o = 0; o < ENTRIES; o++) begin
@@ -144,17 +151,18 @@ module wqu_port #(
   always_ff @(posedge clk) begin
     for (int e = 0; e < ENTRIES; e++) begin
       if (written[e]) begin
-        entry[e] <= req_data;
+        entry[e] <= entry_in;
       end
     end
   end
 
   always_comb begin
     for (int b = 0; b < 4; b++) begin
-      head_data[b] = '0;
+      head_entry[b] = '0;
       for (int e = 0; e < ENTRIES; e++) begin
-        head_data[b] = head_data[b] | ({32{head_sel[b][e]}} & entry[e]);
+        head_entry[b] = head_entry[b] | ({24{head_sel[b][e]}} & entry[e]);
       end
+      head_data[b] = {7'd0, head_entry[b][23], head_entry[b][21:0], 1'b0, head_entry[b][22]};
     end
   end
 
