@@ -27,7 +27,7 @@ module wqu_bank #(
 
   output logic         fill_req_valid,
   input  logic         fill_req_ready,
-  output logic [79:0]  fill_req_data,
+  output logic [80:0]  fill_req_data,
   input  logic         fill_wr_valid,
   output logic         fill_wr_credit,
   input  logic [6:0]   fill_wr_queue,
@@ -61,6 +61,7 @@ module wqu_bank #(
   logic [6:0]   cfg_queue;
   logic         cfg_taken;
   logic         cfg_cursor_write;
+  logic         cfg_config_write;
   logic         cfg_cursor_word;
   logic [31:0]  cfg_wdata;
 
@@ -220,6 +221,7 @@ module wqu_bank #(
     .issue_hold    (issue_hold),
     .config_wdata  (config_wdata),
     .cursor_write  (cfg_cursor_write),
+    .config_write  (cfg_config_write),
     .cursor_word   (cfg_cursor_word),
     .wdata         (cfg_wdata),
     .g3_valid      (g3_valid),
@@ -285,6 +287,7 @@ module wqu_bank #(
     .g3_base          (g3_base),
     .g3_code          (g3_code),
     .cfg_cursor_write (cfg_cursor_write),
+    .cfg_config_write (cfg_config_write),
     .d1_c             (d1_c),
     .d1_published     (d1_published),
     .staged           (staged),

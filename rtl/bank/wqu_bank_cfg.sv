@@ -27,6 +27,7 @@ module wqu_bank_cfg (
   output logic [63:0]     config_wdata,
 
   output logic            cursor_write,
+  output logic            config_write,
   output logic            cursor_word,
   output logic [31:0]     wdata,
 
@@ -132,6 +133,7 @@ module wqu_bank_cfg (
   assign pending = pending_q;
   assign queue = queue_q;
   assign cursor_write = cursor_write_q;
+  assign config_write = config_write_q;
   assign cursor_word = index[0];
   assign wdata = wdata_q;
 

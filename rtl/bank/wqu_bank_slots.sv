@@ -1,8 +1,8 @@
 // Descriptor slots of the bank (B4). Every queue keeps the line that holds its C in
 // four slots of the two descriptor SRAMs, tracked in flops by valid, fill-pending,
-// consumed and hold bits. Granted claims read their staged descriptor here, cursor
-// updates ask the refill engine for the next line, and returned lines are written in
-// the SRAM cycles that the claims leave free.
+// consumed, hold and restart bits. Granted claims read their staged descriptor here,
+// cursor updates ask the refill engine for the next line, and returned lines are
+// written in the SRAM cycles that the claims leave free.
 module wqu_bank_slots (
   input  logic             clk,
   input  logic             rst_n,
@@ -17,6 +17,7 @@ module wqu_bank_slots (
   input  logic [42:0]      g3_base,
   input  logic [4:0]       g3_code,
   input  logic             cfg_cursor_write,
+  input  logic             cfg_config_write,
   input  logic [31:0]      d1_c,
   input  logic             d1_published,
 
@@ -37,7 +38,7 @@ module wqu_bank_slots (
 
   output logic             fill_req_valid,
   input  logic             fill_req_ready,
-  output logic [79:0]      fill_req_data
+  output logic [80:0]      fill_req_data
 );
 
   localparam logic [1:0] CLAIM = 2'd0;
@@ -48,6 +49,7 @@ module wqu_bank_slots (
   logic         slot_pending_q [128];
   logic [3:0]   slot_consumed_q [128];
   logic         slot_hold_q [128];
+  logic         slot_restart_q [128];
 
   logic [1:0]   fb_valid_q;
   logic         fb_head_q;
@@ -58,15 +60,17 @@ module wqu_bank_slots (
   logic [3:0]   fb_done_q;
 
   logic [1:0]   rq_valid_q;
-  logic [79:0]  rq_data_q [2];
+  logic [80:0]  rq_data_q [2];
 
   logic         claim_update;
   logic         cursor_update;
+  logic         queue_write;
   logic         fill_try;
 
   logic [3:0]   group_valid;
   logic         group_pending;
   logic         group_hold;
+  logic         group_restart;
   logic [3:0]   clear;
   logic         hold_clear;
 
@@ -95,15 +99,17 @@ module wqu_bank_slots (
   logic [29:0]  ask_line_q;
   logic [42:0]  ask_base_q;
   logic [4:0]   ask_code_q;
+  logic         ask_restart_q;
   logic         request_room;
   logic [29:0]  line_mask;
   logic [42:0]  line_address;
-  logic [79:0]  request;
+  logic [80:0]  request;
   logic         rq_pop;
 
   // Group of B4
   assign claim_update = g3_valid && g3_kind == CLAIM && g3_code != 5'd0;
   assign cursor_update = g3_valid && g3_kind == CONFIG && cfg_cursor_write;
+  assign queue_write = g3_valid && g3_kind == CONFIG && (cfg_cursor_write || cfg_config_write);
   assign fill_try = g3_valid && g3_code != 5'd0
                     && (g3_kind == CLAIM || g3_kind == PUBLISH || cursor_update);
 
@@ -153,10 +159,13 @@ module wqu_bank_slots (
 
   // Slot state
   // Each queue updates its own bits from a few broadcast terms, so only the valid,
-  // pending and hold bits of the group's queue are read. A fill that finishes acts
-  // before the group in the same cycle. The group does not ask for a line while a fill
-  // of its queue finishes, and neither when the request queue is full: a later update
-  // of the queue asks again.
+  // pending, hold and restart bits of the group's queue are read. A fill that finishes
+  // acts before the group in the same cycle. The group does not ask for a line while a
+  // fill of its queue finishes, and neither when the request queue is full: a later
+  // update of the queue asks again.
+  // The restart bit stands for a fetch cursor invalidation. A cursor or queue
+  // configuration write sets it, and the queue's next line request carries it, so it
+  // reaches the refill engine behind every older request of the queue.
   assign total = g3_grant == 4'd0 ? 8'd0 : g3_sums[g3_grant];
   assign same_line = 9'(g3_c_low) + 9'(total) < 9'd4;
 
@@ -170,6 +179,7 @@ module wqu_bank_slots (
   assign group_valid = slot_valid_q[g3_queue];
   assign group_pending = slot_pending_q[g3_queue];
   assign group_hold = slot_hold_q[g3_queue];
+  assign group_restart = slot_restart_q[g3_queue];
   assign clear = cursor_update ? 4'hf : (claim_update ? taken : 4'h0);
   assign hold_clear = cursor_update || (claim_update && !same_line);
   assign ask = fill_try && !fill_same && (group_valid & ~clear) == 4'd0 && !group_pending
@@ -182,6 +192,7 @@ module wqu_bank_slots (
         slot_pending_q[q] <= 1'b0;
         slot_consumed_q[q] <= 4'd0;
         slot_hold_q[q] <= 1'b0;
+        slot_restart_q[q] <= 1'b0;
       end
     end else begin
       for (int q = 0; q < 128; q++) begin
@@ -201,6 +212,7 @@ module wqu_bank_slots (
           slot_consumed_q[q] <= slot_consumed_q[q] | taken;
         end
         slot_hold_q[q] <= !(here && hold_clear) && (slot_hold_q[q] || (fill_hit && !fill_line));
+        slot_restart_q[q] <= !(here && ask) && (slot_restart_q[q] || (here && queue_write));
       end
     end
   end
@@ -281,11 +293,12 @@ module wqu_bank_slots (
     ask_line_q <= d1_c[31:2];
     ask_base_q <= g3_base;
     ask_code_q <= g3_code;
+    ask_restart_q <= group_restart || queue_write;
   end
 
   assign line_mask = ask_code_q < 5'd2 ? 30'd0 : (30'd1 << (ask_code_q - 5'd2)) - 30'd1;
   assign line_address = ask_base_q + 43'(ask_line_q & line_mask);
-  assign request = {line_address, ask_line_q, ask_queue_q};
+  assign request = {ask_restart_q, line_address, ask_line_q, ask_queue_q};
   assign request_room = !rq_valid_q[1] && !(rq_valid_q[0] && ask_valid_q);
   assign rq_pop = rq_valid_q[0] && fill_req_ready;
 

@@ -11,16 +11,16 @@ module wqu_refill (
   output logic [7:0]   scan_out,
   input  logic         fill_req0_valid,
   output logic         fill_req0_ready,
-  input  logic [79:0]  fill_req0_data,
+  input  logic [80:0]  fill_req0_data,
   input  logic         fill_req1_valid,
   output logic         fill_req1_ready,
-  input  logic [79:0]  fill_req1_data,
+  input  logic [80:0]  fill_req1_data,
   input  logic         fill_req2_valid,
   output logic         fill_req2_ready,
-  input  logic [79:0]  fill_req2_data,
+  input  logic [80:0]  fill_req2_data,
   input  logic         fill_req3_valid,
   output logic         fill_req3_ready,
-  input  logic [79:0]  fill_req3_data,
+  input  logic [80:0]  fill_req3_data,
   output logic [3:0]   fill_wr_valid,
   input  logic [3:0]   fill_wr_credit,
   output logic [6:0]   fill_wr_queue,
@@ -54,12 +54,8 @@ module wqu_refill (
   logic [3:0]       bank_enable;
   logic             grant_valid;
   logic [1:0]       grant_bank;
-  logic [79:0]      grant_data;
+  logic [80:0]      grant_data;
   logic             room;
-
-  logic             inval_valid;
-  logic [8:0]       inval_queue;
-  logic             inval_taken;
 
   logic             accept_valid;
   logic             drop_valid;
@@ -126,9 +122,6 @@ module wqu_refill (
     .grant_valid    (grant_valid),
     .grant_bank     (grant_bank),
     .grant_data     (grant_data),
-    .inval_valid    (inval_valid),
-    .inval_queue    (inval_queue),
-    .inval_taken    (inval_taken),
     .accept_valid   (accept_valid),
     .drop_valid     (drop_valid),
     .result_queue   (result_queue),
@@ -249,15 +242,12 @@ module wqu_refill (
     .cfg_rsp_valid (cfg_rsp_valid),
     .cfg_rsp_error (cfg_rsp_error),
     .cfg_rsp_rdata (cfg_rsp_rdata),
-    .inval_valid   (inval_valid),
-    .inval_queue   (inval_queue),
-    .inval_taken   (inval_taken),
     .count_read    (ar_fire),
     .count_error   (retire & retire_error),
     .count_drop    (drop_valid)
   );
 
-  // The flow stitches the scan chains. Invalidations ignore the write data.
+  // The flow stitches the scan chains. Every register is read-only.
   assign scan_out = 8'd0;
   assign unused = scan_en ^ (^scan_in) ^ (^cfg_req_wdata);
 

@@ -1,7 +1,5 @@
 // Configuration port and event counters of the refill engine.
-// One access is taken at a time. A fetch cursor invalidation waits in the
-// access register until the cursor stage finds a free slot in its SRAM, and the
-// response follows in the next cycle, as it does for every other access.
+// One access is taken at a time, and its response follows in the next cycle.
 module wqu_refill_config (
   input  logic        clk,
   input  logic        rst_n,
@@ -13,9 +11,6 @@ module wqu_refill_config (
   output logic        cfg_rsp_valid,
   output logic        cfg_rsp_error,
   output logic [31:0] cfg_rsp_rdata,
-  output logic        inval_valid,
-  output logic [8:0]  inval_queue,
-  input  logic        inval_taken,
   input  logic        count_read,
   input  logic        count_error,
   input  logic        count_drop
@@ -30,11 +25,8 @@ module wqu_refill_config (
   logic [31:0] rsp_rdata_q;
 
   logic        accept;
-  logic        busy_d;
-  logic        done;
   logic [1:0]  region;
   logic [9:0]  index;
-  logic        inval_access;
   logic        count_access;
   logic [31:0] selected;
   logic [31:0] reads;
@@ -43,15 +35,14 @@ module wqu_refill_config (
 
   // access register
   assign accept = cfg_req_valid & ready_q;
-  assign busy_d = accept | (busy_q & ~done);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ready_q <= 1'b0;
       busy_q <= 1'b0;
     end else begin
-      ready_q <= init_done & ~busy_d;
-      busy_q <= busy_d;
+      ready_q <= init_done & ~accept;
+      busy_q <= accept;
     end
   end
 
@@ -65,12 +56,7 @@ module wqu_refill_config (
   // decode
   assign region = addr_q[11:10];
   assign index = addr_q[9:0];
-  assign inval_access = write_q & (region == 2'd1) & ~index[9];
   assign count_access = ~write_q & (region == 2'd2) & (index[9:2] == 8'd0) & (index[1:0] != 2'd3);
-
-  assign inval_valid = busy_q & inval_access;
-  assign inval_queue = index[8:0];
-  assign done = busy_q & (~inval_access | inval_taken);
 
   // response
   assign selected = index[1] ? drops : (index[0] ? errors : reads);
@@ -79,13 +65,13 @@ module wqu_refill_config (
     if (!rst_n) begin
       rsp_valid_q <= 1'b0;
     end else begin
-      rsp_valid_q <= done;
+      rsp_valid_q <= busy_q;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (done) begin
-      rsp_error_q <= ~(inval_access | count_access);
+    if (busy_q) begin
+      rsp_error_q <= ~count_access;
       rsp_rdata_q <= count_access ? selected : 32'd0;
     end
   end

@@ -1,11 +1,12 @@
-// Fetch cursors: the reset sweep, the read-compare-write of every line request,
-// and the invalidations from the configuration port. A request reads its SRAM
-// in the intake cycle and compares in the next (stage F), where the same SRAM
-// takes the write of the new cursor. So an SRAM is closed to new reads and
-// invalidations while a request of its own sits in F, which also orders two
-// accesses to one queue without any bypass. An SRAM word holds the last line
+// Fetch cursors: the reset sweep and the read-compare-write of every line
+// request. A request reads its SRAM in the intake cycle and compares in the next
+// (stage F), where the same SRAM takes the write of the new cursor. So an SRAM is
+// closed to new reads while a request of its own sits in F, which also orders two
+// requests of one queue without any bypass. An SRAM word holds the last line
 // fetched and a valid bit, which is the fetch cursor minus one and saves an
-// incrementer in front of the write.
+// incrementer in front of the write. A request with the restart bit set stands
+// for a cursor or queue configuration write since the queue's last request, so
+// it skips the compare.
 module wqu_refill_cursor (
   input  logic        clk,
   input  logic        rst_n,
@@ -14,10 +15,7 @@ module wqu_refill_cursor (
   output logic [3:0]  bank_enable,
   input  logic        grant_valid,
   input  logic [1:0]  grant_bank,
-  input  logic [79:0] grant_data,
-  input  logic        inval_valid,
-  input  logic [8:0]  inval_queue,
-  output logic        inval_taken,
+  input  logic [80:0] grant_data,
   output logic        accept_valid,
   output logic        drop_valid,
   output logic [8:0]  result_queue,
@@ -30,10 +28,10 @@ module wqu_refill_cursor (
   logic [8:0]  f_queue_q;
   logic [29:0] f_line_q;
   logic [42:0] f_address_q;
+  logic        f_restart_q;
 
   logic [1:0]  f_here;
   logic [1:0]  f_write;
-  logic [1:0]  inval_here;
   logic [1:0]  read_here;
   logic [1:0]  ram_ce;
   logic [1:0]  ram_we;
@@ -66,11 +64,9 @@ module wqu_refill_cursor (
     end
   end
 
-  assign inval_taken = inval_valid & ~f_here[inval_queue[0]];
-
   always_comb begin
     for (int n = 0; n < 4; n++) begin
-      bank_enable[n] = room & ~inval_taken & ~f_here[n % 2];
+      bank_enable[n] = room & ~f_here[n % 2];
     end
   end
 
@@ -80,16 +76,13 @@ module wqu_refill_cursor (
   always_comb begin
     for (int s = 0; s < 2; s++) begin
       f_write[s] = f_here[s] & ~drop;
-      inval_here[s] = inval_taken & (inval_queue[0] == 1'(s));
       read_here[s] = grant_valid & (grant_bank[0] == 1'(s));
-      ram_ce[s] = ~init_done_q | f_write[s] | inval_here[s] | read_here[s];
-      ram_we[s] = ~init_done_q | f_write[s] | inval_here[s];
+      ram_ce[s] = ~init_done_q | f_write[s] | read_here[s];
+      ram_we[s] = ~init_done_q | f_write[s];
       if (!init_done_q) begin
         ram_addr[s] = sweep_q;
       end else if (f_here[s]) begin
         ram_addr[s] = f_queue_q[8:1];
-      end else if (inval_here[s]) begin
-        ram_addr[s] = inval_queue[8:1];
       end else begin
         ram_addr[s] = grant_word;
       end
@@ -122,6 +115,7 @@ module wqu_refill_cursor (
       f_queue_q <= {grant_data[6:0], grant_bank};
       f_line_q <= grant_data[36:7];
       f_address_q <= grant_data[79:37];
+      f_restart_q <= grant_data[80];
     end
   end
 
@@ -133,7 +127,7 @@ module wqu_refill_cursor (
     .fetched (fetched)
   );
 
-  assign drop = f_valid_q & cursor[30] & fetched;
+  assign drop = f_valid_q & ~f_restart_q & cursor[30] & fetched;
 
   assign accept_valid = f_valid_q & ~drop;
   assign drop_valid = drop;

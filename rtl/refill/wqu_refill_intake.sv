@@ -8,16 +8,16 @@ module wqu_refill_intake (
   input  logic            init_done,
   input  logic [3:0]      req_valid,
   output logic [3:0]      req_ready,
-  input  logic [3:0][79:0] req_data,
+  input  logic [3:0][80:0] req_data,
   input  logic [3:0]      enable,
   output logic            grant_valid,
   output logic [1:0]      grant_bank,
-  output logic [79:0]     grant_data
+  output logic [80:0]     grant_data
 );
 
   logic [3:0]       full_q;
   logic [3:0]       ready_q;
-  logic [3:0][79:0] entry_q;
+  logic [3:0][80:0] entry_q;
   logic [1:0]       last_q;
   logic [3:0]       eligible;
   logic [3:0]       take;

@@ -108,10 +108,10 @@ module wqu (
 
   logic [3:0]   bank_fill_req_valid;
   logic [3:0]   bank_fill_req_ready;
-  logic [79:0]  bank_fill_req_data [4];
+  logic [80:0]  bank_fill_req_data [4];
   logic [3:0]   refill_fill_req_valid;
   logic [3:0]   refill_fill_req_ready;
-  logic [79:0]  refill_fill_req_data [4];
+  logic [80:0]  refill_fill_req_data [4];
   logic [3:0]   refill_fill_wr_valid;
   logic [6:0]   refill_fill_wr_queue;
   logic [1:0]   refill_fill_wr_status;

@@ -6,10 +6,10 @@ module wqu_fill_bus (
 
   input  logic [3:0]   bank_req_valid,
   output logic [3:0]   bank_req_ready,
-  input  logic [79:0]  bank_req_data [4],
+  input  logic [80:0]  bank_req_data [4],
   output logic [3:0]   refill_req_valid,
   input  logic [3:0]   refill_req_ready,
-  output logic [79:0]  refill_req_data [4],
+  output logic [80:0]  refill_req_data [4],
 
   input  logic [3:0]   refill_wr_valid,
   input  logic [6:0]   refill_wr_queue,
@@ -27,7 +27,7 @@ module wqu_fill_bus (
   // Line requests
   for (genvar b = 0; b < 4; b++) begin : g_req
     wqu_fill_slice #(
-      .WIDTH (80)
+      .WIDTH (81)
     ) u_slice (
       .clk       (clk),
       .rst_n     (rst_n),

@@ -1,8 +1,6 @@
 // Core side of the register ring node. It takes one access per handshake from
 // the ring side, answers the ID register itself and sends every other mapped
-// address over the cfg bus of the partition that owns it. A write to a queue's
-// configuration or cursors that succeeds is followed by a fetch cursor
-// invalidation in the refill engine before the acknowledge is raised.
+// address over the cfg bus of the partition that owns it.
 module wqu_station_core (
   input  logic        clk,
   input  logic        rst_n,
@@ -49,20 +47,17 @@ module wqu_station_core (
   logic        write;
   logic [15:0] addr;
   logic [4:0]  target;
-  logic        invalidating;
 
   logic        queue_config;
   logic        cursor;
   logic        bank_counter;
   logic        refill_counter;
   logic        identity;
-  logic [8:0]  queue;
   logic [4:0]  decode_target;
   logic [11:0] decode_addr;
   logic        response;
   logic        response_error;
   logic [31:0] response_rdata;
-  logic        invalidate;
 
   wqu_sync #(
     .RESET_VALUE (1'b0)
@@ -88,7 +83,6 @@ module wqu_station_core (
   assign bank_counter = (addr[15:6] == 10'h030) && !addr[3];
   assign refill_counter = (addr[15:2] == 14'h0310) && (addr[1:0] != 2'd3);
   assign identity = addr == 16'h0C80;
-  assign queue = queue_config ? addr[10:2] : addr[9:1];
 
   always_comb begin
     decode_target = 5'd0;
@@ -112,8 +106,6 @@ module wqu_station_core (
   assign response = (cfg_rsp_valid & target) != 5'd0;
   assign response_error = (cfg_rsp_error & target) != 5'd0;
 
-  assign invalidate = response && !invalidating && !response_error && write && (queue_config || cursor);
-
   always_comb begin
     response_rdata = 32'd0;
     for (int i = 0; i < 5; i++) begin
@@ -127,7 +119,6 @@ module wqu_station_core (
       state <= IDLE;
       access_ack <= 1'b0;
       cfg_req_valid <= 5'd0;
-      invalidating <= 1'b0;
     end else begin
       case (state)
         IDLE: begin
@@ -152,15 +143,8 @@ module wqu_station_core (
         end
         RESPONSE: begin
           if (response) begin
-            if (invalidate) begin
-              cfg_req_valid[REFILL] <= 1'b1;
-              invalidating <= 1'b1;
-              state <= REQUEST;
-            end else begin
-              invalidating <= 1'b0;
-              access_ack <= 1'b1;
-              state <= ACK;
-            end
+            access_ack <= 1'b1;
+            state <= ACK;
           end
         end
         ACK: begin
@@ -191,11 +175,7 @@ module wqu_station_core (
       end
       access_rdata <= (init_ready && identity && !write) ? IDENTITY : 32'd0;
     end
-    if (state == RESPONSE && invalidate) begin
-      target <= 5'd1 << REFILL;
-      cfg_req_addr <= {2'd1, 1'b0, queue};
-    end
-    if (state == RESPONSE && response && !invalidating) begin
+    if (state == RESPONSE && response) begin
       access_status <= response_error ? STATUS_ERROR : STATUS_OK;
       access_rdata <= (response_error || write) ? 32'd0 : response_rdata;
     end
