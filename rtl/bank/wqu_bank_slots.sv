@@ -166,6 +166,9 @@ module wqu_bank_slots (
   // The restart bit stands for a fetch cursor invalidation. A cursor or queue
   // configuration write sets it, and the queue's next line request carries it, so it
   // reaches the refill engine behind every older request of the queue.
+  // An error or drop sets the hold bit only while some slot of its line is still
+  // unconsumed. Once C has left the line, or a cursor write has dropped it, holding
+  // would only keep the bank from asking for the line that C is in now.
   assign total = g3_grant == 4'd0 ? 8'd0 : g3_sums[g3_grant];
   assign same_line = 9'(g3_c_low) + 9'(total) < 9'd4;
 
@@ -211,7 +214,8 @@ module wqu_bank_slots (
         end else if (here && claim_update && slot_pending_q[q]) begin
           slot_consumed_q[q] <= slot_consumed_q[q] | taken;
         end
-        slot_hold_q[q] <= !(here && hold_clear) && (slot_hold_q[q] || (fill_hit && !fill_line));
+        slot_hold_q[q] <= !(here && hold_clear)
+                          && (slot_hold_q[q] || (fill_hit && !fill_line && slot_consumed_q[q] != 4'hf));
         slot_restart_q[q] <= !(here && ask) && (slot_restart_q[q] || (here && queue_write));
       end
     end
