@@ -62,7 +62,8 @@ port                  dir   bits   meaning
 ``rsp1_data``         out   115    as lane 0
 ``fill_req_valid``    out   1      line request
 ``fill_req_ready``    in    1      the top's pipeline has room
-``fill_req_data``     out   80     [6:0] local queue, [36:7] line number, [79:37] byte address [47:5]
+``fill_req_data``     out   81     [6:0] local queue, [36:7] line number, [79:37] byte address [47:5],
+                                   [80] restart (Descriptor slots)
 ``fill_wr_valid``     in    1      a completion for this bank is on the fill bus
 ``fill_wr_credit``    out   1      one pulse for each fill buffer entry freed
 ``fill_wr_queue``     in    7      local queue of the completion
@@ -97,7 +98,7 @@ port                  dir   bits   meaning
 ``scan_out``          out   8      scan chain outputs
 ``fill_reqN_valid``   in    1      line request from bank N (N = 0 to 3)
 ``fill_reqN_ready``   out   1      taken in this cycle
-``fill_reqN_data``    in    80     as the bank's ``fill_req_data``
+``fill_reqN_data``    in    81     as the bank's ``fill_req_data``
 ``fill_wr_valid``     out   4      one bit for each bank
 ``fill_wr_credit``    in    4      one bit for each bank
 ``fill_wr_queue``     out   7      shared by the four banks
@@ -109,9 +110,8 @@ port                  dir   bits   meaning
 ``init_done``         out   1      the fetch cursor sweep has finished
 ===================== ===== ====== ===========================================================
 
-Configuration regions of the refill engine: region 1, index [8:0], written with
-any data, invalidates the fetch cursor of queue index [8:0]. Region 2 is the
-counters, index [1:0]. Reads of region 1 and any other address answer error.
+The refill engine has one configuration region, region 2, which holds the
+counters at index [1:0]. Every other address answers error.
 
 Top (``wqu``)
 ~~~~~~~~~~~~~
@@ -194,8 +194,8 @@ Descriptor slots
 
 Each queue has four descriptor slots, one line, in the two 256x64 descriptor
 SRAMs. Slot k of local queue x is word {x, k[1]} of SRAM k[0]. Each queue keeps
-in flops four slot valid bits, a fill-pending bit, a four-bit consumed mask and a
-hold bit.
+in flops four slot valid bits, a fill-pending bit, a four-bit consumed mask, a
+hold bit and a restart bit.
 
 * A claim that takes index i clears the valid bit of slot i[1:0]. While a fill
   is pending it also sets that slot's consumed bit.
@@ -212,15 +212,31 @@ hold bit.
   completion. When the last word is written, the bank sets the valid bit of
   each written slot whose consumed bit is clear, counting the slots that B4
   takes in the same cycle. An error or dropped completion sets the hold bit
-  instead.
+  instead, but only while some consumed bit is clear. Once C has left the
+  line, or a cursor write has dropped it, a hold would only block the line
+  that C is in now.
 * The hold bit clears when a claim moves C into another line, so after a failed
   read the bank asks again only for a new line.
 * A cursor write through the ring clears the valid bits, sets every consumed
   bit and clears the hold bit.
+* A cursor or queue configuration write sets the restart bit. The queue's next
+  line request carries it (``fill_req_data`` [80]) and clears it. A cursor
+  write that asks for a line itself sends the bit with that request.
 
 These rules keep one invariant: a valid slot k holds the descriptor of index
 4L + k of the line L that contains C, and 4L + k is at least C. So a claim that
 finds the slot of index C valid hands over the right descriptor.
+
+The restart bit is how a write invalidates the queue's fetch cursor. The
+refill engine needs the invalidation only when it compares a request of that
+queue, and the request that carries it leaves the bank behind every request
+of the queue made before the write and ahead of every one made after. So the
+order holds wherever the requests wait (the bank's request queue, the fill
+slices or the intake), and the write never waits for room. Take a queue whose
+request for line L waits behind other banks' requests while software writes
+C back into L. That request still reads L and sets the fetch cursor past it,
+but its data lands on consumed slots. The next request for L carries the
+restart bit, so it is read again rather than dropped.
 
 Each descriptor SRAM takes one access per cycle. B4 reads come first. A line
 completion waits in a two-entry fill buffer and is written in cycles that B4
@@ -249,8 +265,9 @@ A line request passes four steps.
 #. The fetch cursor of the queue (a 30-bit next-line number and a valid bit, in
    the two 256x34 SRAMs, queue q in SRAM q[0] at word q[8:1]) is read. A
    request for a line below a valid fetch cursor (the difference, taken
-   modulo 2^30, is negative) is dropped and answered with a dropped completion.
-   Otherwise the fetch cursor is set to the next line.
+   modulo 2^30, is negative) is dropped and answered with a dropped completion,
+   unless it has the restart bit set. Otherwise the fetch cursor is set to the
+   next line.
 #. The request takes a free one of the 64 AXI IDs. Its queue and line go into
    the outstanding-read table (``fakeregfile_64x64``) at that ID, and the read
    is issued.
@@ -286,10 +303,11 @@ each cross through a two-flop synchronizer, with the data held stable while the
 request is up. The core side answers status 1 while any partition's
 ``init_done`` is low, performs the ID register itself, and sends everything else
 over the ``cfg_`` bus of the partition that the address selects. A cursor or
-queue configuration write also invalidates the queue's fetch cursor in the
-refill engine. A ready flag, high when every partition's ``init_done`` is high,
-crosses into the ring domain through a synchronizer, and the ring side answers
-status 1 while it is low without starting a handshake.
+queue configuration write goes to the queue's bank alone, which passes the
+fetch cursor invalidation to the refill engine with the queue's next line
+request (Descriptor slots). A ready flag, high when every partition's
+``init_done`` is high, crosses into the ring domain through a synchronizer, and
+the ring side answers status 1 while it is low without starting a handshake.
 
 Clocks and resets
 -----------------
