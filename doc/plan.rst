@@ -759,3 +759,8 @@ response buffer, and cursor writes to a queue with slots, which the message
 model covers. It decides with exact arithmetic, so the subset-sum compare, the
 base-plus-step cursor register and its 32-bit adds are left to simulation. The
 message model checks liveness only as reachability, not under fairness.
+
+Neither model has yet followed the restart bit. The message model still
+delivers a ring write's fetch cursor invalidation to the refill engine as an
+event of its own, in any order with the line requests, and both models set the
+hold bit on every failed completion, whatever its consumed bits.
