@@ -2046,12 +2046,11 @@ package wqu_test_pkg;
         fail($sformatf("%s: %0d held reads took %0d cycles to issue, expected at most %0d", what, n, burst_last - burst_first + 1, n + 2));
     endtask
 
-    // A line request that waits in front of the fetch cursors while a cursor
-    // write invalidates its queue is read when it gets through, after a second
-    // cursor write has already emptied the slots it would fill. The bank then
-    // asks for the same line again and must get a dropped completion, not a
-    // second read. Three rounds on one bank use up its two fill credits unless
-    // every dropped completion returns its own.
+    // A line request that waits in front of the fetch cursors is read when it
+    // gets through, after a second cursor write has already emptied the slots
+    // it would fill. The bank then asks for the same line again, and since the
+    // second write came after the first request, that line is read again and
+    // staged, and nothing is dropped.
     task dropped_lines(int b, int fillers [$], int rounds);
       int qp;
       logic [111:0] r;
@@ -2090,11 +2089,15 @@ package wqu_test_pkg;
         gpc_do(b, OP_CLAIM, qp, 1, r);
         expect_rsp(r, ST_OK, 1, c, what);
         expect_staged(r, 0, what);
-        clk_wait(40);
-        if (q_reads[qp] != reads + 1) fail($sformatf("%s: the line was read again", what));
+        for (int t = 0; t < 200 && q_reads[qp] == reads + 1; t++) @(clk_tick);
+        wait_axi_quiet(30);
+        if (q_reads[qp] != reads + 2) fail($sformatf("%s: the line was not read again", what));
+        gpc_do(b, OP_CLAIM, qp, 1, r);
+        expect_rsp(r, ST_OK, 1, c + 32'd1, what);
+        expect_staged(r, 1, {what, ", read again"});
 
         // the claim that leaves the line asks for the next one
-        gpc_do(b, OP_CLAIM, qp, 3, r);
+        gpc_do(b, OP_CLAIM, qp, 2, r);
         clk_wait(60);
         gpc_do(b, OP_CLAIM, qp, 1, r);
         expect_rsp(r, ST_OK, 1, c + 4, what);
@@ -2107,17 +2110,17 @@ package wqu_test_pkg;
         wait_axi_quiet(30);
       end
       reg_read(ADDR_REFILL + 16'd2, drops_after, st);
-      if (drops_after - drops_before != rounds)
+      if (drops_after != drops_before)
         fail($sformatf("%s: dropped counter went from %0d to %0d in %0d rounds", what, drops_before, drops_after, rounds));
       axi_default();
     endtask
 
-    // A line request below a valid fetch cursor is dropped. The line after C is
-    // read first: the bank asks for it when C is written one line ahead, the
-    // request waits in front of the fetch cursors until C has been written
-    // back, and its completion finds every slot consumed. The bank then asks
-    // for the line of C, one below the fetch cursor. The two line numbers first
-    // differ at bit low_bit.
+    // The line after C is read first: the bank asks for it when C is written
+    // one line ahead, the request waits in front of the fetch cursors until C
+    // has been written back, and its completion finds every slot consumed. The
+    // bank then asks for the line of C, one below the fetch cursor, and it is
+    // read, not dropped, because the write back came after the first request.
+    // The two line numbers first differ at bit low_bit.
     task line_behind(int b, int fillers [$], int low_bit);
       int qp;
       logic [111:0] r;
@@ -2134,7 +2137,7 @@ package wqu_test_pkg;
       c = {ahead - 30'd1, 2'b00};
       setup_queue(qp, 256, c, c + 32'd64);
       wait_axi_quiet(50);
-      what = $sformatf("queue %0d, line %h asked for below the fetch cursor", qp, ahead - 30'd1);
+      what = $sformatf("queue %0d, line %h asked for below the fetch cursor after a write", qp, ahead - 30'd1);
       reg_read(ADDR_REFILL + 16'd2, drops_before, st);
 
       // reads of other banks back up from AR into the refill intake
@@ -2154,18 +2157,22 @@ package wqu_test_pkg;
       if (q_reads[qp] != reads + 1)
         fail($sformatf("%s: %0d line reads after the cursor writes, expected one", what, q_reads[qp] - reads));
 
-      // the line of C is dropped
+      // the line of C is read and staged
       gpc_do(b, OP_CLAIM, qp, 1, r);
       expect_rsp(r, ST_OK, 1, c, what);
       expect_staged(r, 0, what);
-      clk_wait(60);
-      if (q_reads[qp] != reads + 1) fail($sformatf("%s: the line was read", what));
+      for (int t = 0; t < 200 && q_reads[qp] == reads + 1; t++) @(clk_tick);
+      wait_axi_quiet(30);
+      if (q_reads[qp] != reads + 2) fail($sformatf("%s: the line was not read", what));
       reg_read(ADDR_REFILL + 16'd2, drops_after, st);
-      if (drops_after - drops_before != 1)
-        fail($sformatf("%s: dropped counter went from %0d to %0d, expected one more", what, drops_before, drops_after));
+      if (drops_after != drops_before)
+        fail($sformatf("%s: dropped counter went from %0d to %0d, expected no change", what, drops_before, drops_after));
+      gpc_do(b, OP_CLAIM, qp, 1, r);
+      expect_rsp(r, ST_OK, 1, c + 32'd1, what);
+      expect_staged(r, 1, {what, ", read"});
 
-      // the completion reached the queue, so the line after the fetch cursor is read and staged
-      gpc_do(b, OP_CLAIM, qp, 3, r);
+      // and the lines after it as usual
+      gpc_do(b, OP_CLAIM, qp, 2, r);
       clk_wait(60);
       probe_read(b, qp, 4, what);
       wait_axi_quiet(30);
