@@ -54,7 +54,6 @@ module wqu_bank #(
   logic         issue;
   logic [6:0]   issue_queue;
   logic         issue_hold;
-  logic         replay;
   logic [1:0]   rsp_moved;
 
   logic         cfg_pending;
@@ -164,7 +163,6 @@ module wqu_bank #(
     .cfg_queue   (cfg_queue),
     .cfg_taken   (cfg_taken),
     .issue_hold  (issue_hold),
-    .replay      (replay),
     .rsp_moved   (rsp_moved),
     .issue       (issue),
     .issue_queue (issue_queue),
@@ -177,12 +175,11 @@ module wqu_bank #(
     .g1_port     (g1_port)
   );
 
-  // Cursor SRAM: C in [31:0], A = P - C in [63:32]. A replay reads the held B1 group
-  // again, because the read data is gone after one cycle.
+  // Cursor SRAM: C in [31:0], A = P - C in [63:32]
   wqu_rf_128x64 u_cursor_ram (
     .clk   (clk),
-    .ren   (issue || replay),
-    .raddr (replay ? g1_queue : issue_queue),
+    .ren   (issue),
+    .raddr (issue_queue),
     .rdata (cursor_rdata),
     .wen   (sweeping || d1_valid),
     .waddr (sweeping ? sweep_addr_q : d1_queue),
@@ -192,9 +189,9 @@ module wqu_bank #(
   // Configuration SRAM
   wqu_sram_128x64 u_config_ram (
     .clk   (clk),
-    .ce    (sweeping || issue_hold || replay || issue),
+    .ce    (sweeping || issue_hold || issue),
     .we    (sweeping || issue_hold),
-    .addr  (sweeping ? sweep_addr_q : (issue_hold || replay ? g1_queue : issue_queue)),
+    .addr  (sweeping ? sweep_addr_q : (issue_hold ? g1_queue : issue_queue)),
     .wdata (sweeping ? 64'd0 : config_wdata),
     .rdata (config_rdata)
   );
@@ -248,7 +245,6 @@ module wqu_bank #(
     .cfg_cursor_write (cfg_cursor_write),
     .cfg_cursor_word  (cfg_cursor_word),
     .cfg_wdata        (cfg_wdata),
-    .replay           (replay),
     .d1_valid         (d1_valid),
     .d1_queue         (d1_queue),
     .d1_c             (d1_c),

@@ -5,10 +5,9 @@
 // the counts granted or published, and is resolved by adds off the loop.
 //
 // A group right behind an update of its own queue takes its cursors from the cursor
-// register. When that update left A at 256 or more, every claim fits and the decision
-// needs no compare. Otherwise the group is replayed: it waits one cycle in B3 while
-// B2 compares again against the resolved cursor register, and B1 holds its group and
-// reads the SRAMs again.
+// register. B2 takes its compares against the A that the group ahead starts from, and
+// B3 adds the change that group made to A, which is the step of the cursor register.
+// So every group is decided in its one cycle in B3, whatever A is.
 module wqu_bank_cursor (
   input  logic             clk,
   input  logic             rst_n,
@@ -26,8 +25,6 @@ module wqu_bank_cursor (
   input  logic             cfg_cursor_write,
   input  logic             cfg_cursor_word,
   input  logic [31:0]      cfg_wdata,
-
-  output logic             replay,
 
   output logic             d1_valid,
   output logic [6:0]       d1_queue,
@@ -60,15 +57,17 @@ module wqu_bank_cursor (
   logic [3:0][7:0]  high_sums;
   logic [15:1][7:0] sums;
   logic [16:0]      depth;
-  logic [17:0]      room;
   logic             hit1;
   logic             hit2;
   logic             hit3;
   logic [31:0]      older_c;
   logic [31:0]      older_a;
-  logic [31:0]      check_a;
-  logic [15:1][7:0] check_sums;
-  logic [15:1]      check_exceeds;
+  logic [31:0]      start_a;
+  logic [9:0]       start_low;
+  logic             start_large;
+  logic [8:0]       start_least;
+  logic [15:1][8:0] margin;
+  logic [8:0]       space;
 
   logic             g2_valid_q;
   logic [1:0]       g2_kind_q;
@@ -80,28 +79,26 @@ module wqu_bank_cursor (
   logic             g2_bypass_q;
   logic [31:0]      g2_c_q;
   logic [31:0]      g2_a_q;
-  logic             g2_a_big_q;
   logic             g2_a_large_q;
-  logic [15:1]      g2_exceeds_q;
+  logic [15:1][8:0] g2_margin_q;
   logic [42:0]      g2_base_q;
   logic [4:0]       g2_code_q;
   logic [15:0]      g2_watermark_q;
   logic [15:1][7:0] g2_sums_q;
-  logic [16:0]      g2_room_q;
-  logic             g2_room_ok_q;
+  logic [8:0]       g2_space_q;
 
   logic [31:0]      d1_c_base_q;
   logic [7:0]       d1_c_step_q;
   logic [31:0]      d1_a_base_q;
   logic [9:0]       d1_a_step_q;
   logic             d1_a_borrow_q;
-  logic             d1_a_plenty_q;
   logic             d2_valid_q;
   logic [6:0]       d2_queue_q;
   logic [31:0]      d2_c_q;
   logic [31:0]      d2_a_q;
 
   logic             disabled;
+  logic [15:1]      exceeds;
   logic [15:0][7:0] step;
   logic [3:0]       grant;
   logic             fits;
@@ -115,10 +112,8 @@ module wqu_bank_cursor (
   logic [31:0]      new_a_base;
   logic [9:0]       new_a_step;
   logic             new_a_borrow;
-  logic             new_a_plenty;
   logic [9:0]       avail_low;
   logic             avail_large;
-  logic [15:0]      left_plenty;
   logic [15:0]      left_published;
   logic             new_published;
   logic             d1_published_q;
@@ -139,10 +134,6 @@ module wqu_bank_cursor (
     end
   end
 
-  // B2: room for a publish, D - n
-  assign depth = config_rdata[47:43] == 5'd0 ? 17'd0 : 17'd1 << config_rdata[47:43];
-  assign room = {1'b0, depth} - 18'(g1_count[0]);
-
   // B2: bypass
   // The update now in B3 is taken in B3 from the cursor register. The two before it
   // are taken here, because the SRAM read raced their writes.
@@ -152,67 +143,93 @@ module wqu_bank_cursor (
   assign older_c = hit2 ? d1_c : (hit3 ? d2_c_q : cursor_rdata[31:0]);
   assign older_a = hit2 ? d1_a : (hit3 ? d2_a_q : cursor_rdata[63:32]);
 
-  // B2: claim compares for the group entering B3, or for the replayed group in B3
-  assign check_a = replay ? d1_a : older_a;
-  assign check_sums = replay ? g2_sums_q : sums;
+  // B2: A to compare with
+  // Behind an update of its own queue the group is compared with the A that the group
+  // now in B3 starts from, and B3 adds what that group changes. Above 511 nothing can
+  // be refused, since A loses at most 252 in between.
+  assign start_a = hit1 ? cur_a : older_a;
+  assign start_low = hit1 ? avail_low : older_a[9:0];
+  assign start_large = hit1 ? avail_large : older_a[31:10] != 22'd0;
+  assign start_least = start_large || start_low[9] ? 9'd511 : start_low[8:0];
+
+  // B2: claim margins, A - sums[m], held at 255 from above
+  always_comb begin
+    logic [9:0] whole;
+
+    for (int m = 1; m < 16; m++) begin
+      whole = {1'b0, start_least} - {2'b00, sums[m]};
+      margin[m] = !whole[9] && whole[8] ? 9'd255 : whole[8:0];
+    end
+  end
+
+  // B2: room left by a publish, D - A - n, held within -256 to 255
+  assign depth = config_rdata[47:43] == 5'd0 ? 17'd0 : 17'd1 << config_rdata[47:43];
 
   always_comb begin
-    for (int m = 1; m < 16; m++) begin
-      check_exceeds[m] = check_a[7:0] < check_sums[m];
+    logic [18:0] whole;
+
+    whole = {2'b00, depth} - {2'b00, start_a[16:0]} - 19'(g1_count[0]);
+    if (start_a[31:17] != 15'd0 || (whole[18] && whole[17:8] != 10'h3ff)) begin
+      space = 9'h100;
+    end else if (!whole[18] && whole[17:8] != 10'd0) begin
+      space = 9'h0ff;
+    end else begin
+      space = whole[8:0];
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       g2_valid_q <= 1'b0;
-    end else if (!replay) begin
+    end else begin
       g2_valid_q <= g1_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (!replay) begin
-      g2_kind_q <= g1_kind;
-      g2_queue_q <= g1_queue;
-      g2_slots_q <= g1_slots;
-      g2_count_q <= g1_count;
-      g2_tag_q <= g1_tag;
-      g2_port_q <= g1_port;
-      g2_base_q <= config_rdata[42:0];
-      g2_code_q <= config_rdata[47:43];
-      g2_watermark_q <= config_rdata[63:48];
-      g2_sums_q <= sums;
-      g2_room_q <= room[16:0];
-      g2_room_ok_q <= !room[17];
-    end
-    g2_bypass_q <= hit1 && !replay;
-    g2_c_q <= replay ? d1_c : older_c;
-    g2_a_q <= check_a;
-    g2_a_big_q <= check_a[31:8] != 24'd0;
-    g2_a_large_q <= check_a[31:10] != 22'd0;
-    g2_exceeds_q <= check_exceeds;
+    g2_kind_q <= g1_kind;
+    g2_queue_q <= g1_queue;
+    g2_slots_q <= g1_slots;
+    g2_count_q <= g1_count;
+    g2_tag_q <= g1_tag;
+    g2_port_q <= g1_port;
+    g2_base_q <= config_rdata[42:0];
+    g2_code_q <= config_rdata[47:43];
+    g2_watermark_q <= config_rdata[63:48];
+    g2_sums_q <= sums;
+    g2_bypass_q <= hit1;
+    g2_c_q <= older_c;
+    g2_a_q <= older_a;
+    g2_a_large_q <= older_a[31:10] != 22'd0;
+    g2_margin_q <= margin;
+    g2_space_q <= space;
   end
 
-  // B3: replay
-  // A claim group behind its own queue's update goes straight on when that update left
-  // A at 256 or more. A publish behind one always waits, because its compare needs D.
-  assign disabled = g2_code_q == 5'd0;
-  assign replay = g2_valid_q && g2_bypass_q && !disabled
-                  && ((g2_kind_q == CLAIM && !d1_a_plenty_q) || g2_kind_q == PUBLISH);
+  // B3: compares with the change of the group ahead
+  // Behind an update of its own queue, the margins and the room were taken before that
+  // update, and the step and borrow of the cursor register are its change of A: -T for
+  // claims, n for a publish that fits, 0 otherwise.
+  always_comb begin
+    logic [9:0] left;
 
-  // B3: grant decision on min(A, 255), which is enough for four counts of at most 63
+    for (int m = 1; m < 16; m++) begin
+      left = {g2_margin_q[m][8], g2_margin_q[m]} + d1_a_step_q + 10'(d1_a_borrow_q);
+      exceeds[m] = g2_bypass_q ? left[9] : g2_margin_q[m][8];
+    end
+    left = {g2_space_q[8], g2_space_q} - d1_a_step_q - 10'(d1_a_borrow_q);
+    fits = !(g2_bypass_q ? left[9] : g2_space_q[8]);
+  end
+
+  assign disabled = g2_code_q == 5'd0;
+
+  // B3: grant decision
   wqu_bank_grant u_grant (
-    .avail_big (g2_bypass_q || g2_a_big_q),
-    .exceeds   (g2_exceeds_q),
+    .exceeds   (exceeds),
     .slots     (g2_slots_q),
     .grant     (grant)
   );
 
   assign step = {g2_sums_q, 8'd0};
-
-  // B3: publish, A + n <= D, from the B2 registers alone: a publish behind its own
-  // queue's update is replayed
-  assign fits = g2_room_ok_q && g2_a_q[31:17] == 15'd0 && g2_a_q[16:0] <= g2_room_q;
 
   // B3: cursors before the group
   assign cur_c = g2_bypass_q ? d1_c : g2_c_q;
@@ -228,14 +245,13 @@ module wqu_bank_cursor (
     avail_large = g2_bypass_q ? d1_a_base_q[31:11] != 21'd0 || whole >= 13'sd1024 : g2_a_large_q;
   end
 
-  // B3: for every grant pattern, A left at 256 or more, and the line of the new C fully
-  // published (P - 4L >= 4, that is A + C[1:0] >= 4)
+  // B3: for every grant pattern, the line of the new C fully published (P - 4L >= 4,
+  // that is A + C[1:0] >= 4)
   always_comb begin
     logic [1:0] c_low;
 
     for (int m = 0; m < 16; m++) begin
       c_low = cur_c[1:0] + step[m][1:0];
-      left_plenty[m] = {1'b0, avail_low} >= 11'd256 + 11'(step[m]);
       left_published[m] = {1'b0, avail_low} + 11'(c_low) >= 11'd4 + 11'(step[m]);
     end
   end
@@ -265,24 +281,20 @@ module wqu_bank_cursor (
     new_a_base = cur_a;
     new_a_step = 10'd0;
     new_a_borrow = 1'b0;
-    new_a_plenty = avail_large || left_plenty[0];
     new_published = avail_large || left_published[0];
     if (g2_kind_q == CLAIM && !disabled) begin
       new_c_step = step[grant];
       new_a_step = {2'b11, ~step[grant]};
       new_a_borrow = 1'b1;
-      new_a_plenty = avail_large || left_plenty[grant];
       new_published = avail_large || left_published[grant];
     end
     if (g2_kind_q == PUBLISH && !disabled && fits) begin
       new_a_step = 10'(g2_count_q[0]);
-      new_a_plenty = avail_large || {1'b0, avail_low} + 11'(g2_count_q[0]) >= 11'd256;
       new_published = avail_large || {1'b0, avail_low} + 11'(g2_count_q[0]) + 11'(cur_c[1:0]) >= 11'd4;
     end
     if (g2_kind_q == CONFIG && cfg_cursor_write) begin
       new_c_base = write_c;
       new_a_base = write_a;
-      new_a_plenty = write_a[31:8] != 24'd0;
       new_published = write_a[31:2] != 30'd0 || 3'(write_a[1:0]) + 3'(write_c[1:0]) >= 3'd4;
     end
   end
@@ -293,7 +305,7 @@ module wqu_bank_cursor (
       d1_valid <= 1'b0;
       d2_valid_q <= 1'b0;
     end else begin
-      d1_valid <= g2_valid_q && !replay;
+      d1_valid <= g2_valid_q;
       d2_valid_q <= d1_valid;
     end
   end
@@ -305,7 +317,6 @@ module wqu_bank_cursor (
     d1_a_base_q <= new_a_base;
     d1_a_step_q <= new_a_step;
     d1_a_borrow_q <= new_a_borrow;
-    d1_a_plenty_q <= new_a_plenty;
     d1_published_q <= new_published;
     d2_queue_q <= d1_queue;
     d2_c_q <= d1_c;
@@ -317,7 +328,7 @@ module wqu_bank_cursor (
     if (!rst_n) begin
       g3_valid <= 1'b0;
     end else begin
-      g3_valid <= g2_valid_q && !replay;
+      g3_valid <= g2_valid_q;
     end
   end
 
@@ -341,6 +352,7 @@ module wqu_bank_cursor (
   always_ff @(posedge clk) begin
     if (rst_n) begin
       assert (!(g2_valid_q && g2_kind_q == CONFIG && g2_bypass_q));
+      assert (!(g2_valid_q && g2_bypass_q && g3_valid && g3_kind == CONFIG));
     end
   end
 

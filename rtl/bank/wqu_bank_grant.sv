@@ -1,8 +1,7 @@
 // Grant decision of revision a0: each claim of the group, in age order, is granted
 // whole when it fits in what the older grants left, and refused otherwise. exceeds[m]
-// is the borrow of A[7:0] minus the counts of the claims in mask m.
+// is set when the claims in mask m together exceed A.
 module wqu_bank_grant (
-  input  logic        avail_big,
   input  logic [15:1] exceeds,
   input  logic [3:0]  slots,
   output logic [3:0]  grant
@@ -15,7 +14,7 @@ module wqu_bank_grant (
   logic        fourth;
 
   // fits[m]: the claims in mask m fit together
-  assign fits = avail_big ? 15'h7fff : ~exceeds;
+  assign fits = ~exceeds;
 
   assign first = slots[0] && fits[1];
   assign second = slots[1] && fits[{2'b01, first}];

@@ -23,7 +23,6 @@ module wqu_bank_window #(
   output logic            cfg_taken,
 
   input  logic            issue_hold,
-  input  logic            replay,
   input  logic [1:0]      rsp_moved,
   output logic            issue,
   output logic [6:0]      issue_queue,
@@ -245,10 +244,10 @@ module wqu_bank_window #(
   end
 
   // Issue
-  // A configuration access waits for a cycle without issue before it, so that a cursor
-  // write never needs the bypass from the cursor register.
-  assign issue = head_valid && !issue_hold && !replay && credit
-                 && !(head_kind == CONFIG && g1_valid);
+  // A configuration access waits for a cycle without issue before it and leaves one
+  // after it, so that a cursor write is never next to a group in the cursor loop.
+  assign issue = head_valid && !issue_hold && credit
+                 && !(g1_valid && (head_kind == CONFIG || g1_kind == CONFIG));
   assign issue_queue = head_queue;
 
   // Compaction
@@ -388,24 +387,22 @@ module wqu_bank_window #(
     end
   end
 
-  // B1 group register, held while B3 replays
+  // B1 group register
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       g1_valid <= 1'b0;
-    end else if (!replay) begin
+    end else begin
       g1_valid <= issue;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (!replay) begin
-      g1_kind <= head_kind;
-      g1_queue <= head_queue;
-      g1_slots <= slot_valid;
-      g1_count <= {slot_count, head_count};
-      g1_tag <= {slot_tag, head_tag};
-      g1_port <= {slot_port, head_port};
-    end
+    g1_kind <= head_kind;
+    g1_queue <= head_queue;
+    g1_slots <= slot_valid;
+    g1_count <= {slot_count, head_count};
+    g1_tag <= {slot_tag, head_tag};
+    g1_port <= {slot_port, head_port};
   end
 
   always_ff @(posedge clk) begin
