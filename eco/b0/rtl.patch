@@ -1,6 +1,6 @@
 --- a/rtl/bank/wqu_bank.sv
 +++ b/rtl/bank/wqu_bank.sv
-@@ -91,6 +91,7 @@
+@@ -90,6 +90,7 @@
    logic [3:0][6:0] g3_tag;
    logic [3:0][2:0] g3_port;
    logic [3:0]   g3_grant;
@@ -8,7 +8,7 @@
    logic [15:1][7:0] g3_sums;
    logic [31:0]  g3_c;
    logic [31:0]  g3_a;
-@@ -262,6 +263,7 @@
+@@ -258,6 +259,7 @@
      .g3_tag           (g3_tag),
      .g3_port          (g3_port),
      .g3_grant         (g3_grant),
@@ -16,7 +16,7 @@
      .g3_sums          (g3_sums),
      .g3_c             (g3_c),
      .g3_a             (g3_a),
-@@ -332,6 +334,7 @@
+@@ -328,6 +330,7 @@
      .g3_tag        (g3_tag),
      .g3_port       (g3_port),
      .g3_grant      (g3_grant),
@@ -26,10 +26,10 @@
      .g3_a          (g3_a),
 --- a/rtl/bank/wqu_bank_cursor.sv
 +++ b/rtl/bank/wqu_bank_cursor.sv
-@@ -9,6 +9,12 @@
- // needs no compare. Otherwise the group is replayed: it waits one cycle in B3 while
- // B2 compares again against the resolved cursor register, and B1 holds its group and
- // reads the SRAMs again.
+@@ -8,6 +8,12 @@
+ // register. B2 takes its compares against the A that the group ahead starts from, and
+ // B3 adds the change that group made to A, which is the step of the cursor register.
+ // So every group is decided in its one cycle in B3, whatever A is.
 +//
 +// Revision b0 trims the first claim that does not fit to what the older grants left,
 +// and the claims behind it get nothing. B3 cuts the prefix sums of the claim counts
@@ -39,7 +39,7 @@
  module wqu_bank_cursor (
    input  logic             clk,
    input  logic             rst_n,
-@@ -43,6 +49,7 @@
+@@ -40,6 +46,7 @@
    output logic [3:0][6:0]  g3_tag,
    output logic [3:0][2:0]  g3_port,
    output logic [3:0]       g3_grant,
@@ -47,8 +47,8 @@
    output logic [15:1][7:0] g3_sums,
    output logic [31:0]      g3_c,
    output logic [31:0]      g3_a,
-@@ -104,6 +111,11 @@
-   logic             disabled;
+@@ -100,6 +107,11 @@
+   logic [15:1]      exceeds;
    logic [15:0][7:0] step;
    logic [3:0]       grant;
 +  logic [3:0]       group_fits;
@@ -59,17 +59,14 @@
    logic             fits;
    logic [31:0]      cur_c;
    logic [31:0]      cur_a;
-@@ -200,16 +212,46 @@
-   assign replay = g2_valid_q && g2_bypass_q && !disabled
-                   && ((g2_kind_q == CLAIM && !d1_a_plenty_q) || g2_kind_q == PUBLISH);
+@@ -219,14 +231,44 @@
+   assign disabled = g2_code_q == 5'd0;
  
--  // B3: grant decision on min(A, 255), which is enough for four counts of at most 63
-+  // B3: grant decision on min(A, 255), which is enough for four counts of at most 63.
+   // B3: grant decision
 +  // A group without claims takes its counts whole.
    wqu_bank_grant u_grant (
--    .avail_big (g2_bypass_q || g2_a_big_q),
-+    .avail_big (g2_bypass_q || g2_a_big_q || g2_kind_q != CLAIM),
-     .exceeds   (g2_exceeds_q),
++    .claims    (g2_kind_q == CLAIM),
+     .exceeds   (exceeds),
      .slots     (g2_slots_q),
 +    .fits      (group_fits),
      .grant     (grant)
@@ -78,15 +75,14 @@
    assign step = {g2_sums_q, 8'd0};
  
 +  // B3: prefix sums cut at A
-+  // Only a group without the bypass is trimmed, so A comes straight from the B2
-+  // register and is below 256 then. The cut sums give the step of the cursor register
-+  // and the sums of B4. The flags of the cursor register and the replay compares in B2
-+  // keep the full sums, which keeps the cut off the loop.
++  // A trimmed group has A below its total, so below 256, and the low byte of A before
++  // the group is exact. The cut sums give the step of the cursor register and the sums
++  // of B4. The published flag keeps the full sums, which keeps the cut off its path.
 +  always_comb begin
 +    taken_sums = g2_sums_q;
 +    for (int k = 0; k < 4; k++) begin
 +      if (!group_fits[k]) begin
-+        taken_sums[(2 << k) - 1] = g2_a_q[7:0];
++        taken_sums[(2 << k) - 1] = avail_low[7:0];
 +      end
 +    end
 +  end
@@ -105,32 +101,32 @@
 +    end
 +  end
 +
-   // B3: publish, A + n <= D, from the B2 registers alone: a publish behind its own
-   // queue's update is replayed
-   assign fits = g2_room_ok_q && g2_a_q[31:17] == 15'd0 && g2_a_q[16:0] <= g2_room_q;
-@@ -258,7 +300,9 @@
- 
+   // B3: cursors before the group
+   assign cur_c = g2_bypass_q ? d1_c : g2_c_q;
+   assign cur_a = g2_bypass_q ? d1_a : g2_a_q;
+@@ -274,7 +316,9 @@
    // B3: new cursor register
-   // A claim group stores T as the step of C and ~T with a borrow of one as the step
--  // of A, so that A - T needs no add here.
-+  // of A, so that A - T needs no add here. A trimmed group has T = A, which leaves A
-+  // at 0 and C at P. Its flags compare A with the group's full count, which exceeds
-+  // A, so both come out false as they must.
+   // The step of A is one less than the change, so that the resolving add always takes
+   // a carry in of one. A claim group stores T as the step of C and ~T as the step of
+-  // A, so that A - T needs no add here.
++  // A, so that A - T needs no add here. A trimmed group has T = A, which leaves A at 0
++  // and C at P. Its published flag compares A with the group's full count, which
++  // exceeds A, so it comes out false as it must.
    always_comb begin
      new_c_base = cur_c;
      new_c_step = 8'd0;
-@@ -268,8 +312,8 @@
-     new_a_plenty = avail_large || left_plenty[0];
+@@ -282,8 +326,8 @@
+     new_a_step = 10'h3ff;
      new_published = avail_large || left_published[0];
      if (g2_kind_q == CLAIM && !disabled) begin
 -      new_c_step = step[grant];
 -      new_a_step = {2'b11, ~step[grant]};
 +      new_c_step = taken_step[grant];
 +      new_a_step = {2'b11, ~taken_step[grant]};
-       new_a_borrow = 1'b1;
-       new_a_plenty = avail_large || left_plenty[grant];
        new_published = avail_large || left_published[grant];
-@@ -313,6 +357,7 @@
+     end
+     if (g2_kind_q == PUBLISH && !disabled && fits) begin
+@@ -321,6 +365,7 @@
    end
  
    // B3 group register
@@ -138,7 +134,7 @@
    always_ff @(posedge clk) begin
      if (!rst_n) begin
        g3_valid <= 1'b0;
-@@ -325,11 +370,12 @@
+@@ -333,11 +378,12 @@
      g3_kind <= g2_kind_q;
      g3_queue <= g2_queue_q;
      g3_slots <= g2_slots_q;
@@ -155,18 +151,18 @@
      g3_base <= g2_base_q;
 --- a/rtl/bank/wqu_bank_grant.sv
 +++ b/rtl/bank/wqu_bank_grant.sv
-@@ -1,26 +1,22 @@
+@@ -1,25 +1,22 @@
 -// Grant decision of revision a0: each claim of the group, in age order, is granted
 -// whole when it fits in what the older grants left, and refused otherwise. exceeds[m]
--// is the borrow of A[7:0] minus the counts of the claims in mask m.
+-// is set when the claims in mask m together exceed A.
 +// Grant decision of revision b0: every claim of the group takes effect, in age order.
 +// Claims are granted whole while they fit in A, the first one that does not fit is
 +// trimmed to what the older grants left, and every younger claim gets nothing. So
 +// grant is the group itself, and fits[k] is set when claims 0 to k fit together.
-+// exceeds[m] is the borrow of A[7:0] minus the counts of the claims in mask m, and
-+// only the masks of runs from the oldest claim are read.
++// exceeds[m] is set when the claims in mask m together exceed A, and only the masks
++// of runs from the oldest claim are read.
  module wqu_bank_grant (
-   input  logic        avail_big,
++  input  logic        claims,
    input  logic [15:1] exceeds,
    input  logic [3:0]  slots,
 +  output logic [3:0]  fits,
@@ -181,8 +177,8 @@
 +  logic unused;
  
 -  // fits[m]: the claims in mask m fit together
--  assign fits = avail_big ? 15'h7fff : ~exceeds;
-+  assign fits = avail_big ? 4'hf : ~{exceeds[15], exceeds[7], exceeds[3], exceeds[1]};
+-  assign fits = ~exceeds;
++  assign fits = claims ? ~{exceeds[15], exceeds[7], exceeds[3], exceeds[1]} : 4'hf;
 +  assign grant = slots;
  
 -  assign first = slots[0] && fits[1];

@@ -91,7 +91,6 @@ module wqu_bank_cursor (
   logic [7:0]       d1_c_step_q;
   logic [31:0]      d1_a_base_q;
   logic [9:0]       d1_a_step_q;
-  logic             d1_a_borrow_q;
   logic             d2_valid_q;
   logic [6:0]       d2_queue_q;
   logic [31:0]      d2_c_q;
@@ -111,16 +110,15 @@ module wqu_bank_cursor (
   logic [7:0]       new_c_step;
   logic [31:0]      new_a_base;
   logic [9:0]       new_a_step;
-  logic             new_a_borrow;
   logic [9:0]       avail_low;
   logic             avail_large;
   logic [15:0]      left_published;
   logic             new_published;
   logic             d1_published_q;
 
-  // Cursor register, resolved: C = base + step, A = base + step + borrow
+  // Cursor register, resolved: C = base + step, A = base + step + 1
   assign d1_c = d1_c_base_q + {24'd0, d1_c_step_q};
-  assign d1_a = d1_a_base_q + {{22{d1_a_step_q[9]}}, d1_a_step_q} + 32'(d1_a_borrow_q);
+  assign d1_a = d1_a_base_q + {{22{d1_a_step_q[9]}}, d1_a_step_q} + 32'd1;
 
   assign d1_published = d1_published_q;
 
@@ -207,17 +205,15 @@ module wqu_bank_cursor (
 
   // B3: compares with the change of the group ahead
   // Behind an update of its own queue, the margins and the room were taken before that
-  // update, and the step and borrow of the cursor register are its change of A: -T for
-  // claims, n for a publish that fits, 0 otherwise.
+  // update, and the step of the cursor register plus one is its change of A: -T for
+  // claims, n for a publish that fits, 0 otherwise. A margin below -(step + 1), which
+  // is ~step, does not fit, and a room above the step does.
   always_comb begin
-    logic [9:0] left;
-
     for (int m = 1; m < 16; m++) begin
-      left = {g2_margin_q[m][8], g2_margin_q[m]} + d1_a_step_q + 10'(d1_a_borrow_q);
-      exceeds[m] = g2_bypass_q ? left[9] : g2_margin_q[m][8];
+      exceeds[m] = g2_bypass_q ? $signed({g2_margin_q[m][8], g2_margin_q[m]}) < $signed(~d1_a_step_q)
+                               : g2_margin_q[m][8];
     end
-    left = {g2_space_q[8], g2_space_q} - d1_a_step_q - 10'(d1_a_borrow_q);
-    fits = !(g2_bypass_q ? left[9] : g2_space_q[8]);
+    fits = g2_bypass_q ? $signed({g2_space_q[8], g2_space_q}) > $signed(d1_a_step_q) : !g2_space_q[8];
   end
 
   assign disabled = g2_code_q == 5'd0;
@@ -240,7 +236,7 @@ module wqu_bank_cursor (
   always_comb begin
     logic signed [12:0] whole;
 
-    whole = {2'b00, d1_a_base_q[10:0]} + {{3{d1_a_step_q[9]}}, d1_a_step_q} + 13'(d1_a_borrow_q);
+    whole = {2'b00, d1_a_base_q[10:0]} + {{3{d1_a_step_q[9]}}, d1_a_step_q} + 13'd1;
     avail_low = g2_bypass_q ? whole[9:0] : g2_a_q[9:0];
     avail_large = g2_bypass_q ? d1_a_base_q[31:11] != 21'd0 || whole >= 13'sd1024 : g2_a_large_q;
   end
@@ -258,38 +254,40 @@ module wqu_bank_cursor (
 
   // B3: cursor write from the ring
   // Writing P sets A to P - C, and writing C sets A to C + A - C'. The window never
-  // issues a configuration access right behind another group, so the operands come
-  // from B2. Both are formed as x + y + ~z + 1 through one carry-save stage.
+  // issues a configuration access next to another group, so the operands come from
+  // B2. Both results are formed and the word select comes last, which keeps its wide
+  // fanout ahead of the adds out of the path. C + A - C' goes through one carry-save
+  // stage.
   always_comb begin
-    logic [31:0] x;
-    logic [31:0] y;
     logic [31:0] z;
+    logic [31:0] after_c_write;
+    logic [31:0] after_p_write;
 
-    x = cfg_cursor_word ? g2_c_q : cfg_wdata;
-    y = cfg_cursor_word ? g2_a_q : 32'd0;
-    z = cfg_cursor_word ? ~cfg_wdata : ~g2_c_q;
-    write_a = (x ^ y ^ z) + {(x[30:0] & y[30:0]) | (x[30:0] & z[30:0]) | (y[30:0] & z[30:0]), 1'b1};
+    z = ~cfg_wdata;
+    after_c_write = (g2_c_q ^ g2_a_q ^ z)
+                    + {(g2_c_q[30:0] & g2_a_q[30:0]) | (g2_c_q[30:0] & z[30:0]) | (g2_a_q[30:0] & z[30:0]), 1'b1};
+    after_p_write = cfg_wdata - g2_c_q;
+    write_a = cfg_cursor_word ? after_c_write : after_p_write;
     write_c = cfg_cursor_word ? cfg_wdata : g2_c_q;
   end
 
   // B3: new cursor register
-  // A claim group stores T as the step of C and ~T with a borrow of one as the step
-  // of A, so that A - T needs no add here.
+  // The step of A is one less than the change, so that the resolving add always takes
+  // a carry in of one. A claim group stores T as the step of C and ~T as the step of
+  // A, so that A - T needs no add here.
   always_comb begin
     new_c_base = cur_c;
     new_c_step = 8'd0;
     new_a_base = cur_a;
-    new_a_step = 10'd0;
-    new_a_borrow = 1'b0;
+    new_a_step = 10'h3ff;
     new_published = avail_large || left_published[0];
     if (g2_kind_q == CLAIM && !disabled) begin
       new_c_step = step[grant];
       new_a_step = {2'b11, ~step[grant]};
-      new_a_borrow = 1'b1;
       new_published = avail_large || left_published[grant];
     end
     if (g2_kind_q == PUBLISH && !disabled && fits) begin
-      new_a_step = 10'(g2_count_q[0]);
+      new_a_step = 10'(g2_count_q[0]) - 10'd1;
       new_published = avail_large || {1'b0, avail_low} + 11'(g2_count_q[0]) + 11'(cur_c[1:0]) >= 11'd4;
     end
     if (g2_kind_q == CONFIG && cfg_cursor_write) begin
@@ -316,7 +314,6 @@ module wqu_bank_cursor (
     d1_c_step_q <= new_c_step;
     d1_a_base_q <= new_a_base;
     d1_a_step_q <= new_a_step;
-    d1_a_borrow_q <= new_a_borrow;
     d1_published_q <= new_published;
     d2_queue_q <= d1_queue;
     d2_c_q <= d1_c;
@@ -353,6 +350,7 @@ module wqu_bank_cursor (
     if (rst_n) begin
       assert (!(g2_valid_q && g2_kind_q == CONFIG && g2_bypass_q));
       assert (!(g2_valid_q && g2_bypass_q && g3_valid && g3_kind == CONFIG));
+      assert (d1_a_step_q[9] == d1_a_step_q[8]);
     end
   end
 
