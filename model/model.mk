@@ -7,8 +7,8 @@ MODEL_CC := cc -O2 -mcx16 -pthread
 # The b0 runs repeat those whose claims can ask for more than A with the
 # partial grant. The other two use claims of one entry, which both revisions
 # decide alike.
-MODEL_RUNS := messages-refill messages-order messages-queues pipeline-slots pipeline-plenty pipeline-cursors pipeline-bypass
-MODEL_RUNS += messages-refill-b0 messages-order-b0 messages-queues-b0 pipeline-slots-b0 pipeline-plenty-b0
+MODEL_RUNS := messages-refill messages-order messages-queues pipeline-slots pipeline-pairs pipeline-cursors pipeline-bypass
+MODEL_RUNS += messages-refill-b0 messages-order-b0 messages-queues-b0 pipeline-slots-b0 pipeline-pairs-b0
 
 messages-refill.file := wqu_messages
 messages-refill.set := QUEUES=1 CURSORS=32 ORDER_PATH=false REFILL=true RING_QUEUES=1 RESETS=1
@@ -17,15 +17,15 @@ messages-order.set := QUEUES=1 CURSORS=16 ORDER_PATH=true REFILL=false
 messages-queues.file := wqu_messages
 messages-queues.set := QUEUES=2 PLAIN_FROM=1 CURSORS=16 RING_QUEUES=0 RESETS=0
 pipeline-slots.file := wqu_pipeline
-pipeline-slots.set := WINDOW=3 GROUP=3 KINDS=7 SLOTS=true PLENTY=256
-pipeline-plenty.file := wqu_pipeline
-pipeline-plenty.set := WINDOW=3 GROUP=2 KINDS=7 SLOTS=true PLENTY=4
+pipeline-slots.set := WINDOW=3 GROUP=3 KINDS=7 SLOTS=true
+pipeline-pairs.file := wqu_pipeline
+pipeline-pairs.set := WINDOW=3 GROUP=2 KINDS=7 SLOTS=true
 pipeline-cursors.file := wqu_pipeline
-pipeline-cursors.set := WINDOW=4 GROUP=4 KINDS=51 SLOTS=false PLENTY=4
+pipeline-cursors.set := WINDOW=4 GROUP=4 KINDS=51 SLOTS=false
 pipeline-bypass.file := wqu_pipeline
-pipeline-bypass.set := WINDOW=3 GROUP=3 KINDS=115 SLOTS=false PLENTY=3
+pipeline-bypass.set := WINDOW=3 GROUP=3 KINDS=115 SLOTS=false
 
-$(foreach run,messages-refill messages-order messages-queues pipeline-slots pipeline-plenty,\
+$(foreach run,messages-refill messages-order messages-queues pipeline-slots pipeline-pairs,\
   $(eval $(run)-b0.file := $($(run).file))\
   $(eval $(run)-b0.set := $($(run).set) REVISION_B0=true))
 

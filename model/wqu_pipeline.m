@@ -1,4 +1,4 @@
--- Aracari-WQU bank pipeline cycle by cycle: window, cursor loop with bypass and replay, descriptor slots, fill buffer
+-- Aracari-WQU bank pipeline cycle by cycle: window, cursor loop with bypass, descriptor slots, fill buffer
 
 const
   DEPTH: 4;
@@ -14,21 +14,15 @@ const
   SLOTS: true;
   NORMALIZE: true;
 
-  -- A claim group right behind an update of its own queue goes straight on when
-  -- that update left PLENTY entries or more. The bank's 256 is never reached at
-  -- depth 4, so runs scale it down, but never below the largest group total of
-  -- their request kinds.
-  PLENTY: 256;
-
   -- readings of the plan; false is the reading that failed
   CLAIM_WINS_OVER_FILL: true;
   VALID_NEEDS_CLEAR_CONSUMED: true;
 
   -- Each false leaves out a part of the bypass that the lost update check must
-  -- catch: the B2 bypass from the cursor register in B5, and the second cursor
-  -- SRAM read for the group that a replay holds in B2.
+  -- catch: the B2 bypass from the cursor register in B5, and the change of A
+  -- that B3 adds to the A taken in B2 behind an update of its own queue.
   BYPASS_B5: true;
-  REREAD: true;
+  CHANGE_AHEAD: true;
 
 type
   queue_t: 0..1;
@@ -38,6 +32,7 @@ type
   sram_t: 0..1;
   count_t: 1..2;
   amount_t: 0..DEPTH;
+  change_t: -DEPTH..DEPTH;
   position_t: 0..GROUP-1;
   input_t: 0..7;
 
@@ -57,8 +52,10 @@ type
     c: cursor_t;
   end;
 
-  -- Only some fields are defined in each stage: read in B2, before and bypass in
-  -- B3, after, plenty and the decisions in B4, after in B5.
+  -- Only some fields are defined in each stage: read in B2, before, bypass and
+  -- start in B3, after, change and the decisions in B4, after in B5. start is the
+  -- A that the group ahead of its own queue started from, and change is what a
+  -- group did to A.
   group_t: record
     valid: boolean;
     queue: queue_t;
@@ -71,8 +68,9 @@ type
     read: cursors_t;
     before: cursors_t;
     bypass: boolean;
+    start: amount_t;
     after: cursors_t;
-    plenty: boolean;
+    change: change_t;
     old: array[position_t] of cursor_t;
     granted: array[position_t] of amount_t;
   end;
@@ -95,7 +93,6 @@ var
   cursor_sram: array[queue_t] of cursors_t;
 
   -- progress
-  held: 0..2;
   waited: 0..4;
 
   -- descriptor slots of queue 0, queue 1 has cursors only
@@ -130,24 +127,27 @@ begin
   g.valid := false;
 end;
 
--- one claim or publish taking effect on cursors x
-procedure apply(op: op_t; n: count_t; whole: boolean; var x: cursors_t; var old: cursor_t; var granted: amount_t);
+-- one claim or publish taking effect on cursors x, decided on A = avail, which
+-- it updates
+procedure apply(op: op_t; n: count_t; var avail: change_t; var x: cursors_t; var old: cursor_t; var granted: amount_t);
 begin
   if op = CLAIM then
     old := x.c;
-    if whole | n <= available(x) then
+    if n <= avail then
       granted := n;
     elsif REVISION_B0 then
-      granted := available(x);
+      granted := avail;
     else
       granted := 0;
     end;
     x.c := (x.c + granted) % CURSORS;
+    avail := avail - granted;
   else
     old := x.p;
-    if available(x) + n <= DEPTH then
+    if avail + n <= DEPTH then
       granted := n;
       x.p := (x.p + n) % CURSORS;
+      avail := avail + n;
     else
       granted := 0;
     end;
@@ -219,7 +219,9 @@ begin
 end;
 
 -- B2: take the cursor register in B4 or B5 over the SRAM data, which raced their
--- writes, and flag a match with B3 for the bypass in B3
+-- writes, and flag a match with B3 for the bypass in B3. Behind an update of its
+-- own queue, the group takes the A that the group in B3 started from, which B3
+-- has just decided.
 procedure settle(var g: group_t);
 begin
   if b4.valid & b4.queue = g.queue then
@@ -231,22 +233,32 @@ begin
   end;
   undefine g.read;
   g.bypass := b3.valid & b3.queue = g.queue;
+  if g.bypass then
+    g.start := available(b3.before);
+  end;
 end;
 
--- B3: decide in age order on the B2 cursors, or grant a claim group whole on
--- the cursor register when it goes straight on behind its own queue
+-- B3: decide in age order, on the B2 cursors, or behind an update of its own
+-- queue on the cursor register with the A of B2 and the change of the update
+-- ahead
 procedure update(var g: group_t);
 var
   x: cursors_t;
+  avail: change_t;
   index: cursor_t;
 begin
   if g.bypass then
     assert g.op != CURSOR_WRITE "a cursor write right behind its own queue";
-    assert g.op != PUBLISH "a publish decides on stale cursors";
     assert b4.valid & b4.queue = g.queue "B3 bypass without an update ahead";
+    assert b4.op != CURSOR_WRITE "a group right behind a cursor write";
     x := b4.after;
+    avail := g.start;
+    if CHANGE_AHEAD then
+      avail := avail + b4.change;
+    end;
   else
     x := g.before;
+    avail := available(x);
   end;
   g.before := x;
   for i: position_t do
@@ -254,7 +266,7 @@ begin
       if g.op = CURSOR_WRITE then
         write_c(g.value, x, g.old[i], g.granted[i]);
       else
-        apply(g.op, g.count[i], g.bypass, x, g.old[i], g.granted[i]);
+        apply(g.op, g.count[i], avail, x, g.old[i], g.granted[i]);
       end;
       assert g.old[i] = g.expected_old[i] & g.granted[i] = g.expected_granted[i]
         "cursor update lost or taken twice";
@@ -273,30 +285,14 @@ begin
     end;
   end;
   g.after := x;
-  g.plenty := available(x) >= PLENTY;
+  g.change := available(x) - available(g.before);
 end;
 
--- A publish right behind an update of its own queue replays, and so does a
--- claim group unless that update left plenty available. A cursor write never
--- replays, because it never issues right behind another group. A claim group
--- flagged with no update ahead also replays, so that a flag that never clears
--- shows up as a second replay.
-function replay(): boolean;
-begin
-  if b3.valid & b3.bypass then
-    if b3.op = CLAIM then
-      return !b4.valid | !b4.plenty;
-    elsif b3.op = PUBLISH then
-      return true;
-    end;
-  end;
-  return false;
-end;
-
--- A cursor write issues only into an empty B2.
+-- A cursor write issues only into an empty B2, and nothing issues right behind
+-- it.
 function issuable(): boolean;
 begin
-  return entries > 0 & !replay() & !(window[0].op = CURSOR_WRITE & b2.valid);
+  return entries > 0 & !(b2.valid & (window[0].op = CURSOR_WRITE | b2.op = CURSOR_WRITE));
 end;
 
 -- A queue behaves the same when all its cursors move together, by whole lines
@@ -389,7 +385,6 @@ begin
   clear_group(b3);
   clear_group(b4);
   clear_group(b5);
-  held := 0;
   waited := 0;
   for q: queue_t do
     cursor_sram[q].p := 0;
@@ -440,8 +435,8 @@ ruleset input: input_t; issue: boolean; arrival: 0..2; busy: 0..3 do
   ==>
   var
     entry: entry_t;
+    avail: change_t;
     group: group_t;
-    replaying: boolean;
     read: array[sram_t] of boolean;
     clear_valid: array[slot_t] of boolean;
     set_valid: array[slot_t] of boolean;
@@ -454,7 +449,6 @@ ruleset input: input_t; issue: boolean; arrival: 0..2; busy: 0..3 do
     index: cursor_t;
     line: line_t;
   begin
-    replaying := replay();
     for i: slot_t do
       clear_valid[i] := false;
       set_valid[i] := false;
@@ -574,50 +568,31 @@ ruleset input: input_t; issue: boolean; arrival: 0..2; busy: 0..3 do
     else
       waited := 0;
     end;
-    if replaying then
-      if held < 2 then
-        held := held + 1;
-      end;
-    else
-      held := 0;
-    end;
 
     -- B1 to B4. The 1R1W cursor SRAM returns the word from before the write
     -- of this cycle, which comes from the cursor register in B4.
     clear_group(group);
-    if replaying then
-      b3.before := b4.after;
-      b3.bypass := false;
-      if REREAD & b2.valid then
-        b2.read := cursor_sram[b2.queue];
-      end;
-    else
-      if issue then
-        pick(group);
-        group.read := cursor_sram[group.queue];
-      end;
-      if b3.valid then
-        update(b3);
-      end;
-      if b2.valid then
-        settle(b2);
-      end;
+    if issue then
+      pick(group);
+      group.read := cursor_sram[group.queue];
+    end;
+    if b3.valid then
+      update(b3);
+    end;
+    if b2.valid then
+      settle(b2);
     end;
     if b4.valid then
       cursor_sram[b4.queue] := b4.after;
     end;
     b5 := b4;
-    if replaying then
-      clear_group(b4);
-    else
-      b4 := b3;
-      b3 := b2;
-      b2 := group;
-    end;
+    b4 := b3;
+    b3 := b2;
+    b2 := group;
 
     -- Keep only what the next cycle reads: B3 reads its own cursors, or the
-    -- register in B4 and its plenty flag, B2 reads B4 or B5, and the slot check
-    -- reads the decisions of a queue 0 claim group in B4.
+    -- register in B4 with its kind and change of A, B2 reads B4 or B5, and the
+    -- slot check reads the decisions of a queue 0 claim group in B4.
     if b3.valid then
       if b3.bypass then
         undefine b3.before;
@@ -629,10 +604,11 @@ ruleset input: input_t; issue: boolean; arrival: 0..2; busy: 0..3 do
       undefine b4.expected_old;
       undefine b4.expected_granted;
       undefine b4.bypass;
-      if !(b3.valid & b3.bypass & b3.op = CLAIM) then
-        undefine b4.plenty;
+      undefine b4.start;
+      if !(b3.valid & b3.bypass) then
+        undefine b4.change;
       end;
-      if !SLOTS | b4.queue = 1 then
+      if (!SLOTS | b4.queue = 1) & !(b3.valid & b3.bypass) then
         undefine b4.op;
       end;
       if isundefined(b4.op) | b4.op != CLAIM then
@@ -659,7 +635,8 @@ ruleset input: input_t; issue: boolean; arrival: 0..2; busy: 0..3 do
       if entry.op = CURSOR_WRITE then
         write_c(entry.value, reference[entry.queue], entry.expected_old, entry.expected_granted);
       else
-        apply(entry.op, entry.count, false, reference[entry.queue], entry.expected_old, entry.expected_granted);
+        avail := available(reference[entry.queue]);
+        apply(entry.op, entry.count, avail, reference[entry.queue], entry.expected_old, entry.expected_granted);
       end;
       window[entries] := entry;
       entries := entries + 1;
@@ -697,12 +674,10 @@ invariant "available entries stay within the depth"
 invariant "a line is pending exactly while it is requested"
   pending = requested;
 
--- Any stall that could repeat for ever breaks one of these bounds.
-invariant "a group replays at most once"
-  held <= 1;
-
-invariant "the window waits at most three cycles for the cursor loop"
-  waited <= 3;
+-- Any stall that could repeat for ever breaks this bound. The window waits only
+-- around a cursor write, and never for A.
+invariant "the window waits at most one cycle for the cursor loop"
+  waited <= 1;
 
 -- the group in B3 asks for more than its cursors leave, and they leave some
 function asks_past_p(): boolean;
@@ -749,20 +724,26 @@ cover "B2 takes the cursors from B4"
 cover "B2 takes the cursors from B5"
   b2.valid & b5.valid;
 
-cover "a claim group goes straight on behind its own queue"
-  PLENTY > DEPTH | b3.valid & b3.bypass & b3.op = CLAIM & !replay();
+cover "a claim group behind its own queue asks for more than A"
+  b3.valid & b3.bypass & asks_past_p();
 
-cover "a claim group replays"
-  PLENTY = 0 | b3.valid & b3.bypass & b3.op = CLAIM & replay();
+cover "a claim group behind its own queue follows a publish"
+  b3.valid & b3.bypass & b3.op = CLAIM & b4.op = PUBLISH;
 
-cover "a publish replays"
+cover "a publish behind its own queue"
   b3.valid & b3.bypass & b3.op = PUBLISH;
 
-cover "a replay holds a group of the same queue in B2"
-  replay() & b2.valid & b2.queue = b3.queue;
+cover "a publish behind its own queue does not fit"
+  b3.valid & b3.bypass & b3.op = PUBLISH & available(b4.after) + b3.count[0] > DEPTH;
+
+cover "three groups of one queue in a row"
+  b2.valid & b3.valid & b3.bypass & b2.queue = b3.queue;
 
 cover "a cursor write waits for B2 to empty"
   !has_kind(7) | entries > 0 & window[0].op = CURSOR_WRITE & b2.valid;
+
+cover "the window waits behind a cursor write"
+  !has_kind(7) | entries > 0 & b2.valid & b2.op = CURSOR_WRITE;
 
 cover "a claim in B4 finds its slot valid"
   !SLOTS | exists i: position_t do staging(i) end;
