@@ -6,16 +6,17 @@ the queue updated in the previous cycle must see the new cursors. So the bypass
 select, the grant decision and the 32-bit add of B3 have to close in one cycle
 of 1,111 ps at SS, back into the cursor register. The specification keeps at
 least 100 ps of setup slack on this loop at sign-off for the b0 change. This
-note describes how revision a0 closes the loop, as built in the RTL, with its
-slack by run, and the plan of the b0 change to it.
+note describes how the bank closes the loop, as built in the RTL, with its
+slack, and the b0 change to it.
 
-How a0 closes the loop
-----------------------
+How the loop closes
+-------------------
 
 The loop lives in ``wqu_bank_cursor`` (B2 and B3) and its grant lookup
 ``wqu_bank_grant``. We keep everything that does not depend on the previous
 cycle's update out of B3, and we keep the full adds out of the path that feeds
-back.
+back. Every group spends exactly one cycle in B3, whatever the cursors are, so
+no port's timing depends on A.
 
 **B2 registers its inputs.** The cursor SRAM word holds {A, C}, with P formed
 as C + A where a publish response or a cursor read needs it. B2 registers the
@@ -27,84 +28,91 @@ indices (``g2_bypass_q``).
 
 **B2 precomputes the grant.** B2 adds the counts of the group's claims in
 pairs and then forms all fifteen subset sums, one for each mask of the four
-claims (``sums[m]``, at most 252). It compares the low byte of A with each of
-them (``exceeds[m]``, the borrow of A[7:0] - sums[m]) and registers two flags,
-A of 256 or more and A of 1,024 or more. For a publish it registers D - n.
-B3's grant decision is then a lookup in registered compare results, with no
-add. It decides on min(A, 255), which is enough for four counts of at most 63.
+claims (``sums[m]``, at most 252). It subtracts each of them from A and
+registers the results (``g2_margin_q[m]``, nine bits). For a publish it
+registers the room D - A - n (``g2_space_q``). A claim mask fits when its
+margin is not negative, and a publish fits when its room is not negative, so
+B3 decides a group read in B2 from registered sign bits, with no add. The
+margins take A as min(A, 511) and are held at 255 from above, and the room is
+held between -256 and 255. Neither changes a decision, because four counts of
+at most 63 move A by at most 252 (see below).
+
+**A group behind its own queue adds the change ahead.** A group right behind
+an update of its own queue cannot take that update's A in B2, since B3 decides
+the update in the same cycle. B2 then forms the margins and the room against
+the A that the group in B3 starts from: its own B2 cursors, or the resolved
+register when it is itself behind its own queue. The change of A that the
+group ahead makes is held by the cursor register as its step (below), and B3
+adds it. A margin m fits when m + step + 1 >= 0, and the room fits when
+room - (step + 1) >= 0. These are ten-bit compares between two registers. For
+example, with C = 100 and P = 110, a claim of 4 is followed one cycle later by
+a group of claims of 5 and 2. B2 takes the margins against A = 10: 5 for the
+claim of 5, 8 for the claim of 2 and 3 for both. The first group is granted 4,
+so the step says -4, and B3 finds 5 - 4 = 1, 8 - 4 = 4 and 3 - 4 = -1. The
+claim of 5 is granted, and the claim of 2 is refused in revision a0, as if
+both had been decided one after another on A = 6.
 
 **The cursor register holds base plus step.** B3 does not add the granted
 total to C or subtract it from A. It stores C as a 32-bit base and an 8-bit
-step, and A as a 32-bit base, a 10-bit step and a borrow. A claim group with
-granted total T stores T as the step of C and ~T with a borrow of one as the
-step of A, so A - T needs no add in B3 either. The full 32-bit adds that
-resolve the register (``d1_c`` and ``d1_a``) run in the next cycle, ahead of
-the cursor SRAM write and of B2's bypass. The only add left in the loop is the
-one that resolves the register for a group right behind its own queue's
-update: B3 selects the resolved register in place of the B2 cursors.
+step, and A as a 32-bit base and a 10-bit step that is one less than the
+change of A. A claim group with granted total T stores T as the step of C and
+~T, which is -T - 1, as the step of A. A publish that fits stores n - 1, and
+every other group -1. So A - T needs no add in B3, and the add that resolves A
+always takes a carry in of one. The full 32-bit adds that resolve the register
+(``d1_c`` and ``d1_a``) run in the next cycle, ahead of the cursor SRAM write
+and of B2's bypass. The only add left in the loop is the one that resolves the
+register for a group right behind its own queue's update: B3 selects the
+resolved register in place of the B2 cursors.
 
-**Two flags go with the register.** ``d1_a_plenty_q`` is set when the update
-left A at 256 or more, and ``d1_published_q`` when the line of the new C is
-fully published (P - 4L at least 4). B3 forms both for every grant pattern from
-the low ten bits of A and a flag for 1,024 or more, taken from the register by
-an 11-bit add, and selects them by the grant. With T the step of the pattern,
-the compares are A >= 256 + T and A + ((C + T) mod 4) >= 4 + T on eleven bits,
-where nothing wraps, so both are false whenever T exceeds A.
+**A flag goes with the register.** ``d1_published_q`` is set when the line of
+the new C is fully published (P - 4L at least 4). B3 forms it for every grant
+pattern from the low ten bits of A and a flag for 1,024 or more, taken from the
+register by an 11-bit add, and selects it by the grant. With T the step of the
+pattern, the compare is A + ((C + T) mod 4) >= 4 + T on eleven bits, where
+nothing wraps, so it is false whenever T exceeds A.
 
-**A group behind its own queue replays unless A is plentiful.** When the
-update just ahead left A at 256 or more, every claim of the group fits, so the
-group goes straight on and the grant needs no compare. Otherwise the group
-waits one cycle in B3 while B2 compares again against the resolved register,
-and B1 holds its group and reads the SRAMs again. In that cycle B2 reloads all
-of its cursor registers from the resolved register, not only the compares:
-``g2_c_q`` takes ``d1_c``, ``g2_a_q`` takes ``d1_a``, the two flags of A are
-formed from it and ``g2_bypass_q`` is cleared. The replayed group then decides
-from B2's registers alone, like a group that never met the bypass. A publish
-in that position always replays, because its compare needs D. A hot queue
-with plenty available never replays.
-
-A group to a disabled queue (depth code 0) never replays. The step select
+A group to a disabled queue (depth code 0) takes no step. The step select
 takes its step only for a claim group of an enabled queue, so such a group
 writes the cursors back unchanged, and B4 answers each of its requests error
 from ``g3_code``.
 
-The worst path of the loop at sign-off starts at ``g2_bypass_q``, goes through
-its buffer tree (fanouts of 26, 20, 31 and 29) to the select of A's low bits,
-through the compare of A with 256 plus each step, and ends at
-``d1_a_plenty_q``. The flow measures the loop at the D pins of ``d1_c*`` and
-``d1_a*`` (``cursor_loop_pins`` in ``flow/wqu_bank/settings.tcl``).
+**A configuration access stands alone.** The window issues one only after a
+cycle with no issue, and issues nothing in the cycle after it. So a cursor
+write is never right behind or right ahead of a group in the loop, and it
+takes its operands from B2. B3 forms A after a write of C and A after a write
+of P side by side, and the written word selects one of them at the end.
 
-========================= ============ =========
-stage                     loop slack   run
-========================= ============ =========
-placement                 +198.4 ps    r02
-clock tree, repaired      +174.5 ps    r07
-global route              +139.2 ps    r07
-routed, extracted         +153.0 ps    r07
-routed, extracted         +160.4 ps    r09
-clock tree, repaired      +180.3 ps    r14
-global route              +138.2 ps    r14
-sign-off, SS, func        +170.4 ps    r14
-========================= ============ =========
+The worst path of the loop at placement starts at ``d1_a_step_q``, goes through
+the compare of the step with a margin, the grant chain and the buffer tree of
+the grant, and ends at ``d1_a_step_q``. The flow measures the loop at the D
+pins of ``d1_c*`` and ``d1_a*`` (``cursor_loop_pins`` in
+``flow/wqu_bank/settings.tcl``). Synthesis builds the ten-bit compares as
+ripple adders of MAJ cells (about 250 ps), and writing them as carry trees
+changed nothing, since ABC maps them back. The figures below are the flow's own
+reports at placement (SS, ideal clocks), for the loop without the replay and,
+on the same flow, for the one before it, which held a group one cycle in B3
+behind its own queue's update unless that update left A at 256 or more.
 
-The rows before sign-off are the flow's own reports. In runs r02 and r14 the
-worst loop path ends at ``d1_a_plenty_q``. In run r14's sign-off the
-other B3 and B2 registers of the loop keep at least this much at SS:
+=================================== ============ ============== ========= ==============================
+endpoint, placement                 with replay  without, a0    b0        a0 path from       
+=================================== ============ ============== ========= ==============================
+loop, ``d1_c*`` and ``d1_a*``       +198.4 ps    +155.4 ps      +151.4 ps ``d1_a_step_q``
+``d1_a_step_q``                     +217.4 ps    +155.4 ps      +169.7 ps ``d1_a_step_q``
+``d1_c_step_q``                     +208.9 ps    +185.0 ps      +190.7 ps ``d1_a_step_q``
+``d1_a_base_q``                     +293.4 ps    +178.8 ps      +151.4 ps ``u_cfg/wdata_q``
+``d1_c_base_q``                     +404.9 ps    +317.4 ps      +282.5 ps ``d1_c_step_q``
+``d1_published_q`` (read by B4)     +164.8 ps    +137.9 ps      +142.1 ps ``u_cfg/wdata_q``
+``g2_margin_q`` (B2)                \-           +119.1 ps      +75.3 ps  ``u_window/g1_queue``
+``g2_space_q`` (B2)                 \-           +141.3 ps      +86.3 ps  cursor SRAM read data
+=================================== ============ ============== ========= ==============================
 
-=============================================== ========== =================
-endpoint                                        slack      from
-=============================================== ========== =================
-``d1_a_plenty_q`` (worst of the loop)           +170.4 ps  ``g2_bypass_q``
-``d1_a_step_q``                                 +206.9 ps  ``g2_bypass_q``
-``d1_c_step_q``                                 +210.8 ps  ``g2_slots_q``
-``d1_a_base_q``                                 +277.9 ps  ``u_cfg/addr_q``
-``d1_c_base_q``                                 +393.4 ps  ``d1_c_step_q``
-``d1_published_q`` (B3, read only by B4)        +136.9 ps  ``g2_bypass_q``
-``g2_exceeds_q`` (B2's compare of a replay)     +128.3 ps  ``g2_kind_q``
-=============================================== ========== =================
-
-The bank signs off with +15.0 ps worst setup slack (run r14), on the clock
-gate enables of the slot state, outside the loop.
+In sign-off run r14 the loop with the replay kept +170.4 ps at SS, 28 ps less
+than at placement, and the b0 ECO of run r22 took a further 22.1 ps (below).
+Taken alike, the loop without the replay comes to about +127 ps in a0, with
+neither revision routed yet. The b0 column is a synthesis of the patched
+sources placed on the same flow, not the ECO (below). The worst loop path of
+b0 is the cursor write, whose logic b0 does not touch, and its claim paths
+keep more slack than a0's because the grant chain is gone.
 
 The b0 change
 -------------
@@ -115,27 +123,29 @@ claims behind it get nothing (Aracari-WQU interface, Claim). The requirements
 limit the change to about 150 gates and a few flops in the bank master, made
 by script on the routed database.
 
-A trimmed group always has A below its total, so below 256, and it never takes
-the bypass: a group right behind its own queue's update goes straight on only
-with A of 256 or more, and otherwise replays and then decides from B2's
-registers. So everything the trim needs comes from B2 registers (``g2_a_q``,
-``g2_sums_q`` and the compares), and none of it passes the bypass select or
-the add. For a replayed group ``g2_a_q`` is the A that the update ahead left,
-reloaded in the replay cycle. With C = 100 and P = 110, a claim of 4 and then
-a claim of 8 one cycle later give ok 4 at old C 100, then the second replays,
-reads A = 6 and is granted 6 at old C 104, partial, which leaves C = P = 110.
-The change has three parts.
+A trimmed group always has A below its total, so below 256, and the low byte
+of the A it starts from is exact. B3 already holds that A as ten bits for the
+published flag (``avail_low``): ``g2_a_q`` for a group read in B2, and the
+cursor register resolved by the 11-bit add for a group behind its own queue's
+update. The trim reads those bits and the B3 compares, so it needs no new add.
+With C = 100 and P = 110, a claim of 4 and then a claim of 8 one cycle later
+give ok 4 at old C 100. The second group's margin is 10 - 8 = 2 in B2, and B3
+finds 2 - 4 < 0, so it does not fit and is granted the 6 that are left, at old
+C 104, partial, which leaves C = P = 110. The change has three parts.
 
 * The grant lookup goes. Every claim of the group takes effect, so ``grant``
   becomes the group's slots (``g2_slots_q``), and the chain of four dependent
   lookups is replaced by ``fits[k]``, set when claims 0 to k fit together,
-  which reads the compares of the four prefix masks 1, 3, 7 and 15 only.
+  which reads the compares of the four prefix masks 1, 3, 7 and 15 only. A
+  group without claims fits whole (a new input ``claims`` of the grant), so
+  that its counts reach B4 uncut.
 * B3 cuts the prefix sums at A. Where claims 0 to k do not fit, the prefix sum
-  becomes A (``taken_sums``). The step of the cursor register takes the cut sum
-  of the whole group, min(total, A), through the existing step select. The
-  plenty and published flags keep comparing against the full sums: for a
-  trimmed group the full total exceeds A, so both come out false, which is what
-  a group that leaves A at 0 and C at P must give. For example, with C = 101
+  becomes A[7:0] (``taken_sums``). The step of the cursor register takes the
+  cut sum of the whole group, min(total, A), through the existing step select,
+  so the next group of the queue sees a change of -A and starts from 0. The
+  published flag keeps comparing against the full sums: for a trimmed group
+  the full total exceeds A, so it comes out false, which is what a group that
+  leaves A at 0 and C at P must give. For example, with C = 101
   and P = 103, merged claims of 1 and 8 leave C at 103, and the published
   compare reads 2 + 2 >= 4 + 9, which is false, so the bank asks for line 25
   only once a publish has passed index 103.
@@ -153,12 +163,12 @@ signal                  a0                             b0
 ``grant``               whole grants, by a chain of    ``g2_slots_q``
                         four lookups
 ``fits`` (new)          \-                             claims 0 to k fit, from four compares
-``avail_big``           bypass or A of 256 or more     also set for a group without claims
-``taken_sums`` (new)    \-                             sums 1, 3, 7, 15 cut at A
+``claims`` (new)        \-                             all four fits set without claims
+``taken_sums`` (new)    \-                             sums 1, 3, 7, 15 cut at ``avail_low``
 ``d1_c_step_q`` D,      step of the full sums          step of the cut sums, select
 ``d1_a_step_q`` D       by the grant                   ``g2_slots_q``
-``d1_a_plenty_q`` D,    full sums, selected by the     unchanged logic, select
-``d1_published`` D      grant                          ``g2_slots_q``
+``d1_published`` D      full sums, selected by the     unchanged logic, select
+                        grant                          ``g2_slots_q``
 ``g3_count`` D          ``g2_count_q``                 differences of the cut sums
 ``g3_sums`` D           ``g2_sums_q``                  cut sums
 ``g3_grant`` D          grant                          ``g2_slots_q``
@@ -167,8 +177,8 @@ B4 status, refusals     refused when not granted       partial when ``g3_partial
 ======================= ============================== =====================================
 
 B2, the bypass select, the 32-bit adds, the cursor register's format, the
-replay rule, the descriptor slots and the counters are unchanged. The eleven
-compares of B2 for masks that are not prefixes are no longer read, and
+descriptor slots and the counters are unchanged. The margins of the eleven
+masks that are not prefixes and their B3 compares are no longer read, and
 ``g3_grant`` and ``g3_slots`` now hold the same value. A claim group to a
 disabled queue needs no new term. Its grant is ``g2_slots_q`` and its cut
 counts reach ``g3_count``, but the step select still holds its step at 0 and
@@ -178,6 +188,9 @@ count, so a claim granted 0 counts in neither, with or without ``g3_grant``.
 
 Gates and flops
 ~~~~~~~~~~~~~~~
+
+The counts below are those of run r22, made on the bank with the replay. The
+cones of the loop without it are listed at the end of this note.
 
 We counted the new logic as the ECO adds it to the a0 netlist: each cone takes
 a0's nets as inputs and drives the D pins named above. We mapped the cones by
@@ -239,42 +252,36 @@ longer read, and the inverters and hold buffers that took ``g2_count_q`` to
 Loop timing of b0
 ~~~~~~~~~~~~~~~~~
 
-Taken against run r14's sign-off paths at SS, the change lengthens no path into
-the loop registers. The worst path, ``g2_bypass_q`` to ``d1_a_plenty_q``, keeps
-its logic: only its last select moves from the grant chain to the
-``g2_slots_q`` flop, which arrives earlier (in a0 the path from ``g2_slots_q``
-through the chain to ``d1_a_plenty_q`` already had +256.4 ps). The steps gain one AO22 on the sums inputs of their
-select, whose paths had +682.2 ps in a0, and lose the chain on the select
-side. The new cut takes ``g2_bypass_q`` through the ``avail_big`` gate, one
-NAND2, one inverter and the AO22, which is no deeper than the chain of a0
-that it replaces on that path. A synthesis of both revisions with ideal clocks
-gives the same order: the claim paths of the loop from ``g2_bypass_q`` have
-+337.9 ps in a0 and +479.6 ps in b0.
+On the loop with the replay, the ECO of run r22 kept +148.3 ps on the loop at
+SS after routing, 22.1 ps below run r14's a0. Its fit gate read the QN net of
+``g2_bypass_q`` ahead of the buffer tree and its cuts read the QN nets of
+``g2_a_q`` with no buffer, and about 19 ps of the loss lay on the QN net of
+``g2_bypass_q``, which went from 1.9 to 4.2 fF.
 
-============================================ ============ ================= ========
-endpoint, SS                                 a0, run r14  b0, estimated     limit
-============================================ ============ ================= ========
-loop, ``d1_c*`` and ``d1_a*`` (worst)        +170.4 ps    +170.4 ps         100 ps
-``d1_a_step_q``, ``d1_c_step_q``             +206.9 ps    +206.9 ps or more 100 ps
-``d1_published_q``                           +136.9 ps    +136.9 ps         0 ps
-loop after the ECO, run r19                  \-           +161.1 ps         100 ps
-loop after the ECO, run r22                  \-           +148.3 ps         100 ps
-steps after the ECO, run r22                 \-           +456.8 ps         100 ps
-``d1_published_q`` after the ECO, run r22    \-           +117.3 ps         0 ps
-============================================ ============ ================= ========
+On the loop without the replay, the trim sits on the loop. The cut reads
+``avail_low[7:0]``, which B3 forms from the cursor register through the
+11-bit add and the bypass select, and the prefix fits come from the B3
+compares of the margins with the step. The placed synthesis of the patched
+sources (table above) keeps +151.4 ps on the loop and +169.7 ps on the steps,
+against +155.4 ps and +155.4 ps in a0. The ECO adds its cones to the routed a0
+netlist instead, so its figure will differ. The same rules hold for it: the
+cut's new loads on ``avail_low`` go behind a buffer, the kind term reads
+``g2_kind_q`` and nothing on the bypass tree, and the B3 region keeps its
+lower placement density (Aracari-WQU design plan, Floorplan).
 
-The estimates leave out the wires and the placement of the new cells. The new
-loads on the loop's own nets are to be kept off them: the cut reads
-``g2_a_q[7:0]``, which is an input of the select of A on the worst path, so
-its new loads go behind a buffer, and the kind term joins the existing
-``avail_big`` gate rather than loading ``g2_bypass_q`` again. The B3 region is
-kept at a lower placement density for this change (Aracari-WQU design plan,
-Floorplan).
+The cones and the ECO scripts are regenerated from the routed bank of the loop
+without the replay. Against run r22 they change as follows.
 
-Run r22 followed neither of those two rules. Its fit gate reads the QN net of
-``g2_bypass_q`` ahead of the buffer tree, and its cuts read the QN nets of
-``g2_a_q`` with no buffer. The worst path kept its cells and its clocks, yet
-lost 22.1 ps against run r14, and ``d1_published_q`` on the same tree lost
-19.6 ps. About 19 ps of it lies on the QN net of ``g2_bypass_q``, which went
-from 1.9 to 4.2 fF. The steps, with ``g2_slots_q`` as their select, gained
-250 ps.
+* The cut's operand is ``avail_low[7:0]``, a B3 net behind the bypass select,
+  not the QN nets of ``g2_a_q[7:0]``.
+* The fits read the signs of the B3 compares of the prefix margins, and
+  ``g2_exceeds_q`` is gone. There is no ``avail_big`` gate in a0 any more, so
+  the kind term is a new gate on each prefix fit (an OR2 or NAND2 with the
+  decoded kind) rather than an input of an existing one.
+* The grant chain that the ECO removes now reads those compares, and the step
+  select and ``d1_a_step_q`` keep their places, with ``~T`` as the step of A.
+  ``d1_a_borrow_q`` and ``d1_a_plenty_q`` are gone, and so are their nets in
+  the dumps and patch scripts.
+* The eleven non-prefix margins (99 flops of ``g2_margin_q``) and their
+  compares are dead in b0. The ECO can leave them in place, since every cell
+  it removes counts against the 2% limit.

@@ -149,11 +149,10 @@ on the cursors follows from the b0 grant: the answers of later claims and
 publishes, their old cursors, the PRODUCER and CONSUMER registers, the
 counters, the staged bits and descriptors, and which lines the block reads
 over AXI. A publish is decided against the A that the trimmed claim left.
-Whether a request right behind an update of its own queue waits one cycle in
-the bank also depends on A, so a later response can be presented one cycle
-earlier or later than in revision a0, still within the latency given under
-Order. For example, with D = 8, C = 100 and P = 105, a claim of 8 followed by
-a publish of 4 gives the following answers.
+The timing of the block does not depend on the cursors, so every response is
+presented in the same cycle in both revisions. For example, with D = 8,
+C = 100 and P = 105, a claim of 8 followed by a publish of 4 gives the
+following answers.
 
 =========== ============================== ==============================
 request     revision a0                    revision b0

@@ -156,7 +156,8 @@ The window holds ``WINDOW`` entries (a parameter of ``wqu_bank``, 4 to 12,
 default 8). Configuration accesses from ``cfg_req_`` enter the window as entries
 of their own, so they are ordered with the requests to their queue. The window
 issues at most one group per cycle. It stops issuing only when the response
-buffer could not take a full group.
+buffer could not take a full group, and for one cycle on each side of a
+configuration access.
 
 The B3 loop is the known risk. The cursor SRAM data is registered in B2, so the
 loop starts at a flop. The match of B2's queue against the queues in B3 and B4
@@ -165,29 +166,35 @@ mux, the grant decision over up to four claims in age order, and the 32-bit
 add. Every cursor write still in flight between a B1 read and its B3 update is
 bypassed, because the 1R1W SRAM returns old data for a read that races a write.
 A merged group gives exactly the result of its claims decided one after another.
+Every group spends exactly one cycle in B3 whatever the cursors are, so the
+timing of every port is independent of A.
 
 Cursor loop as built
 ~~~~~~~~~~~~~~~~~~~~
 
 The cursor SRAM word holds {A, C}, and P is formed as C + A where a publish
-response or a cursor read needs it. In B2 the bank compares the low byte of A
-with all fifteen subset sums of the group's counts, so the B3 grant decision is
-a small table lookup. The B3 register holds C and A as a base plus a small step,
-and full 32-bit adds resolve them outside the loop, one cycle before the cursor
-SRAM write.
+response or a cursor read needs it. In B2 the bank subtracts each of the
+fifteen subset sums of the group's counts from A (the margins), and for a
+publish it forms the room D - A - n. B3 then decides the grant from the signs
+of registered values. The B3 register holds C and A as a base plus a small
+step, and full 32-bit adds resolve them outside the loop, one cycle before the
+cursor SRAM write.
 
-One case does not fit that loop. When a group follows an update of the same
-queue that left fewer than 256 entries available, the subset sums were taken
-against a stale A. The group then waits one cycle in B3 while B1 holds and
-re-reads the SRAMs (a replay). Publishes in that position always replay. A hot
-queue with plenty available never replays, and one with A = 200 still gives
-about 1.9 claims per cycle. This replay is the one stall of the bank pipeline
-that the first plan did not have.
+A group that follows an update of its own queue cannot see that update's A in
+B2, because the update is decided in the same cycle. B2 then takes the margins
+and the room against the A that the group in B3 starts from, and B3 adds the
+change of A that the group ahead made, which the cursor register holds as its
+step: -T after claims granted T, +n after a publish that fit, and 0 otherwise.
+B3 needs only the sign of each sum, which is a nine-bit carry. So the group is
+decided in its one cycle in B3 with the exact result, for any A. Because A
+moves by at most 252 in one group, the margins are held at 255 and the room
+between -256 and 255 without changing any decision.
 
 A configuration access enters the window as lane 0 after the pair ready drops
-for one cycle, and issues only after a cycle with no issue, so a cursor write
-never needs the bypass. A queue configuration write holds B1 for one cycle for
-its read-modify-write.
+for one cycle, and issues only after a cycle with no issue. The window also
+issues nothing in the cycle after it, so a cursor write is never right behind
+or right ahead of a group in the loop. A queue configuration write holds B1
+for one cycle for its read-modify-write.
 
 Descriptor slots
 ~~~~~~~~~~~~~~~~
@@ -670,21 +677,15 @@ no way forward.
 The pipeline model follows the cursor loop as built. The cursor SRAM is written
 from the cursor register one cycle after B3, so B2 takes the cursors from the
 register in B4 or B5 when its queue matches, and B3 takes them from the register
-in B4 when the group just ahead was of its own queue. In that position a publish
-always replays, and a claim group replays unless the update ahead left at least
-PLENTY entries (256 in the bank). A replay keeps the group in B3 for one more
-cycle, where it takes the resolved cursor register. B2 holds its group and reads
-the cursor SRAM for it again, and the window issues nothing. A cursor write of C
-issues only into an empty B2, so it never needs the B3 bypass. The bank grants a
-group that goes straight on in full without a compare, which is safe because
-four claims of at most 63 never exceed 256. Depth 4 never leaves 256 entries, so
-the runs scale PLENTY down, but never below the largest group total of their
-request kinds.
+in B4 when the group just ahead was of its own queue. In that position B3
+decides on the A that B2 took from the group then in B3, plus the change of A
+that this group made, as the bank does. A cursor write of C issues only into an
+empty B2, and nothing issues in the cycle after it, so it never meets the B3
+bypass.
 
-Stalls are bounded by invariants rather than left to reachability: a group
-replays at most once, and the window waits at most three cycles for the cursor
-loop. Three is a cursor write at the head that waits through a replay, then for
-the held group to leave B2, then for that group's own replay. A stall that could
+Stalls are bounded by an invariant rather than left to reachability: the window
+waits at most one cycle for the cursor loop, which is a cursor write at the head
+waiting for B2 to empty, or the cycle after a cursor write. A stall that could
 repeat for ever under some input therefore fails the run.
 
 ================ ============================================================= ========= ======= ========= =======
@@ -693,19 +694,18 @@ run              settings                                                      a
 messages-refill  one queue, cursors wrap at 32, refill, a restart and a reset    356,414    13 s   356,414    13 s
 messages-order   one queue, wrap at 16, response order path, no refill            97,788     3 s    97,788     4 s
 messages-queues  two queues, wrap at 16, refill, no restarts                   1,702,150   114 s 1,702,150   124 s
-pipeline-slots   window 3, groups of 3, queue 0 only, slots, PLENTY 256        3,090,264   182 s 2,677,211   164 s
-pipeline-plenty  window 3, groups of 2, queue 0 only, slots, PLENTY 4          2,168,966   124 s 1,899,677   119 s
-pipeline-cursors window 4, groups of 4, two queues, no slots, PLENTY 4         2,821,862    92 s   not run
-pipeline-bypass  window 3, groups of 3, two queues and cursor writes, PLENTY 3 1,372,068    44 s   not run
+pipeline-slots   window 3, groups of 3, queue 0 only, slots                    1,030,518    82 s   927,682    74 s
+pipeline-pairs   window 3, groups of 2, queue 0 only, slots                      973,080    77 s   884,865    69 s
+pipeline-cursors window 4, groups of 4, two queues, no slots                   1,614,868    62 s   not run
+pipeline-bypass  window 3, groups of 3, two queues and cursor writes             745,430    27 s   not run
 ================ ============================================================= ========= ======= ========= =======
 
-States and times are from run r18, wall clock with three threads
-(``make model MODEL_THREADS=3``), and all twelve runs take about 20 minutes.
-Each b0 run repeats its a0 run with ``REVISION_B0`` set, so that a claim is
-granted min(n, A). The message model keeps no granted count, so both rules
-reach the same states there. In pipeline-slots every group behind its own queue
-replays, as in the bank at depth 4. pipeline-plenty lets claim groups go
-straight on, so that claims of one queue reach B4 back to back. The two-queue
+States and times are wall clock with three threads (``make model
+MODEL_THREADS=3``), those of the message runs from run r18, and all twelve runs
+take about 12 minutes. Each b0 run repeats its a0 run with ``REVISION_B0`` set,
+so that a claim is granted min(n, A). The message model keeps no granted count,
+so both rules reach the same states there. pipeline-pairs repeats
+pipeline-slots with groups of two. The two-queue
 runs use claims of one entry, for which revisions a0 and b0 grant alike, so
 they have no b0 run. pipeline-cursors leaves out cursor writes, because with
 them it grows to 6.2 million states and about five and a half minutes at four
@@ -721,16 +721,14 @@ valid. Responses for one port must not overtake through the top's lane buffers,
 which the lane buffer entries' ordering handles (Response path). Each
 counterexample is kept as a directed case in tests/cases (model_*.txt).
 
-With the replay added, the pipeline model found nothing, and all four pipeline
-runs pass. Six changes to the model show that its checks reach the new paths,
-and each of them fails pipeline-bypass within eleven cycles. Without the second
-SRAM read for the held group, a claim behind the replay misses the publish of
-its queue three groups ahead (a publish to queue 0, two claims to queue 1, then
-a claim to queue 0). B3 also decides a claim unlike the reference when PLENTY is
-below the largest group total, when claim groups never replay, or without the
-bypass from B5. A replay that leaves the bypass flag set replays again, and a
-cursor write allowed to issue behind a group reaches B3 right behind its own
-queue.
+On the cursor loop as built, the pipeline model found nothing, and all four
+pipeline runs pass. Three changes to the model show that its checks reach the
+new paths, and each of them fails pipeline-bypass within seven cycles. Without
+the change of A that B3 adds behind an update of its own queue, or without the
+bypass from B5, B3 decides a request unlike the reference. A group allowed to
+issue right behind a cursor write reaches B3 right behind it. Taking the A of
+B2 from the group's own B2 cursors in place of those the group in B3 started
+from changes nothing, because the two are the same cursors.
 
 The pipeline model leaves out the window's two lanes and the B0 pair's part in
 the pick, and ports, so it merges claims that the bank keeps apart for a port's
