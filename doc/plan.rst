@@ -54,13 +54,13 @@ port                  dir   bits   meaning
 ``req1_valid``        in    1      lane 1 request (only with ``req0_valid``)
 ``req1_ready``        out   1      lane pair ready
 ``req1_data``         in    35     as lane 0
-``rsp0_valid``        out   1      response lane 0
+``rsp0_valid``        out   1      response lane 0 (valid and data hold until ready)
 ``rsp0_ready``        in    1      the top's lane buffer has room
 ``rsp0_data``         out   115    [111:0] response as at the GPC port, [114:112] port number
-``rsp1_valid``        out   1      response lane 1
+``rsp1_valid``        out   1      response lane 1 (as lane 0)
 ``rsp1_ready``        in    1      as lane 0
 ``rsp1_data``         out   115    as lane 0
-``fill_req_valid``    out   1      line request
+``fill_req_valid``    out   1      line request (valid and data hold until ready)
 ``fill_req_ready``    in    1      the top's pipeline has room
 ``fill_req_data``     out   81     [6:0] local queue, [36:7] line number, [79:37] byte address [47:5],
                                    [80] restart (Descriptor slots)
@@ -253,7 +253,8 @@ hold bit and a restart bit.
 * The hold bit clears when a claim moves C into another line, so after a failed
   read the bank asks again only for a new line.
 * A cursor write through the ring clears the valid bits, sets every consumed
-  bit and clears the hold bit.
+  bit and clears the hold bit. It counts as an update of the queue and may ask
+  for the line that holds C.
 * A cursor or queue configuration write sets the restart bit. The queue's next
   line request carries it (``fill_req_data`` [80]) and clears it. A cursor
   write that asks for a line itself sends the bit with that request.
@@ -276,8 +277,8 @@ restart bit, so it is read again rather than dropped.
 Each descriptor SRAM takes one access per cycle. B4 reads come first. A line
 completion waits in a two-entry fill buffer and is written in cycles that B4
 leaves free, two words into each SRAM. Every completion, a line or not, takes a fill buffer entry, and each entry
-freed returns a credit on ``fill_wr_credit``, and the refill engine sends a bank a completion only while
-it holds a credit for it, so no line is ever lost.
+freed returns a credit on ``fill_wr_credit``. The refill engine starts with two credits for each bank
+and sends a bank a completion only while it holds a credit for it, so no line is ever lost.
 
 Response buffer
 ~~~~~~~~~~~~~~~

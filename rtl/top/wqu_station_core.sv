@@ -24,7 +24,7 @@ module wqu_station_core (
   input  logic [31:0] cfg_rsp_rdata [5]
 );
 
-  // Revision b0 reads 0xB0 here.
+  // The top is frozen at a0, so both revisions read 0xA0
   localparam logic [7:0]  REVISION = 8'hA0;
   localparam logic [31:0] IDENTITY = {24'h575100, REVISION};
 
