@@ -294,6 +294,10 @@ they got 1.5.
 
 The response buffer holds twelve responses. Twelve is the least that sustains
 two responses a cycle when a full group of four must fit behind eight in flight.
+A group issues only while its own responses fit, so a smaller group may leave
+fewer than four places. The buffer then runs ahead of the eight in flight, and a
+publish that issues alone on a hot queue no longer costs the lanes an answer
+(1,933 answers per 1,000 cycles before, 2,000 after).
 
 Refill engine
 -------------

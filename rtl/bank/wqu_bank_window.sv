@@ -356,7 +356,10 @@ module wqu_bank_window #(
   end
 
   // Response buffer places, counting the group issued last cycle one cycle late
-  assign credit = reserved_q + 5'(issued_q) <= 5'(RSP_DEPTH - 4);
+  // The group's own size is checked, not a full group of four. Keeping four places
+  // for every group holds the buffer to the eight responses in flight, so a publish
+  // that issues alone leaves the lanes an answer short.
+  assign credit = reserved_q + 5'(issued_q) + 5'd1 + 5'(merged) <= 5'(RSP_DEPTH);
   assign responses = issue && head_kind != CONFIG ? 3'd1 + 3'(merged) : 3'd0;
 
   always_ff @(posedge clk) begin
