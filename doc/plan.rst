@@ -140,19 +140,15 @@ bit, and one error bit that stands for a nonzero reserved field or opcode 2
 or 3, because all of these answer error alike. The head is rebuilt in the
 request format, so the bank decodes it as before.
 
-With every port claiming one entry a cycle from queues drawn at random from all
-512, the banks grant about 4,020 claims per 1,000 cycles (3,968 to 4,065 over
-sixteen seeds, two of them under 3,980). Four full-width entries gave about
-3,970 and the earlier in-order two-entry queue about 3,790. What is left is
-lost in cycles where a bank has run dry. Per bank and 4,000 cycles there are
-about 88 such cycles: in 14 no port holds a request for the bank, in 19 a head
-waits for the lane arbiter, and in 55 the next pair is in the lane registers on
-its way to B0. In 60 of the 88 a request for that bank is held at the input of
-a full port. The response side never stops an issue. Seven entries would clear
-every seed (3,990 to 4,067) but cost 41 more flops a port than six, which takes
-the top past the 7,200 flops of its twelve core scan chains. A deeper window
-does not help. At 12 the dry cycles fall from about 126 to 110 a bank, but the
-merged claims fall from about 100 to 86, and the rate stays where it was at 8.
+Six entries are what uniform traffic needs. With every port claiming one entry
+a cycle from queues drawn at random from all 512, the banks grant 4,026 claims
+per 1,000 cycles in the bench's workload run (run r25). Over sixteen seeds the
+rate reads 3,974 to 4,056 (mean 4,017), one seed under the goal of 3,980. The
+cycles still lost are those in which a bank has run dry while the request it
+needs waits at the input of a full port, which only more entries cure. Seven
+entries would take the top past the 7,200 flops of its twelve core scan
+chains. A window of 12 measured no better than 8: a bank runs dry less often,
+but fewer claims merge.
 
 For each bank a lane pair grants up to two port heads per cycle, by round robin
 over the eight ports, lane 0 first. A port gets at most one grant per bank per
@@ -285,20 +281,19 @@ Response buffer
 
 B5 keeps the responses of each group in grant order and moves them into the two
 output lane registers in that order. A response never goes to one lane while the
-other lane's register keeps a response for the same port (its ready is low).
-The two registers therefore never hold one port at once. A response that leaves the other
-register in the same cycle does not block, since it reaches its lane buffer a
-cycle ahead and the lane buffer entries keep each port's order (Response path).
-Three ports on one hot queue need this to get 2 claims a cycle. With the stricter
-rule, each port's response sat beside its previous one every other cycle, and
-they got 1.5.
+other lane's register keeps a response for the same port (its ready is low),
+so the two registers never hold one port at once. A response that leaves the
+other register in the same cycle does not block, since it reaches its lane
+buffer a cycle ahead and the lane buffer entries keep each port's order
+(Response path). Three ports on one hot queue need this to get 2 claims a
+cycle, because the round robin places each port's response beside its previous
+one every other cycle.
 
 The response buffer holds twelve responses. Twelve is the least that sustains
 two responses a cycle when a full group of four must fit behind eight in flight.
 A group issues only while its own responses fit, so a smaller group may leave
 fewer than four places. The buffer then runs ahead of the eight in flight, and a
-publish that issues alone on a hot queue no longer costs the lanes an answer
-(1,933 answers per 1,000 cycles before, 2,000 after).
+publish that issues alone on a hot queue does not cost the lanes an answer.
 
 Refill engine
 -------------
@@ -507,12 +502,11 @@ level          cells   flops area (um2)    outline (um)      utilization at star
 The whole block is about 155,000 cells (4 x 31,766 + 7,971 + 27,451), 38% over
 the planned 113,000. ``WINDOW`` can't close that gap: the window is about 2,600
 cells of a bank, and a window of 4 would save about 1,300 cells a bank, or 5,000
-in all. With four-entry request pools (Request path), a window of 4 still
-gives 4,390 claims per 1,000 cycles on the bench's 32 queues, but about 3,840
-with claims spread over all 512 queues, against about 3,970 at 8 and a goal
-of 3,980. The hot queue keeps 2,000 at either depth. So ``WINDOW`` stays at
-8, and the planned size is corrected to about 155,000 cells. Nothing was
-padded or cut.
+in all. On the requirements' workloads a window of 4 gives 3,883 claims per
+1,000 cycles over all 512 queues and 1,871 answers on a hot queue fed by a
+producer, against 4,026 and 2,000 at 8 and goals of 3,980 and 1,990 (run
+r25). So ``WINDOW`` stays at 8, and the planned size is corrected to about
+155,000 cells. Nothing was padded or cut.
 
 The outlines are set for about 52% at the start. The clock tree, hold
 buffers and repair then add cells, mostly hold buffers on the scan chains, so
