@@ -72,6 +72,24 @@ proc read_flow_sdc {{mode flow}} {
   }
 }
 
+# Setup repair. A level with cursor_loop_pins and loop_margin (ps) repairs the
+# paths into the loop's registers to that slack, because the design plan keeps
+# 100 ps on the loop at sign-off and repair_timing stops at the setup margin.
+# The bound is a max delay for the repair alone, lifted again after it.
+proc repair_setup {args} {
+  global cursor_loop_pins loop_margin
+  set bounded [expr {[info exists cursor_loop_pins] && [info exists loop_margin]}]
+  if {$bounded} {
+    set period [get_property [get_clocks clk] period]
+    set_max_delay [expr {$period - $loop_margin}] -to [get_pins $cursor_loop_pins]
+  }
+  set failed [catch {repair_timing -setup {*}$args} message options]
+  if {$bounded} {
+    unset_path_exceptions -setup -to [get_pins $cursor_loop_pins]
+  }
+  return -options $options $message
+}
+
 # waived: names that may stay unconstrained, each with its reason in the
 # level's settings
 proc check_constraints {{waived {}}} {

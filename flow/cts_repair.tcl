@@ -28,13 +28,13 @@ if {[info exists clock_leaf_reach]} {
 
 set_max_fanout 32 [current_design]
 repair_design
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_passes 100
+repair_setup -setup_margin $setup_margin -repair_tns 100 -max_passes 100
 repair_hold -hold_margin $hold_margin -max_buffer_percent 40
 legalize_outside_repair_blockages
 check_placement -verbose
 
 estimate_parasitics -placement
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_passes 30
+repair_setup -setup_margin $setup_margin -repair_tns 100 -max_passes 30
 repair_hold -hold_margin $hold_margin -max_buffer_percent 40
 legalize_outside_repair_blockages
 check_placement -verbose

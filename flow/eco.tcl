@@ -259,7 +259,7 @@ if {$routed_design_eco && !$routed_timing_eco} {
 }
 if {$routed_timing_eco} {
   repair_design -slew_margin 10 -cap_margin 10
-  repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_passes 100
+  repair_setup -setup_margin $setup_margin -repair_tns 100 -max_passes 100
   repair_hold -hold_margin $hold_margin -max_buffer_percent 10
   report_worst_slack -max -digits 1
   report_worst_slack -min -digits 1

@@ -357,7 +357,7 @@ estimate_parasitics -placement
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_passes 100
+repair_setup -setup_margin $setup_margin -repair_tns 100 -max_passes 100
 # Hold: repair_timing -hold stops at its first buffer when the loads behind
 # a driver are all held (RSZ-3009), and sign-off then missed hold by 1.1 ps
 # at FF on d1_a_step_q[0] (run r19). Each endpoint under the hold margin

@@ -89,7 +89,7 @@ for {set round 1} {$round <= $design_rounds} {incr round} {
 }
 
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_passes 50
+repair_setup -setup_margin $setup_margin -repair_tns 100 -max_passes 50
 repair_hold -hold_margin $hold_margin -max_buffer_percent 40
 # A level with global_route_design_after_hold repairs the hold buffers' slew
 # and load, and then hold once more.

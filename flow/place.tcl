@@ -102,7 +102,7 @@ if {[info exists channel_repeaters]} {
 # The SDC sets no fanout limit; this one gives scan_en and rst_n buffer trees.
 set_max_fanout 32 [current_design]
 repair_design
-repair_timing -setup -repair_tns 100 -max_passes 200
+repair_setup -repair_tns 100 -max_passes 200
 
 if {[llength $sparse_cells]} {
   set_placement_padding -instances [get_cells $sparse_cells] -left $sparse_padding -right $sparse_padding
@@ -112,7 +112,7 @@ optimize_mirroring
 
 # Legalization moves cells: one more repair pass on what it disturbed
 estimate_parasitics -placement
-repair_timing -setup -repair_tns 100 -max_passes 50
+repair_setup -repair_tns 100 -max_passes 50
 legalize_outside_repair_blockages
 check_placement -verbose
 global_connect

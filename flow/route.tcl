@@ -23,7 +23,7 @@ if {[info exists route_timing_topup] && $route_timing_topup} {
   report_worst_slack -max -digits 1
   report_worst_slack -min -digits 1
   set_max_fanout 32 [current_design]
-  repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_passes 50
+  repair_setup -setup_margin $setup_margin -repair_tns 100 -max_passes 50
   repair_hold -hold_margin $hold_margin -max_buffer_percent 40
   global_route -start_incremental
   legalize_outside_repair_blockages

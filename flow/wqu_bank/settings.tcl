@@ -33,6 +33,11 @@ set scan_skip {}
 set scan_not_last {}
 
 set cursor_loop_pins {u_cursor/d1_c*/D u_cursor/d1_a*/D}
+# Repair holds the loop to 150 ps: the design plan's 100 ps at sign-off, plus
+# about 28 ps lost from placement to sign-off (run r14) and 22 ps to the b0 ECO
+# (run r22). Left to the 10 ps setup margin, the loop kept 82 ps after the
+# clock tree (run r26), and seven buffers raised it to 140 ps.
+set loop_margin 150
 
 set unconstrained_waived {}
 
