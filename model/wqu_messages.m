@@ -27,6 +27,8 @@ const
   PENDING_CLEARS_ON_WRITE: true;
   LANE_HOLD_COVERS_TOP: true;
   EVERY_COMPLETION_RETURNS_CREDIT: true;
+  RESTART_RIDES_ON_REQUEST: true;
+  HOLD_NEEDS_UNCONSUMED: true;
 
 type
   queue_t: 0..QUEUES-1;
@@ -69,11 +71,16 @@ type
     pending: boolean;
     consumed: array[slot_t] of boolean;
     hold: boolean;
+    restart: boolean;
   end;
 
+  -- older is no part of the request. It marks a request made before the
+  -- latest cursor write of its queue.
   line_request_t: record
     queue: queue_t;
     line: line_t;
+    restart: boolean;
+    older: boolean;
   end;
 
   fill_t: record
@@ -89,9 +96,12 @@ type
     data: line_data_t;
   end;
 
+  -- older marks a fetch cursor set by a request from before the latest
+  -- cursor write of its queue
   fetch_t: record
     valid: boolean;
     line: line_t;
+    older: boolean;
   end;
 
 var
@@ -118,6 +128,7 @@ var
   ring_refill: boolean;
   ring_queue: queue_t;
   ring_cursor: cursor_t;
+  ring_producer: cursor_t;
 
   -- ports and software
   ports: array[port_t] of port_state_t;
@@ -224,6 +235,7 @@ begin
     end;
     if ring_bank & ring_queue = q then
       ring_cursor := (ring_cursor + CURSORS - shift) % CURSORS;
+      ring_producer := (ring_producer + CURSORS - shift) % CURSORS;
     end;
     shift_line(memory[q], shift);
     for i: cursor_t do
@@ -405,8 +417,11 @@ begin
       if line_requests < LINE_REQUESTS then
         line_request_queue[line_requests].queue := q;
         line_request_queue[line_requests].line := line_of(s.c);
+        line_request_queue[line_requests].restart := s.restart;
+        line_request_queue[line_requests].older := false;
         line_requests := line_requests + 1;
         s.pending := true;
+        s.restart := false;
         for k: slot_t do
           s.consumed[k] := k < s.c % 4;
         end;
@@ -428,8 +443,10 @@ begin
       queues[q].consumed[k] := false;
     end;
     queues[q].hold := false;
+    queues[q].restart := false;
     fetch[q].valid := false;
     undefine fetch[q].line;
+    fetch[q].older := false;
   end;
   line_requests := 0;
   undefine line_request_queue;
@@ -452,6 +469,7 @@ begin
   ring_refill := false;
   undefine ring_queue;
   undefine ring_cursor;
+  undefine ring_producer;
   for p: port_t do
     ports[p].outstanding := 0;
     undefine ports[p].issued;
@@ -548,7 +566,7 @@ begin
           s.valid[k] := true;
         end;
       end;
-    else
+    elsif !HOLD_NEEDS_UNCONSUMED | exists k: slot_t do !s.consumed[k] end then
       s.hold := true;
     end;
   end;
@@ -566,23 +584,44 @@ end;
 rule "ring cursor write reaches the bank"
   ring_bank
 ==>
+var
+  q: queue_t;
 begin
-  alias s: queues[ring_queue] do
-    s.p := ring_cursor;
+  q := ring_queue;
+  alias s: queues[q] do
+    s.p := ring_producer;
     s.c := ring_cursor;
-    clear_slots(ring_queue);
+    clear_slots(q);
     for k: slot_t do
       s.consumed[k] := true;
     end;
     s.hold := false;
+    if RESTART_RIDES_ON_REQUEST then
+      s.restart := true;
+    end;
   end;
-  forget_consumed(ring_queue);
-  normalize(ring_queue);
+
+  -- ghost marks for the order check
+  for i: 0..LINE_REQUESTS-1 do
+    if i < line_requests then
+      if line_request_queue[i].queue = q then
+        line_request_queue[i].older := true;
+      end;
+    end;
+  end;
+  if fetch[q].valid then
+    fetch[q].older := true;
+  end;
+
   ring_bank := false;
   undefine ring_cursor;
+  undefine ring_producer;
   if !ring_refill then
     undefine ring_queue;
   end;
+  ask_for_line(q);
+  forget_consumed(q);
+  normalize(q);
 end;
 
 -- bank: response buffer and the two output lanes
@@ -649,10 +688,15 @@ begin
   return fetch[r.queue].valid & (r.line + LINES - fetch[r.queue].line) % LINES >= LINES / 2;
 end;
 
+-- A request made after a cursor write must never be dropped by a fetch cursor
+-- that a request from before the write set, or the line of the written C stays
+-- unstaged until C leaves it.
 rule "refill drops a line request"
-  line_requests > 0 & !dropped & below_fetch(line_request_queue[0])
+  line_requests > 0 & !dropped & !line_request_queue[0].restart & below_fetch(line_request_queue[0])
 ==>
 begin
+  assert line_request_queue[0].older | !fetch[line_request_queue[0].queue].older
+    "a line request is dropped by a fetch cursor from before a cursor write";
   dropped := true;
   dropped_queue := line_request_queue[0].queue;
   line_requests := line_requests - 1;
@@ -660,7 +704,7 @@ begin
 end;
 
 rule "refill issues a read"
-  line_requests > 0 & !below_fetch(line_request_queue[0])
+  line_requests > 0 & (line_request_queue[0].restart | !below_fetch(line_request_queue[0]))
   & exists i: id_t do reads[i].state = FREE end
 ==>
 var
@@ -674,6 +718,7 @@ begin
   end;
   fetch[q].valid := true;
   fetch[q].line := (line_request_queue[0].line + 1) % LINES;
+  fetch[q].older := line_request_queue[0].older;
   -- The slave reads memory as the read is issued, the most adverse point,
   -- because a later read could only find newer descriptors.
   reads[e].state := READING;
@@ -739,30 +784,48 @@ begin
   undefine dropped_queue;
 end;
 
+-- the invalidation of the reading that failed, sent apart from the line requests
 rule "ring invalidation reaches the refill engine"
   ring_refill
 ==>
 begin
   fetch[ring_queue].valid := false;
   undefine fetch[ring_queue].line;
+  fetch[ring_queue].older := false;
   ring_refill := false;
   if !ring_bank then
     undefine ring_queue;
   end;
 end;
 
--- ring: software restarts a queue that has no request in flight
+-- ring: software restarts a queue that has no request in flight, with C at x
+-- and P either at x or DEPTH entries on. The entries in between are written
+-- and published first, so a write of the second kind asks for the line of x.
 
-ruleset q: queue_t; x: cursor_t do
+ruleset q: queue_t; x: cursor_t; full: boolean do
   rule "ring writes both cursors of a queue"
     q < RING_QUEUES & !ring_bank & !ring_refill & (!ORDER_PATH | !port_uses(q))
   ==>
+  var
+    index: cursor_t;
   begin
     restart_software(q);
+    for j: 0..DEPTH-1 do
+      if full then
+        index := (x + j) % CURSORS;
+        published[q][index] := true;
+        memory[q][index % 4] := index;
+        unread[q][index % 4] := true;
+      end;
+    end;
     ring_bank := true;
-    ring_refill := true;
+    ring_refill := !RESTART_RIDES_ON_REQUEST;
     ring_queue := q;
     ring_cursor := x;
+    ring_producer := x;
+    if full then
+      ring_producer := (x + DEPTH) % CURSORS;
+    end;
   end;
 end;
 
@@ -793,6 +856,12 @@ invariant "a valid slot holds its own index in the line of C"
           (k >= queues[q].c % 4 & queues[q].data[k] = 4 * line_of(queues[q].c) + k)
       end
   end;
+
+-- A failed read leaves C in its line exactly while the slot of C is
+-- unconsumed. A hold of any other line keeps the bank from asking for the line
+-- that C is in now.
+invariant "a hold stands only for the line of C"
+  forall q: queue_t do queues[q].hold -> !queues[q].consumed[queues[q].c % 4] end;
 
 ruleset q: queue_t do
   liveness "fill pending can always clear" !queues[q].pending;
@@ -826,11 +895,25 @@ cover "a line arrives with some slots consumed"
 cover "an AXI error completion"
   !REFILL | in_fill_buffer(AXI_ERROR);
 
+-- With the restart bit a request is dropped only when C has run half the
+-- cursor range past the fetch cursor while the request waited, so this is the
+-- wrap of the model's small cursors. It stays as a cover of the drop path.
 cover "a dropped completion"
   !REFILL | RING_QUEUES = 0 | in_fill_buffer(DROPPED);
 
-cover "a cursor write while a line is pending"
-  !REFILL | RING_QUEUES = 0 | (ring_bank & queues[ring_queue].pending);
+cover "a cursor write while the line request of its queue waits"
+  !REFILL | RING_QUEUES = 0
+  | ring_bank & exists i: 0..LINE_REQUESTS-1 do i < line_requests & line_request_queue[i].queue = ring_queue end;
+
+cover "a cursor write while a read of its queue is outstanding"
+  !REFILL | RING_QUEUES = 0
+  | ring_bank & exists e: id_t do reads[e].state != FREE & reads[e].queue = ring_queue end;
+
+cover "a restart request that the fetch cursor would drop"
+  !REFILL | RING_QUEUES = 0 | !RESTART_RIDES_ON_REQUEST
+  | exists i: 0..LINE_REQUESTS-1 do
+      i < line_requests & line_request_queue[i].restart & below_fetch(line_request_queue[i])
+    end;
 
 cover "every AXI ID in use"
   !REFILL | QUEUES < 2 | forall e: id_t do reads[e].state != FREE end;

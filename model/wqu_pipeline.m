@@ -496,7 +496,7 @@ ruleset input: input_t; issue: boolean; arrival: 0..2; busy: 0..3 do
     -- fill buffer: words go into the SRAMs that B4 leaves free
     if fill.valid then
       if fill.failed then
-        set_hold := true;
+        set_hold := exists i: slot_t do !consumed[i] end;
         finished := true;
       elsif forall i: slot_t do fill.done[i] end then
         for i: slot_t do
@@ -538,12 +538,8 @@ ruleset input: input_t; issue: boolean; arrival: 0..2; busy: 0..3 do
       end;
       consumed[i] := consumed[i] | set_consumed[i];
     end;
-    if clear_hold then
-      hold := false;
-    end;
-    if set_hold then
-      hold := true;
-    end;
+    -- a claim that moves C out of the line wins over a failed line in the same cycle
+    hold := !clear_hold & (hold | set_hold);
     if finished then
       pending := false;
       requested := false;
