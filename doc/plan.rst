@@ -721,11 +721,15 @@ pipeline at the smallest size where requests collide: depth 4, two ports, one or
 two queues, two AXI IDs, and cursors that wrap at 32, 16 or 8. The message model
 checks that every index is granted once, that a staged descriptor is the one
 published for its index, that one port's responses for one queue arrive in
-order, and that fill-pending can always clear. The pipeline model steps one bank
-from B1 to B5 cycle by cycle and compares every B3 decision with a reference
-that decides requests in window order. It checks the same ownership and data
-rules on its own decisions and slots. Both models also fail on a state that has
-no way forward.
+order, and that fill-pending can always clear. It also checks that no line
+request made after a cursor write is dropped by a fetch cursor that a request
+from before the write set, and that a hold stands only for the line of C. A
+cursor write sets the restart bit, as in the bank, and leaves P at C or one
+depth ahead of it, so that the write itself can ask for the line of C. The
+pipeline model steps one bank from B1 to B5 cycle by cycle and compares every B3
+decision with a reference that decides requests in window order. It checks the
+same ownership and data rules on its own decisions and slots. Both models also
+fail on a state that has no way forward.
 
 The pipeline model follows the cursor loop as built. The cursor SRAM is written
 from the cursor register one cycle after B3, so B2 takes the cursors from the
@@ -734,7 +738,8 @@ in B4 when the group just ahead was of its own queue. In that position B3
 decides on the A that B2 took from the group then in B3, plus the change of A
 that this group made, as the bank does. A cursor write of C issues only into an
 empty B2, and nothing issues in the cycle after it, so it never meets the B3
-bypass.
+bypass. A failed line sets the hold bit only while a slot is unconsumed, and a
+claim in B4 that moves C out of the line clears it in the same cycle.
 
 Stalls are bounded by an invariant rather than left to reachability: the window
 waits at most one cycle for the cursor loop, which is a cursor write at the head
@@ -744,25 +749,24 @@ repeat for ever under some input therefore fails the run.
 ================ ============================================================= ========= ======= ========= =======
 run              settings                                                      a0 states a0 time b0 states b0 time
 ================ ============================================================= ========= ======= ========= =======
-messages-refill  one queue, cursors wrap at 32, refill, a restart and a reset    356,414    13 s   356,414    13 s
-messages-order   one queue, wrap at 16, response order path, no refill            97,788     3 s    97,788     4 s
-messages-queues  two queues, wrap at 16, refill, no restarts                   1,702,150   114 s 1,702,150   124 s
-pipeline-slots   window 3, groups of 3, queue 0 only, slots                    1,030,518    82 s   927,682    74 s
-pipeline-pairs   window 3, groups of 2, queue 0 only, slots                      973,080    77 s   884,865    69 s
-pipeline-cursors window 4, groups of 4, two queues, no slots                   1,614,868    62 s   not run
+messages-refill  one queue, cursors wrap at 32, refill, a restart and a reset  1,185,910    60 s 1,185,910    62 s
+messages-order   one queue, wrap at 16, response order path, no refill            97,780     4 s    97,780     3 s
+messages-queues  two queues, wrap at 16, refill, no restarts                   1,545,990   110 s 1,545,990   117 s
+pipeline-slots   window 3, groups of 3, queue 0 only, slots                      997,274    77 s   897,792    74 s
+pipeline-pairs   window 3, groups of 2, queue 0 only, slots                      941,848    73 s   856,471    71 s
+pipeline-cursors window 4, groups of 4, two queues, no slots                   1,614,868    63 s   not run
 pipeline-bypass  window 3, groups of 3, two queues and cursor writes             745,430    27 s   not run
 ================ ============================================================= ========= ======= ========= =======
 
 States and times are wall clock with three threads (``make model
-MODEL_THREADS=3``), those of the message runs from run r18, and all twelve runs
-take about 12 minutes. Each b0 run repeats its a0 run with ``REVISION_B0`` set,
-so that a claim is granted min(n, A). The message model keeps no granted count,
-so both rules reach the same states there. pipeline-pairs repeats
-pipeline-slots with groups of two. The two-queue
-runs use claims of one entry, for which revisions a0 and b0 grant alike, so
-they have no b0 run. pipeline-cursors leaves out cursor writes, because with
-them it grows to 6.2 million states and about five and a half minutes at four
-threads. pipeline-bypass checks them at window 3.
+MODEL_THREADS=3``), and all twelve runs take about 14 minutes. Each b0 run
+repeats its a0 run with ``REVISION_B0`` set, so that a claim is granted
+min(n, A). The message model keeps no granted count, so both rules reach the same
+states there. pipeline-pairs repeats pipeline-slots with groups of two. The
+two-queue runs use claims of one entry, for which revisions a0 and b0 grant
+alike, so they have no b0 run. pipeline-cursors leaves out cursor writes,
+because with them it grows to 6.2 million states and about five and a half
+minutes at four threads. pipeline-bypass checks them at window 3.
 
 The models found five faults in the first slot and lane rules, and the rules
 above are the fixed ones. Fill-pending must stay set until the line is written,
@@ -771,8 +775,24 @@ valid. An error or dropped completion must use a fill buffer entry and a credit,
 or two of them exhaust the credits. Valid bits are set only when the last word
 is written, and a claim in that cycle wins, or a slot taken meanwhile stays
 valid. Responses for one port must not overtake through the top's lane buffers,
-which the lane buffer entries' ordering handles (Response path). Each
-counterexample is kept as a directed case in tests/cases (model_*.txt).
+which the lane buffer entries' ordering handles (Response path).
+
+The restart bit and the narrower hold were fixed in the RTL first, and the
+message model fails without either. With the invalidation sent as an event of
+its own, in any order with the line requests, messages-refill drops a request
+after 11 steps: the write asks for the line of C while the fetch cursor of an
+earlier read of that line is still valid. When the invalidation takes effect
+with the write instead, the run fails after 11 steps as well, now on a request
+for that line that waited through the write and set the fetch cursor past it.
+With a hold on every failed completion, claims move C out of the line while
+its read is out, the read fails, and the hold invariant fails after 9 steps.
+Each counterexample is kept as a directed case in tests/cases (model_*.txt).
+
+With the restart bit, a line request is dropped only when C runs half the
+cursor range past the fetch cursor while a line request of its queue is in
+flight. The model reaches that with 16 entries at a wrap of 32, but the bank's
+cursors need 2^31 entries claimed meanwhile, so the drop path is now a safety
+net. The model still covers it.
 
 On the cursor loop as built, the pipeline model found nothing, and all four
 pipeline runs pass. Three changes to the model show that its checks reach the
@@ -791,9 +811,6 @@ freely, as it does for the response buffer credit), disabled queues, the
 response buffer, and cursor writes to a queue with slots, which the message
 model covers. It decides with exact arithmetic, so the subset-sum compare, the
 base-plus-step cursor register and its 32-bit adds are left to simulation. The
-message model checks liveness only as reachability, not under fairness.
-
-Neither model has yet followed the restart bit. The message model still
-delivers a ring write's fetch cursor invalidation to the refill engine as an
-event of its own, in any order with the line requests, and both models set the
-hold bit on every failed completion, whatever its consumed bits.
+message model checks liveness only as reachability, not under fairness. Its
+cursor write sets both cursors at once, and it leaves out queue configuration
+writes, which set the restart bit as a cursor write does.

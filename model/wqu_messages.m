@@ -896,8 +896,9 @@ cover "an AXI error completion"
   !REFILL | in_fill_buffer(AXI_ERROR);
 
 -- With the restart bit a request is dropped only when C has run half the
--- cursor range past the fetch cursor while the request waited, so this is the
--- wrap of the model's small cursors. It stays as a cover of the drop path.
+-- cursor range past the fetch cursor while a request of its queue was in
+-- flight, which only the model's small cursors make short. It stays as a
+-- cover of the drop path.
 cover "a dropped completion"
   !REFILL | RING_QUEUES = 0 | in_fill_buffer(DROPPED);
 
