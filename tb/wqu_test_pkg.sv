@@ -540,7 +540,11 @@ package wqu_test_pkg;
         base0_queue = q;
         fork
           if (q + 1 < first + count) reg_wr(reg_of(q + 1, 2), 32'd16);
-          sweep_queue(q);
+          begin
+            sweep_queue(q);
+            sweep_failed_behind(q);
+            sweep_write_back(q);
+          end
         join
       end
       base0_queue = -1;
@@ -561,6 +565,67 @@ package wqu_test_pkg;
         expect_rsp(r, ST_OK, 0, want[i], $sformatf("queue %0d: %s of 0 after the sweep", first + i / 2, i % 2 ? "publish" : "claim"));
       end
       axi_default();
+    endtask
+
+    // The read of a line fails after C has left it for the next line, so
+    // every slot of the failed line is consumed and the failure must not set
+    // the hold bit. The next claim then asks for the line of C, and the one
+    // after it is staged. The queue starts with C = P at the start of a line.
+    task sweep_failed_behind(int q);
+      longint unsigned reads;
+      int port;
+      string what;
+      port = q % PORTS;
+      what = $sformatf("queue %0d, line after one whose read failed behind C", q);
+
+      axi_hold = 1;
+      axi_err_queue = q;
+      axi_err_count = 1;
+      reads = axi_reads_total;
+      sweep_publish(port, q, 8, what);
+      sweep_claim((port + 1) % PORTS, q, 4, 0, what);
+      axi_hold = 0;
+      wait_line(reads, what);
+      if (axi_err_count != 0) fail($sformatf("%s: the failing line was never read", what));
+      axi_err_queue = -1;
+      reads = axi_reads_total;
+      sweep_claim((port + 2) % PORTS, q, 1, 0, what);
+      wait_line(reads, what);
+      sweep_claim((port + 3) % PORTS, q, 1, 1, what);
+    endtask
+
+    // C is written back to where it was while the read of the next line is
+    // under way, so the write asks for no line itself. The claim after it
+    // asks for the line of C again, which the refill engine has fetched
+    // already, and the line must be read again rather than dropped. The queue
+    // starts with C no later than slot 2 of a line whose slots have arrived.
+    task sweep_write_back(int q);
+      longint unsigned reads;
+      logic [31:0] c;
+      int port;
+      int n;
+      string what;
+      port = q % PORTS;
+      c = q_cf[q];
+      what = $sformatf("queue %0d, C written back to %h while the next line is read", q, c);
+
+      n = int'((c & ~32'd3) + 32'd8 - q_pf[q]);
+      if (n > 0) sweep_publish(port, q, n, what);
+      axi_hold = 1;
+      reads = axi_reads_total;
+      sweep_claim((port + 1) % PORTS, q, 4 - int'(c & 32'd3), 1, what);
+      wait_ar(reads, what);
+      while (ra_state != RA_IDLE) @(clk_tick);
+      write_cursor(q, 1, c);
+      axi_hold = 0;
+      wait_line(reads, what);
+      reads = axi_reads_total;
+      sweep_claim((port + 2) % PORTS, q, 1, 0, what);
+      wait_line(reads, what);
+      sweep_claim((port + 3) % PORTS, q, 1, 1, what);
+
+      // a claim that leaves the line has its next one read before the sweep moves on
+      wait_axi_quiet(30);
     endtask
 
     // Publish to the end of the line after C, then claim into that line, so
