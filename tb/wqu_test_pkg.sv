@@ -1169,6 +1169,30 @@ package wqu_test_pkg;
       check_counters();
     endtask
 
+    // Four ports publish 3 entries each to an empty queue of depth 8 in the
+    // same cycle. The bank decides them one after another, each against the
+    // room that the ones ahead left, so two are accepted and two answer full.
+    task publish_race(int q);
+      int ids [4];
+      int accepted;
+      logic [31:0] p;
+      logic [111:0] r;
+
+      p = rand32();
+      setup_queue(q, 8, p, p);
+      fill_descs(q, p, p + 8);
+      for (int i = 0; i < 4; i++) ids[i] = push_req(2 * i + 1, OP_PUBLISH, q, 3, 0, 1);
+      q_used[q] = 1;
+      accepted = 0;
+      for (int i = 0; i < 4; i++) begin
+        wait_rsp(ids[i], r);
+        if (r[110:109] == ST_OK) accepted++;
+      end
+      if (accepted != 2)
+        fail($sformatf("queue %0d: %0d of four publishes of 3 into depth 8 accepted at once, expected 2", q, accepted));
+      wait_idle();
+    endtask
+
     // Claim, publish and register rules, one request at a time.
     task test_semantics();
       int qa;
@@ -1306,6 +1330,8 @@ package wqu_test_pkg;
         expect_rsp(r, ST_OK, 1, c + 32'(4 + i), "depth-4 publish");
       end
       if (q_staged[qc] == staged_before) fail($sformatf("queue %0d (depth 4): never staged", qc));
+
+      for (int b = 0; b < BANKS; b++) publish_race(pick_queue(b));
 
       // addresses that answer error
       reg_write(ADDR_COUNTERS, 32'd1, st);
