@@ -2309,11 +2309,13 @@ package wqu_test_pkg;
       fillers_for(probe_bank, fillers, others);
       dropped_lines(probe_bank, others, 3);
 
-      // lines below the fetch cursor, once in each fetch cursor SRAM
+      // lines below the fetch cursor, in each of the other banks
       fillers_for((probe_bank + 1) % 4, fillers, others);
       line_behind((probe_bank + 1) % 4, others, 2);
       fillers_for((probe_bank + 2) % 4, fillers, others);
       line_behind((probe_bank + 2) % 4, others, 3);
+      fillers_for((probe_bank + 3) % 4, fillers, others);
+      line_behind((probe_bank + 3) % 4, others, 4);
 
       for (int b = 0; b < BANKS; b++) failed_line(b);
 
