@@ -225,15 +225,15 @@ the bank's RTL with the b0 patch.
        resolved cursor register in the update stage. If ``g2_a_q`` still holds
        10, the claim of 8 is granted 10 at old C 104 and C goes to 114, past P.
      - low, documents only
-     - None in the RTL. In the replay cycle B2 loads ``g2_c_q``, ``g2_a_q`` and
-       both flags of A from the resolved register and clears ``g2_bypass_q``,
-       as a0 already did, so the cut reads A = 6 and the claim of 8 is granted
-       6 at old C 104, partial, with C = P = 110 afterwards. The cursor loop
-       note now says this, with the case above as its example (Aracari-WQU
-       cursor loop).
+     - The loop no longer replays. The second group is decided in its one
+       cycle in B3 on the A that the first group started from plus that
+       group's step, and the cut reads ``avail_low``, which is 6 there, so the
+       claim of 8 is granted 6 at old C 104, partial, with C = P = 110
+       afterwards. The cursor loop note gives this case as its example
+       (Aracari-WQU cursor loop, The b0 change).
      - bench run ``stream,b0_stream`` (the case above, and pairs of claims
-       replayed behind a pair that leaves A at 0, 1, 62 and 255, in both
-       revisions, besides bursts with A from 127 to 255, run r18)
+       right behind a pair that leaves A at 0, 1, 62 and 255, in both
+       revisions, besides bursts with A from 127 to 255, run r25)
    * - B3
      - Depth 16, P = 5, C = 0, then DEPTH is written 0 and a claim of 2 arrives.
        The interface document answers it error and leaves C unchanged. The b0
@@ -298,14 +298,13 @@ the bank's RTL with the b0 patch.
        claims of 3 and 0, run r18)
    * - B7
      - The two-queue runs of the pipeline model use claims of one entry, for
-       which a0 and b0 grant alike, and no run decides by the b0 rule. The
-       replay of row B2 with a trim therefore has no model check, although the
-       change lies in the cursor loop.
+       which a0 and b0 grant alike, and no run decides by the b0 rule. A trim
+       right behind its own queue's update (row B2) therefore has no model
+       check, although the change lies in the cursor loop.
      - medium
      - A b0 pipeline run whose reference decides by min(n, A): one queue, window
-       3, groups of 3, claims of 0 to 2 entries and cursor writes, at depth 4
-       with PLENTY 6 so that every group behind its own queue replays. Each
+       3, groups of 3, claims of 0 to 2 entries and cursor writes, at depth 4,
+       where groups follow their own queue's update back to back. Each
        counterexample becomes a directed case.
-     - ``make model``, pipeline-slots-b0 and pipeline-plenty-b0 (run r18); a
-       trim on a replayed group is shown by the bench (``stream,b0_stream``), not
-       yet by a model run
+     - ``make model``, pipeline-slots-b0 and pipeline-pairs-b0 (run r25), and
+       the bench (``stream,b0_stream``)

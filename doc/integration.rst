@@ -9,11 +9,12 @@ integration sees at the block's boundary. Signals and registers are specified
 in the interface document (Aracari-WQU interface), and the implementation in
 the design plan (Aracari-WQU design plan).
 
-The partitions of revision a0 are signed off (SIGNOFF PASS, run r14). The a0
-top is not. Its sign-off run gives SIGNOFF FAIL with the static IR drop and the
-electrical rules open, while setup and hold pass at every corner and routing,
-DRC and LVS are clean (run r17, see What exists now). Revision b0 has no
-routed bank yet, so none of its views exist.
+No layout of the current RTL has been handed off. The last clean sign-off
+(run r24) was made on the RTL before the port repairs: there both partitions
+and the b0 bank gave SIGNOFF PASS, and both tops failed on the slew of one
+refill output (README, Status). The figures in these notes come from the
+runs that each table names, all on that earlier RTL, and they are brought to
+the layout that is handed off when it is signed off.
 
 Hand-off views
 --------------

@@ -13,22 +13,22 @@ figures of the workload run are seed 1 unless a row says otherwise.
 Tests
 -----
 
-Each repair has a test that fails on the RTL before it:
+Each repair has a test that fails on the RTL before it, with these messages:
 
-===================================== =============== =====================================================================
-defect                                run             message on the RTL before
-===================================== =============== =====================================================================
-ports active at the first edge of a   every reset run ``req_ready high on ports 01000001 at clk edge 1 of the core reset,
-core reset                                            0.400 ns after rst_n fell``, and the same for ``rsp_valid``,
-                                                      ``axi_arvalid`` and ``axi_rready``
-uniform traffic over all 512 queues   workload        ``uniform claim rate 3816 per 1000 cycles over all 512 queues``
-hot queue from three ports            workload        ``hot queue rate 1500 per 1000 cycles, worst of its cases``
-latency and timing that depend on A   workload,       ``claim latency 26 cycles, worst of its cases, exceeds 12``;
-                                      latency         ``406 of 430 answers come in another cycle from A = 200 than from
-                                                      A = 60000``
-a cursor write overtaken by its       latency         the claim 100 cycles after the publish of 4 answers unstaged, and
-queue's own line request                              the refill's dropped counter goes from 0 to 1
-===================================== =============== =====================================================================
+* Ports active at the first edge of a core reset, in every reset run:
+  ``req_ready high on ports 01000001 at clk edge 1 of the core reset, 0.400 ns
+  after rst_n fell``, and the same for ``rsp_valid``, ``axi_arvalid`` and
+  ``axi_rready``.
+* Uniform traffic, in the workload run: ``uniform claim rate 3816 per 1000
+  cycles over all 512 queues misses the goal of 3980``.
+* Hot queue from three ports, in the workload run: ``hot queue rate 1500 per
+  1000 cycles, worst of its cases, misses the goal of 1990``.
+* Latency and timing that depend on A, in the workload and latency runs:
+  ``claim latency 26 cycles, worst of its cases, exceeds 12`` and ``406 of 430
+  answers come in another cycle from A = 200 than from A = 60000``.
+* A cursor write overtaken by its queue's own line request, in the latency
+  run: the claim 100 cycles after the publish of 4 answers unstaged, and the
+  refill's dropped counter goes from 0 to 1.
 
 The reset runs check every handshake output at each ``clk`` edge at which
 ``rst_n`` is low, and ``reset_core`` drops ``rst_n`` 400 ps and 1 ps before an
@@ -40,21 +40,21 @@ they now expect the line read again and staged, with nothing dropped.
 Figures
 -------
 
-================================================================ ================ ============== =========
-workload                                                          before           after, a0      after, b0
-================================================================ ================ ============== =========
-hot queue, 2 ports claiming 1, A = 65,536                         2,000            2,000          2,000
-hot queue, 3 ports                                                1,500            2,000          2,000
-hot queue, 8 ports                                                2,000            2,000          2,000
-hot queue, 7 ports claiming and 1 publishing, A under 240         1,706 answers    2,000 answers  2,000
-                                                                  (1,647 claims)   (1,931 claims)
-uniform, every port claiming 1 a cycle from all 512 queues        3,816            4,026          4,026
-latency, one claim at a time on every port and bank               11               11             11
-latency, 120 claims back to back from one port, A from 600 / 240  11 / 14          11 / 11        11 / 11
-latency, 60 claims between publishes of 1 to 3, A from 40         26               11             11
-same traffic from A = 60,000 and A = 200                          406 of 430       0 differ       0 differ
-                                                                  answers differ
-================================================================ ================ ============== =========
+================================================================ ============== ============== =========
+workload                                                         before         after, a0      after, b0
+================================================================ ============== ============== =========
+hot queue, 2 ports claiming 1, A = 65,536                        2,000          2,000          2,000
+hot queue, 3 ports                                               1,500          2,000          2,000
+hot queue, 8 ports                                               2,000          2,000          2,000
+hot queue, 7 ports claiming and 1 publishing, A under 240        1,706 answers  2,000 answers  2,000
+                                                                 (1,647 claims) (1,931 claims)
+uniform, every port claiming 1 a cycle from all 512 queues       3,816          4,026          4,026
+latency, one claim at a time on every port and bank              11             11             11
+latency, 120 claims back to back from one port, A from 600 / 240 11 / 14        11 / 11        11 / 11
+latency, 60 claims between publishes of 1 to 3, A from 40        26             11             11
+same traffic from A = 60,000 and A = 200                         406 of 430     0 of 504       0 of 504
+                                                                 answers differ
+================================================================ ============== ============== =========
 
 With a producer on the hot queue the figure counts answers, claims and
 publishes together, because both leave through the bank's two response lanes.

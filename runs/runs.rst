@@ -114,6 +114,19 @@ r24   ``wqu_bank_b0``              sign-off      +15.7       0        +7.9     0
 r24   ``wqu_b0``                   sign-off      +25.2       0        +7.2     0        0       81,629 die   r24_clean_signoff.rst
 r24b  ``wqu_refill`` (35 fF)       routed        +17.8       0        +12.7    0        0       6,007 core   r24_clean_signoff.rst
 r24b  ``wqu_refill`` (35 fF)       timing only   +17.9       0        +12.7    \-       \-      6,368 die    r24_clean_signoff.rst
+r25   ``wqu``, ``wqu_b0``          RTL bench     \-          \-       \-       \-       \-      \-           r25_rtl_repairs.rst
+r26   ``wqu_refill``               placement     +13.4       0        not run  not run  not run 6,007 core   r26_partition_trials.rst
+r26   ``wqu_refill``               clock tree    +45.1       0        +14.9    not run  not run 6,007 core   r26_partition_trials.rst
+r26   ``wqu_refill``               global route  +15.0       0        +15.2    0        not run 6,007 core   r26_partition_trials.rst
+r26   ``wqu_refill``               routed        +40.6       0        +3.5     0        0       6,007 core   r26_partition_trials.rst
+r26   ``wqu_refill``               sign-off      +40.6       0        +3.5     0        0       6,368 die    r26_partition_trials.rst
+r26a  ``wqu_bank`` (no loop bound) clock tree    +12.1       0        +15.0    not run  not run 11,202 core  r26_partition_trials.rst
+r26a  ``wqu_bank`` (no loop bound) global route  +4.7        0        +13.0    0        not run 11,202 core  r26_partition_trials.rst
+r26   ``wqu_bank``                 placement     +43.5       0        not run  not run  not run 11,202 core  r26_partition_trials.rst
+r26   ``wqu_bank``                 clock tree    +22.1       0        +15.0    not run  not run 11,202 core  r26_partition_trials.rst
+r26   ``wqu_bank``                 global route  +14.9       0        +15.0    0        not run 11,202 core  r26_partition_trials.rst
+r26   ``wqu_bank``                 routed        +9.0        0        +13.6    0        0       11,202 core  r26_partition_trials.rst
+r26   ``wqu_bank``                 sign-off      +9.0        0        +13.6    0        0       11,664 die   r26_partition_trials.rst
 ===== ============================ ============= =========== ======== ======== ======== ======= ============ ===========================
 
 Run r24 is the clean ``make signoff RUN=r24`` from a fresh clone of commit

@@ -1,0 +1,95 @@
+r26: the repaired partitions laid out, and the cursor loop's repair bound
+=========================================================================
+
+The RTL repairs of run r25 reach both partitions: the bank's cursor loop,
+window credit, response lane rule and restart bit, and the refill's
+asynchronous AXI handshake flops and restart path. This run lays out each
+partition once from that RTL, with ``make bank-gds bank-abstract`` and ``make
+refill-gds refill-abstract`` side by side at the flow's pinned threads, and
+judges each with ``signoff run`` at 4 jobs. It is a trial on a working build:
+the clean ``make signoff`` of every level is still to come.
+
+The cursor loop
+---------------
+
+The loop without the replay has a compare of each registered margin with the
+cursor register's step in B3, ahead of the grant. Built with the flow's 10 ps
+setup margin alone (run r26a), the loop kept 96.0 ps at placement, 82.2 ps
+after the clock tree and 54.7 ps at global route, against the 100 ps that the
+design plan keeps at sign-off. Repair had nothing to do there, since every
+path met timing. The worst loop path after the tree:
+
+::
+
+   u_cursor/d1_a_step_q[1]/QN      fanout 13   130.3 ps
+   ripple of six MAJx2 (compare)               205.0 ps
+   u_cursor/u_grant/_40_/Y         AND2x2       42.6 ps
+   place1705/Y                     fanout 29    89.5 ps
+   u_cursor/place1702/Y                         70.6 ps
+   ... step select to d1_a_step_q[7]/D          82.2 ps slack
+
+The flow now bounds the paths into the loop's registers for its setup
+repair alone (``loop_margin``, 150 ps for the bank: the design plan's 100 ps,
+about 28 ps lost from placement to sign-off in run r14 and 22 ps to the b0
+ECO in run r22). The bound is a ``set_max_delay`` of the period less the
+margin, set before each ``repair_timing -setup`` and lifted after it, so no
+stage writes it out. On the clock tree database a repair with the bound
+inserted 7 buffers and swapped 2 cells to SLVT, and raised the loop from
+82.2 ps to 140.2 ps in 10 s.
+
+============== =============== =============== ==============
+stage          no bound (r26a) bound, worst    bound, loop
+============== =============== =============== ==============
+placement      +43.5 / 96.0    +43.5           150.7
+clock tree     +12.1 / 82.2    +22.1           160.1
+global route   +4.7 / 54.7     +14.9           160.4
+routed         not run         +9.0            140.9
+============== =============== =============== ==============
+
+The first column gives the worst slack and the loop's slack in ps. The routed
+loop figure ends at the cursor write's path into ``d1_a_base_q``; the
+recursive path through the step keeps more.
+
+Results
+-------
+
+Both partitions close at every corner in both modes. Each sign-off run gives
+SIGNOFF FAIL on two checks alone, every other check passing (27 of each):
+
+=============================== =================================== ===================================
+figure                          ``wqu_bank``                        ``wqu_refill``
+=============================== =================================== ===================================
+setup, func SS                  +9.0 ps, at ``u_desc0_ram`` wd_in   +40.6 ps, at a fetch cursor SRAM's
+                                                                    addr_in
+hold, func FF                   +13.6 ps                            +3.5 ps, at a fetch cursor SRAM's
+                                                                    wd_in
+cursor loop at SS, routed       +140.9 ps (flow's final report)     \-
+power on the workload           34.47 mW                            28.05 mW
+synthesized cells               35,864                              8,487
+wire length                     242,010 um                          96,763 um
+mutants, all / control          24 of 30 / 19 of 20                 23 of 30 / 14 of 20
+record                          fails: figures of run r24           fails: figures of run r24
+=============================== =================================== ===================================
+
+Every setup and hold figure that ends at an SRAM pin rests on a typical-only
+SRAM model, derated 10% at every corner, and is an estimate.
+
+The bank's draw rises to 26 of 30 with the tests added after this run (a
+failed read after C has left the line, C written back behind the next line's
+read, and publishes past the room of a queue on every bank), and the top's
+draw reads 26 of 30. The refill's survivors lie in logic that the block's
+ports no longer reach: the dropped completion, which the restart bit leaves
+without a cause, the fetch cursor sweep, which a queue's first request after a
+reset skips because its depth write sets the restart bit, the configuration
+port's write, which the station answers itself, and the fill bus's order
+between banks, which no document fixes. Only a testbench at the refill's own
+ports can reach them.
+
+Not run
+-------
+
+* The top was not laid out on these partitions in this run, and neither was
+  revision b0's ECO.
+* The record check compares each level with its figures in
+  ``runs/signoff.csv``, which hold run r24's layout, so it fails until the
+  clean run records the new ones.

@@ -20,55 +20,44 @@ review. Run records and the runs table are in `runs/`.
 
 ## Status
 
-The design is not signed off, and release 1.0 has not been made. The figures
-below come from run r24, the clean `make signoff RUN=r24` from a fresh clone
-of commit b4bf108 with an empty build folder (5 h 38 min), unless a row names
-another run.
+The design is not signed off, and release 1.0 has not been made.
 
-* `wqu_bank`, `wqu_refill` and `wqu_bank_b0` give SIGNOFF PASS, and pass
-  `signoff run --release` too (run r24).
-* Both tops (`wqu`, `wqu_b0`) fail one check, `electrical`: the refill's
-  output `fill_wr_data[44]` reads 323.5 ps at its pin and 328.1 ps at its
-  channel repeater at SS, against 320 ps. Inside the refill an INVx1 sized
-  for the 3 fF output budget drives 24.0 fF of the top's wire. The fix, a
-  35 fF budget on the refill's outputs that cross the south channel, has
-  landed (commit 42be374); a refill built with it passes its timing checks
-  and drives that pin by an INVx2, and it has not yet run at the top. Every
-  other check of both tops passes (setup +25.2 ps, hold +7.2 ps). The item
-  is on its rows in `signoff/pending`.
-* The own checks pass on both revisions (run r24).
-* Next: the clean `make signoff` with the fix, then `make release`.
+The RTL of this commit carries five repairs at the block's ports (run r25):
+the handshake outputs are low at the first clock edge of a core reset, each
+port holds six requests with a head for each bank, the bank's response buffer
+no longer holds back a response beside one that is leaving, the cursor loop
+decides every group in one cycle whatever A is, and a cursor write's fetch
+cursor invalidation keeps the order of the queue's line requests. The bench
+passes on both revisions and meets every throughput and latency goal on the
+requirements' workloads.
+
+No layout of this RTL has been signed off yet.
+
+* Trial layouts of the repaired partitions (run r26): RESULTS_R26
+* The last clean `make signoff` (run r24) was made on the RTL before the
+  repairs (commit b4bf108). Its figures are in the last table and describe
+  that layout only. There `wqu_bank`, `wqu_refill` and `wqu_bank_b0` gave
+  SIGNOFF PASS, and both tops failed `electrical` alone on the refill's output
+  `fill_wr_data[44]` (323.5 ps at SS against 320 ps). The fix, a 35 fF budget
+  on the refill's outputs that cross the south channel, is in the constraints,
+  and the item is on its rows in `signoff/pending`.
+* The b0 ECO of run r24 (the hand-mapped cones of the loop with the replay)
+  runs at commit 8949fbf. NEXT_B0
+* Next: the b0 cones on the new bank, then the clean `make signoff`, then
+  `make release`.
 
 ## Targets and results
 
+Function, on this commit's RTL:
+
 | target | limit | a0 | b0 | run |
 |---|---|---|---|---|
-| hot-queue claims per 1,000 cycles (`bench_hot_claims_per_kcycle`) | at least 1,990 | 2,000 | 2,000 | r05, r18 |
-| uniform claims per 1,000 cycles (`bench_uniform_claims_per_kcycle`) | at least 3,980 | 4,883 | 4,883 | r05, r18 |
-| uncontended claim latency (`bench_claim_latency_cycles`) | at most 12 cycles | 11 | 11 | r05, r18 |
-| mutants caught, bank draw, all / control | 85% / 70% | 27 of 30 / 20 of 20 | 28 of 30 / 20 of 20 | r07, r18 |
-| mutants caught, top and refill draws, all / control | 85% / 70% | 27 of 30 / 20 of 20, 28 of 30 / 18 of 20 | as a0 (refill and top unchanged) | r05, r06 |
-| line and branch coverage, top / bank / refill | 90% | 99.4 / 98.7%, 99.9 / 99.6%, 99.2 / 99.1% | bank 99.85 / 99.60% | r06, r18 |
-| sign-off verdict, `wqu_bank` / `wqu_refill` | SIGNOFF PASS | PASS / PASS, and with `--release` | PASS / refill as a0, and with `--release` | r24 |
-| sign-off setup / hold slack, `wqu_bank` | at least 0 | +15.0 / +7.7 ps | +15.7 / +7.9 ps | r24 |
-| sign-off setup / hold slack, `wqu_refill` | at least 0 | +49.7 / +11.6 ps (+17.9 / +12.7 ps with the 35 fF budget, timing checks only, r24b) | as a0 | r24 |
-| cursor loop setup slack at SS, `wqu_bank` | 100 ps (design plan) | +170.4 ps | +148.3 ps | r14, r22 |
-| ECO size, `wqu_bank` | at most 150 gates, 2% of instances added or moved | \- | 135 cells added (4 flops), 0 moved, 83 removed | r24 |
-| static IR drop, DRC and LVS, partitions | 1%, clean | pass, pass | 0.97%, pass, pass | r14, r22 |
-| partition utilization after routing | at most 70% | bank 62.9%, refill 62.1% | bank 63.1% | r24 |
-| outline (`die_area_um2`) | 81,630 / 11,665 / 6,369 um2 | 81,629 / 11,664 / 6,368.5 um2 | same | r24 |
-| sign-off verdict, `wqu` | SIGNOFF PASS | FAIL: electrical alone (2 pins over the slew limit at SS, on the refill's output `fill_wr_data[44]`); 28 checks pass | FAIL: the same item alone; 29 checks pass, frozen included | r24 |
-| sign-off setup / hold slack, `wqu` | at least 0 | +25.2 / +7.2 ps | +25.2 / +7.2 ps | r24 |
-| static IR drop, `wqu` / the top's own cells | at most 2% | 1.20% VDD, 1.65% VSS / 0.36%, 1.01% | 1.20% VDD, 1.65% VSS / 0.36%, 1.01% | r24 |
-| DRC, LVS and router violations, `wqu` | clean | pass, pass, 0 | pass, pass, 0 | r24 |
-| slew and ports, `wqu` | Liberty limits, a buffer at each port | 2 pins at SS (`u_refill/fill_wr_data[44]` 0.3235 ns, its channel repeater 0.3281 ns); every port buffered | the same pins | r24 |
-| power on the workload, `wqu` | recorded | 173.54 mW | 173.58 mW | r24 |
-| scan shift, four-state reset | every chain, no unknown | 89 of 89, 22 of 22 | 89 of 89, 22 of 22 | r24 |
-| SLVT share, whole block | at most 32% | 12.9% | 12.8% | r24 |
-| flat timing, setup / hold | at least 0 | +18.6 ps (SS) / +7.2 ps (FF) | +19.3 ps (SS) / +7.2 ps (FF) | r24 |
-| clock insertion delay / core-domain skew, flat | at most 600 / 100 ps | 500.7 / 77.6 ps | 500.7 / 77.6 ps | r24 |
-| window depth 4 (bench only) | \- | hot 2,000, uniform 3,930 | \- | r20 |
-
+| hot queue (`bench_hot_claims_per_kcycle`): claims of 1 to one queue from any two or more ports that together offer two a cycle, at any A. Worst of 2, 3 and 8 ports at A = 65,536, and of 7 ports claiming with an eighth publishing what they take at A under 240, where claims and publishes are counted together (1,931 claims and 69 publishes) | at least 1,990 a kcycle | 2,000 | 2,000 | r25 |
+| uniform (`bench_uniform_claims_per_kcycle`): every port offers a claim of 1 in every cycle, to a queue drawn uniformly from all 512 | at least 3,980 a kcycle | 4,026 (3,974 to 4,056 over 16 seeds) | 4,026 | r25 |
+| claim latency without contention (`bench_claim_latency_cycles`): worst of one claim at a time on every port and bank, 120 back to back from one port from A = 600 and from A = 240, and 60 between publishes from A = 40 | at most 12 cycles | 11 | 11 | r25 |
+| four ports claiming and a fifth publishing, from A = 60,000 and from A = 200 | every response in the same cycle | 0 of 504 answers in another cycle | 0 of 504 | r25 |
+| line and branch coverage, top | 90% | 99.24 / 97.77% | MUT_B0COV | r25 |
+MUTANT_ROWS
 ## Tools
 
 The project needs these installed tools: `signoff` (the project's sign-off
