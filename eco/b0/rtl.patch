@@ -1,6 +1,6 @@
 --- a/rtl/bank/wqu_bank.sv
 +++ b/rtl/bank/wqu_bank.sv
-@@ -90,6 +90,7 @@
+@@ -91,6 +91,7 @@
    logic [3:0][6:0] g3_tag;
    logic [3:0][2:0] g3_port;
    logic [3:0]   g3_grant;
@@ -8,7 +8,7 @@
    logic [15:1][7:0] g3_sums;
    logic [31:0]  g3_c;
    logic [31:0]  g3_a;
-@@ -258,6 +259,7 @@
+@@ -260,6 +261,7 @@
      .g3_tag           (g3_tag),
      .g3_port          (g3_port),
      .g3_grant         (g3_grant),
@@ -16,7 +16,7 @@
      .g3_sums          (g3_sums),
      .g3_c             (g3_c),
      .g3_a             (g3_a),
-@@ -328,6 +330,7 @@
+@@ -331,6 +333,7 @@
      .g3_tag        (g3_tag),
      .g3_port       (g3_port),
      .g3_grant      (g3_grant),
@@ -59,7 +59,7 @@
    logic             fits;
    logic [31:0]      cur_c;
    logic [31:0]      cur_a;
-@@ -219,14 +231,44 @@
+@@ -219,14 +231,49 @@
    assign disabled = g2_code_q == 5'd0;
  
    // B3: grant decision
@@ -78,11 +78,16 @@
 +  // A trimmed group has A below its total, so below 256, and the low byte of A before
 +  // the group is exact. The cut sums give the step of the cursor register and the sums
 +  // of B4. The published flag keeps the full sums, which keeps the cut off its path.
++  // The cut takes only the bits that its total can have (claims 0 to k ask for at most
++  // 63 (k + 1)), so bits 7:6 of claim 0's sum and bit 7 of claims 0 and 1 stay 0 as in
++  // a0, where synthesis removes their registers.
++  localparam logic [3:0][7:0] TOTAL_BITS = {8'hff, 8'hff, 8'h7f, 8'h3f};
++
 +  always_comb begin
 +    taken_sums = g2_sums_q;
 +    for (int k = 0; k < 4; k++) begin
 +      if (!group_fits[k]) begin
-+        taken_sums[(2 << k) - 1] = avail_low[7:0];
++        taken_sums[(2 << k) - 1] = avail_low[7:0] & TOTAL_BITS[k];
 +      end
 +    end
 +  end
@@ -104,7 +109,7 @@
    // B3: cursors before the group
    assign cur_c = g2_bypass_q ? d1_c : g2_c_q;
    assign cur_a = g2_bypass_q ? d1_a : g2_a_q;
-@@ -274,7 +316,9 @@
+@@ -274,7 +321,9 @@
    // B3: new cursor register
    // The step of A is one less than the change, so that the resolving add always takes
    // a carry in of one. A claim group stores T as the step of C and ~T as the step of
@@ -115,7 +120,7 @@
    always_comb begin
      new_c_base = cur_c;
      new_c_step = 8'd0;
-@@ -282,8 +326,8 @@
+@@ -282,8 +331,8 @@
      new_a_step = 10'h3ff;
      new_published = avail_large || left_published[0];
      if (g2_kind_q == CLAIM && !disabled) begin
@@ -126,7 +131,7 @@
        new_published = avail_large || left_published[grant];
      end
      if (g2_kind_q == PUBLISH && !disabled && fits) begin
-@@ -321,6 +365,7 @@
+@@ -321,6 +370,7 @@
    end
  
    // B3 group register
@@ -134,7 +139,7 @@
    always_ff @(posedge clk) begin
      if (!rst_n) begin
        g3_valid <= 1'b0;
-@@ -333,11 +378,12 @@
+@@ -333,11 +383,12 @@
      g3_kind <= g2_kind_q;
      g3_queue <= g2_queue_q;
      g3_slots <= g2_slots_q;
