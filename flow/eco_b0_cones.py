@@ -6,16 +6,20 @@
 #   input  REG_n           the register's QN net
 #   input  REG             a net with the register's true value
 #   input  REG_d           the net at the register's D pin
+#   input  NAME_net        the a0 net of that RTL name, for a signal that no
+#                          register holds (a compare), where making it again
+#                          from registers would cost gates
 #   output REG_d           the register's D pin (a new register if the name is new)
-#   output REG_net         the a0 net at the register's D pin, driven by the cone
-#                          in place of its a0 driver
+#   output REG_net         the a0 net at the register's D pin, in front of any
+#                          buffers, driven by the cone in place of its a0 driver
 #   output REG_to_WORD     the a0 pins that read the register, through buffers and
 #   output REG_n_to_WORD   inverters, and reach only registers with WORD in their
 #                          name; _n for the pins that read it inverted
 #
-# Gates that nothing reads any more are removed. The patched netlist must
-# then equal the b0 netlist at every register, SRAM pin and output port,
-# which ABC proves over the registers that both share.
+# Gates that nothing reads any more are removed, except those that read a
+# register: its output keeps its load, and its scan path its hold margin.
+# The patched netlist must then equal the b0 netlist at every register, SRAM
+# pin and output port, which ABC proves over the registers that both share.
 
 import argparse
 import collections
@@ -271,6 +275,12 @@ def main():
                 if key not in used:
                     continue
                 match = re.match(r'^(\w+?)(_n)?_to_(\w+)$', name)
+                if direction == 'input' and name.endswith('_net'):
+                    net = prefix + name[:-4] + ('' if index is None else '\\[%d\\]' % index)
+                    if net not in routed.driver or routed.driver[net][0] is None:
+                        raise SystemExit('eco_b0_cones: no a0 net %s for input %s' % (net, bit_name(name, index)))
+                    tie(key, net, bit_name(name, index))
+                    continue
                 if direction == 'input':
                     base = re.sub(r'_(n|d)$', '', name)
                     inst = layout.register(prefix, bit_name(base, index))
@@ -296,8 +306,13 @@ def main():
                     inst = layout.register(prefix, bit_name(name[:-4], index))
                     if inst is None:
                         raise SystemExit('eco_b0_cones: no a0 register for output %s' % bit_name(name, index))
+                    # The cone drives the net in front of any repair buffers
+                    # at the D pin, which the register's other readers share
                     net = routed.pins[inst]['D'][1]
                     driver = routed.driver.get(net, (None, None))[0]
+                    while driver is not None and routed.masters[driver].startswith(('BUF', 'HB')):
+                        net = routed.pins[driver]['A'][1]
+                        driver = routed.driver.get(net, (None, None))[0]
                     outputs = [n for d, n in routed.pins.get(driver, {}).values() if d == 'OUTPUT']
                     if driver is None or kind(routed.masters[driver]) != 'gate' or outputs != [net]:
                         raise SystemExit('eco_b0_cones: the net of %s has no gate of its own to replace' % bit_name(name, index))
@@ -392,6 +407,11 @@ def main():
                 loads.setdefault(net, set()).add((cell, pin))
     for flop in new_flops.values():
         loads.setdefault(flop['d'], set()).add((flop['name'], 'D'))
+
+    def reads_register(net):
+        source = routed.driver.get(net, (None, None))[0]
+        return source is not None and kind(routed.masters[source]) == 'flop'
+
     removed = set()
     work = list(a0_removed)
     for inst, pin, net in rewired:
@@ -407,6 +427,8 @@ def main():
             if kind(routed.masters[inst]) != 'gate':
                 continue
             if any(routed.net_types.get(net) == 'CLOCK' or loads.get(net) for net in outputs):
+                continue
+            if any(reads_register(net) for direction, net in routed.pins[inst].values() if direction != 'OUTPUT'):
                 continue
         removed.add(inst)
         for pin, (direction, net) in routed.pins[inst].items():
