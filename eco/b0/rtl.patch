@@ -47,19 +47,20 @@
    output logic [15:1][7:0] g3_sums,
    output logic [31:0]      g3_c,
    output logic [31:0]      g3_a,
-@@ -100,6 +107,11 @@
+@@ -100,6 +107,12 @@
    logic [15:1]      exceeds;
    logic [15:0][7:0] step;
    logic [3:0]       grant;
 +  logic [3:0]       group_fits;
 +  logic [15:1][7:0] taken_sums;
++  logic [15:1][7:0] group_sums;
 +  logic [15:0][7:0] taken_step;
 +  logic [3:0][5:0]  granted;
 +  logic [3:0]       partial;
    logic             fits;
    logic [31:0]      cur_c;
    logic [31:0]      cur_a;
-@@ -219,14 +231,49 @@
+@@ -219,14 +232,61 @@
    assign disabled = g2_code_q == 5'd0;
  
    // B3: grant decision
@@ -106,10 +107,22 @@
 +    end
 +  end
 +
++  // B3: sums for B4
++  // The sum of a single claim's mask is its granted count. Slots fill from claim 0,
++  // so B4 reads only the prefix masks, and this changes no response. It keeps each
++  // count and its own mask's sum equal, as in a0, whose netlist holds them in one
++  // register.
++  always_comb begin
++    group_sums = taken_sums;
++    for (int k = 1; k < 4; k++) begin
++      group_sums[1 << k] = 8'(granted[k]);
++    end
++  end
++
    // B3: cursors before the group
    assign cur_c = g2_bypass_q ? d1_c : g2_c_q;
    assign cur_a = g2_bypass_q ? d1_a : g2_a_q;
-@@ -274,7 +321,9 @@
+@@ -274,7 +334,9 @@
    // B3: new cursor register
    // The step of A is one less than the change, so that the resolving add always takes
    // a carry in of one. A claim group stores T as the step of C and ~T as the step of
@@ -120,7 +133,7 @@
    always_comb begin
      new_c_base = cur_c;
      new_c_step = 8'd0;
-@@ -282,8 +331,8 @@
+@@ -282,8 +344,8 @@
      new_a_step = 10'h3ff;
      new_published = avail_large || left_published[0];
      if (g2_kind_q == CLAIM && !disabled) begin
@@ -131,7 +144,7 @@
        new_published = avail_large || left_published[grant];
      end
      if (g2_kind_q == PUBLISH && !disabled && fits) begin
-@@ -321,6 +370,7 @@
+@@ -321,6 +383,7 @@
    end
  
    // B3 group register
@@ -139,7 +152,7 @@
    always_ff @(posedge clk) begin
      if (!rst_n) begin
        g3_valid <= 1'b0;
-@@ -333,11 +383,12 @@
+@@ -333,11 +396,12 @@
      g3_kind <= g2_kind_q;
      g3_queue <= g2_queue_q;
      g3_slots <= g2_slots_q;
@@ -150,7 +163,7 @@
      g3_grant <= grant;
 -    g3_sums <= g2_sums_q;
 +    g3_partial <= partial;
-+    g3_sums <= taken_sums;
++    g3_sums <= group_sums;
      g3_c <= cur_c;
      g3_a <= cur_a;
      g3_base <= g2_base_q;
