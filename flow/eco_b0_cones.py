@@ -488,7 +488,12 @@ def main():
     checked = []
     for b, a in sorted(list(pairs.items()) + list(guessed.items()) + [(b, a) for a, b in aliases.items()]):
         checked.append(('register %s' % a, b0.pins[b]['D'][1], patched.pins[a]['D'][1]))
-    unpaired = sorted(b for b, m in b0.masters.items() if kind(m) == 'flop' and b not in pairs and b not in guessed)
+    # Synthesis names a merged pair of registers after either one, so a b0
+    # register may stand under the other name in a0. Its alias pairs it, and
+    # its next state is checked as well.
+    aliased = set(aliases.values())
+    unpaired = sorted(b for b, m in b0.masters.items()
+                      if kind(m) == 'flop' and b not in pairs and b not in guessed and b not in aliased)
     for inst, pins in sorted(b0.pins.items()):
         if kind(b0.masters[inst]) != 'macro':
             continue
