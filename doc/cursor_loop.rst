@@ -140,7 +140,8 @@ C 104, partial, which leaves C = P = 110. The change has three parts.
   group without claims fits whole (a new input ``claims`` of the grant), so
   that its counts reach B4 uncut.
 * B3 cuts the prefix sums at A. Where claims 0 to k do not fit, the prefix sum
-  becomes A[7:0] (``taken_sums``). The step of the cursor register takes the
+  becomes the bits of A that their total can have (``taken_sums``): A[5:0]
+  for claim 0, A[6:0] for claims 0 and 1, and A[7:0] for the others. The step of the cursor register takes the
   cut sum of the whole group, min(total, A), through the existing step select,
   so the next group of the queue sees a change of -A and starts from 0. The
   published flag keeps comparing against the full sums: for a trimmed group
@@ -153,7 +154,9 @@ C 104, partial, which leaves C = P = 110. The change has three parts.
   two cut prefix sums (its count, the rest of A for the trimmed claim, 0
   behind it), and goes to ``g3_count``. The cut sums go to ``g3_sums``, so B4
   takes every claim's old C and the group's total from them as before, and the
-  claims behind a trimmed one start at P. A new flag ``g3_partial`` marks the
+  claims behind a trimmed one start at P. The sums of the masks of claims 1, 2
+  and 3 alone take those claims' granted counts. B4 never reads them, since
+  slots fill from claim 0. A new flag ``g3_partial`` marks the
   claims granted less than they asked for, and B4 answers those partial and
   counts them as refusals.
 
@@ -170,7 +173,8 @@ signal                  a0                             b0
 ``d1_published`` D      full sums, selected by the     unchanged logic, select
                         grant                          ``g2_slots_q``
 ``g3_count`` D          ``g2_count_q``                 differences of the cut sums
-``g3_sums`` D           ``g2_sums_q``                  cut sums
+``g3_sums`` D           ``g2_sums_q``                  cut sums, granted counts for
+                                                       masks 2, 4 and 8
 ``g3_grant`` D          grant                          ``g2_slots_q``
 ``g3_partial`` (new)    \-                             4 flops
 B4 status, refusals     refused when not granted       partial when ``g3_partial``
@@ -269,19 +273,75 @@ cut's new loads on ``avail_low`` go behind a buffer, the kind term reads
 ``g2_kind_q`` and nothing on the bypass tree, and the B3 region keeps its
 lower placement density (Aracari-WQU design plan, Floorplan).
 
-The cones and the ECO scripts are regenerated from the routed bank of the loop
-without the replay. Against run r22 they change as follows.
+The cones of the loop without the replay
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-* The cut's operand is ``avail_low[7:0]``, a B3 net behind the bypass select,
-  not the QN nets of ``g2_a_q[7:0]``.
-* The fits read the signs of the B3 compares of the prefix margins, and
-  ``g2_exceeds_q`` is gone. There is no ``avail_big`` gate in a0 any more, so
-  the kind term is a new gate on each prefix fit (an OR2 or NAND2 with the
-  decoded kind) rather than an input of an existing one.
-* The grant chain that the ECO removes now reads those compares, and the step
-  select and ``d1_a_step_q`` keep their places, with ``~T`` as the step of A.
-  ``d1_a_borrow_q`` and ``d1_a_plenty_q`` are gone, and so are their nets in
-  the dumps and patch scripts.
-* The eleven non-prefix margins (99 flops of ``g2_margin_q``) and their
-  compares are dead in b0. The ECO can leave them in place, since every cell
-  it removes counts against the 2% limit.
+We mapped the cones again on the a0 bank of this loop and proved them on its
+netlist after global routing, before its detailed route. Against run r22 they
+change as follows.
+
+* The cut's operand is ``avail_low[7:0]``, which a0 holds at the D pins of
+  ``g3_a``, since ``cur_a`` and ``avail_low`` share their low bits. The cones
+  read it there, so they need no port for a net without a register. Four of
+  the eight nets come from a repair buffer, and four straight from the
+  inverter at the output of the bypass select, so the rule above holds for
+  half of them.
+* The fits read the B3 compares of the prefix margins by their RTL names
+  (``exceeds[1]``, ``[3]``, ``[7]`` and ``[15]``), because no register holds
+  them and a 10-bit compare each would be needed to make them again. The kind
+  term is one AND2 of the QN nets of ``g2_kind_q``, and each prefix then takes
+  a NAND2 and an AND2 with it.
+* The grant nets reach ``g3_grant`` and the step select through repair
+  buffers. The cones drive the net in front of those buffers.
+* Only the grant chain is removed (37 cells). The eleven non-prefix margins
+  (99 flops of ``g2_margin_q``) and their compares are dead in b0 but stay in
+  place, because the cones script keeps every dead gate that reads a register.
+  The margin registers then keep their loads, and their scan paths their hold
+  margin.
+* The partial flags have no hold buffers. ``g2_sums_q`` and ``g2_slots_q``
+  are now clocked from plain leaves with no clock gate, like ``g3_partial``.
+
+Two rules of the b0 RTL keep the registers as a0 has them. a0 synthesis
+merges the register of each claim's count with that of its own mask's sum,
+since ``count[k]`` equals ``sums[1 << k]``, and it removes the register bits
+that are constant. So a0 holds the counts of claims 0 and 1 in
+``g3_count[11:0]`` and those of claims 2 and 3 in ``g3_sums[29:24]`` and
+``g3_sums[61:56]``, and has no ``g3_sums[7:6]`` or ``g3_sums[23]``.
+
+* The sum that B4 gets for the mask of claim 1, 2 or 3 alone is that claim's
+  granted count. Slots fill from claim 0, so B4 reads only the prefix masks
+  and no response changes, and each merged register holds the granted count
+  in b0.
+  With the full count there, the change needed 18 more registers and a split
+  of the 99 gate pins in ``u_result`` and ``u_slots`` that read the merged
+  bits.
+* The cut of claim 0 takes 6 bits of A and that of claims 0 and 1 takes 7,
+  the bits that their totals can have, so the constant bits stay constant.
+
+b0 synthesis names some merged registers after the other half of the pair
+(``g3_sums[5:0]`` for a0's ``g3_count[5:0]``, say), and the proof pairs them
+by their next state. The change then adds exactly the 4 flops of
+``g3_partial``.
+
+================================================ ===========
+cone                                             cells
+================================================ ===========
+prefix fits and the kind term                    9
+cut prefix sums                                  53
+granted counts (three 6-bit subtracts)           30
+partial flags                                    12
+drivers of the four grant nets                   4
+B4 status bit 0 and refusal events               7
+total                                            115
+================================================ ===========
+
+Each cut bit is an AO22 or an AOI22 of the fit, the register's true net, the
+cut and ``g3_a``'s D net, made in the polarities that its readers in the step
+select and the subtracts want. Claims 1 and 3 subtract as in run r22. Claim 2
+starts with an inverted borrow, so that it reads the inverted sums that the
+step select needs anyway.
+
+On the globally routed a0 bank the proof finds all 6,390 registers, SRAM pins
+and outputs equal to the b0 netlist. With the 4 flops the patch adds 119
+cells before the ECO stage's hold buffers, against 154 in the sign-off
+configuration, and removes 37.
