@@ -167,6 +167,18 @@
      g3_c <= cur_c;
      g3_a <= cur_a;
      g3_base <= g2_base_q;
+@@ -351,6 +415,11 @@
+       assert (!(g2_valid_q && g2_kind_q == CONFIG && g2_bypass_q));
+       assert (!(g2_valid_q && g2_bypass_q && g3_valid && g3_kind == CONFIG));
+       assert (d1_a_step_q[9] == d1_a_step_q[8]);
++      // The narrow cuts and the single-claim sums of B4 rely on these two
++      assert (!g2_valid_q || ((g2_slots_q + 4'd1) & g2_slots_q) == 4'd0);
++      for (int k = 0; k < 4; k++) begin
++        assert (!g2_valid_q || group_fits[k] || (avail_low[7:0] & ~TOTAL_BITS[k]) == 8'd0);
++      end
+     end
+   end
+ 
 --- a/rtl/bank/wqu_bank_grant.sv
 +++ b/rtl/bank/wqu_bank_grant.sv
 @@ -1,25 +1,22 @@
