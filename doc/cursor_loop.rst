@@ -318,6 +318,10 @@ that are constant. So a0 holds the counts of claims 0 and 1 in
 * The cut of claim 0 takes 6 bits of A and that of claims 0 and 1 takes 7,
   the bits that their totals can have, so the constant bits stay constant.
 
+The b0 RTL asserts both facts that these rules rely on: every group's slots
+fill from claim 0, and a prefix that does not fit leaves A within the bits of
+its total.
+
 b0 synthesis names some merged registers after the other half of the pair
 (``g3_sums[5:0]`` for a0's ``g3_count[5:0]``, say), and the proof pairs them
 by their next state. The change then adds exactly the 4 flops of
