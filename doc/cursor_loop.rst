@@ -277,8 +277,7 @@ The cones of the loop without the replay
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 We mapped the cones again on the a0 bank of this loop and proved them on its
-netlist after global routing, before its detailed route. Against run r22 they
-change as follows.
+routed database. Against run r22 they change as follows.
 
 * The cut's operand is ``avail_low[7:0]``, which a0 holds at the D pins of
   ``g3_a``, since ``cur_a`` and ``avail_low`` share their low bits. The cones
@@ -311,8 +310,7 @@ that are constant. So a0 holds the counts of claims 0 and 1 in
 * The sum that B4 gets for the mask of claim 1, 2 or 3 alone is that claim's
   granted count. Slots fill from claim 0, so B4 reads only the prefix masks
   and no response changes, and each merged register holds the granted count
-  in b0.
-  With the full count there, the change needed 18 more registers and a split
+  in b0. With the full count there, the change needed 18 more registers and a split
   of the 99 gate pins in ``u_result`` and ``u_slots`` that read the merged
   bits.
 * The cut of claim 0 takes 6 bits of A and that of claims 0 and 1 takes 7,
@@ -345,7 +343,9 @@ select and the subtracts want. Claims 1 and 3 subtract as in run r22. Claim 2
 starts with an inverted borrow, so that it reads the inverted sums that the
 step select needs anyway.
 
-On the globally routed a0 bank the proof finds all 6,390 registers, SRAM pins
-and outputs equal to the b0 netlist. With the 4 flops the patch adds 119
-cells before the ECO stage's hold buffers, against 154 in the sign-off
-configuration, and removes 37.
+On the routed a0 bank the proof finds all 6,390 registers, SRAM pins and
+outputs equal to the b0 netlist. With the 4 flops the patch adds 119 cells,
+against 154 in the sign-off configuration, and removes 37. The placed trial
+of the ECO stage found no new path under its 15 ps of hold, so it added no
+hold buffers, and it kept +176.5 ps on the loop (placement parasitics), where
+a0's own path from a cursor write to ``d1_a_base_q`` is still the worst.
