@@ -1,6 +1,6 @@
 --- a/rtl/bank/wqu_bank.sv
 +++ b/rtl/bank/wqu_bank.sv
-@@ -90,6 +90,7 @@
+@@ -91,6 +91,7 @@
    logic [3:0][6:0] g3_tag;
    logic [3:0][2:0] g3_port;
    logic [3:0]   g3_grant;
@@ -8,7 +8,7 @@
    logic [15:1][7:0] g3_sums;
    logic [31:0]  g3_c;
    logic [31:0]  g3_a;
-@@ -258,6 +259,7 @@
+@@ -260,6 +261,7 @@
      .g3_tag           (g3_tag),
      .g3_port          (g3_port),
      .g3_grant         (g3_grant),
@@ -16,7 +16,7 @@
      .g3_sums          (g3_sums),
      .g3_c             (g3_c),
      .g3_a             (g3_a),
-@@ -328,6 +330,7 @@
+@@ -331,6 +333,7 @@
      .g3_tag        (g3_tag),
      .g3_port       (g3_port),
      .g3_grant      (g3_grant),
@@ -47,19 +47,20 @@
    output logic [15:1][7:0] g3_sums,
    output logic [31:0]      g3_c,
    output logic [31:0]      g3_a,
-@@ -100,6 +107,11 @@
+@@ -100,6 +107,12 @@
    logic [15:1]      exceeds;
    logic [15:0][7:0] step;
    logic [3:0]       grant;
 +  logic [3:0]       group_fits;
 +  logic [15:1][7:0] taken_sums;
++  logic [15:1][7:0] group_sums;
 +  logic [15:0][7:0] taken_step;
 +  logic [3:0][5:0]  granted;
 +  logic [3:0]       partial;
    logic             fits;
    logic [31:0]      cur_c;
    logic [31:0]      cur_a;
-@@ -219,14 +231,44 @@
+@@ -219,14 +232,61 @@
    assign disabled = g2_code_q == 5'd0;
  
    // B3: grant decision
@@ -78,11 +79,16 @@
 +  // A trimmed group has A below its total, so below 256, and the low byte of A before
 +  // the group is exact. The cut sums give the step of the cursor register and the sums
 +  // of B4. The published flag keeps the full sums, which keeps the cut off its path.
++  // The cut takes only the bits that its total can have (claims 0 to k ask for at most
++  // 63 (k + 1)), so bits 7:6 of claim 0's sum and bit 7 of claims 0 and 1 stay 0 as in
++  // a0, where synthesis removes their registers.
++  localparam logic [3:0][7:0] TOTAL_BITS = {8'hff, 8'hff, 8'h7f, 8'h3f};
++
 +  always_comb begin
 +    taken_sums = g2_sums_q;
 +    for (int k = 0; k < 4; k++) begin
 +      if (!group_fits[k]) begin
-+        taken_sums[(2 << k) - 1] = avail_low[7:0];
++        taken_sums[(2 << k) - 1] = avail_low[7:0] & TOTAL_BITS[k];
 +      end
 +    end
 +  end
@@ -101,10 +107,22 @@
 +    end
 +  end
 +
++  // B3: sums for B4
++  // The sum of a single claim's mask is its granted count. Slots fill from claim 0,
++  // so B4 reads only the prefix masks, and this changes no response. It keeps each
++  // count and its own mask's sum equal, as in a0, whose netlist holds them in one
++  // register.
++  always_comb begin
++    group_sums = taken_sums;
++    for (int k = 1; k < 4; k++) begin
++      group_sums[1 << k] = 8'(granted[k]);
++    end
++  end
++
    // B3: cursors before the group
    assign cur_c = g2_bypass_q ? d1_c : g2_c_q;
    assign cur_a = g2_bypass_q ? d1_a : g2_a_q;
-@@ -274,7 +316,9 @@
+@@ -274,7 +334,9 @@
    // B3: new cursor register
    // The step of A is one less than the change, so that the resolving add always takes
    // a carry in of one. A claim group stores T as the step of C and ~T as the step of
@@ -115,7 +133,7 @@
    always_comb begin
      new_c_base = cur_c;
      new_c_step = 8'd0;
-@@ -282,8 +326,8 @@
+@@ -282,8 +344,8 @@
      new_a_step = 10'h3ff;
      new_published = avail_large || left_published[0];
      if (g2_kind_q == CLAIM && !disabled) begin
@@ -126,7 +144,7 @@
        new_published = avail_large || left_published[grant];
      end
      if (g2_kind_q == PUBLISH && !disabled && fits) begin
-@@ -321,6 +365,7 @@
+@@ -321,6 +383,7 @@
    end
  
    // B3 group register
@@ -134,7 +152,7 @@
    always_ff @(posedge clk) begin
      if (!rst_n) begin
        g3_valid <= 1'b0;
-@@ -333,11 +378,12 @@
+@@ -333,11 +396,12 @@
      g3_kind <= g2_kind_q;
      g3_queue <= g2_queue_q;
      g3_slots <= g2_slots_q;
@@ -145,10 +163,22 @@
      g3_grant <= grant;
 -    g3_sums <= g2_sums_q;
 +    g3_partial <= partial;
-+    g3_sums <= taken_sums;
++    g3_sums <= group_sums;
      g3_c <= cur_c;
      g3_a <= cur_a;
      g3_base <= g2_base_q;
+@@ -351,6 +415,11 @@
+       assert (!(g2_valid_q && g2_kind_q == CONFIG && g2_bypass_q));
+       assert (!(g2_valid_q && g2_bypass_q && g3_valid && g3_kind == CONFIG));
+       assert (d1_a_step_q[9] == d1_a_step_q[8]);
++      // The narrow cuts and the single-claim sums of B4 rely on these two
++      assert (!g2_valid_q || ((g2_slots_q + 4'd1) & g2_slots_q) == 4'd0);
++      for (int k = 0; k < 4; k++) begin
++        assert (!g2_valid_q || group_fits[k] || (avail_low[7:0] & ~TOTAL_BITS[k]) == 8'd0);
++      end
+     end
+   end
+ 
 --- a/rtl/bank/wqu_bank_grant.sv
 +++ b/rtl/bank/wqu_bank_grant.sv
 @@ -1,25 +1,22 @@
