@@ -33,7 +33,14 @@ requirements' workloads.
 
 No layout of this RTL has been signed off yet.
 
-* Trial layouts of the repaired partitions (run r26): RESULTS_R26
+* Both partitions were laid out from this RTL and judged by the sign-off
+  command (run r26). Every check passes but two on each: `mutants` and
+  `record`. The record check compares with run r24's figures until the clean
+  run records new ones. The bank's mutant draw reaches 26 of 30 with this
+  commit's tests, while the refill's catches 23 of 30 (bar 26), because its
+  survivors sit in logic that the block's ports no longer reach (run r26
+  record). Setup and hold: bank +9.0 / +13.6 ps with the cursor loop at
+  140.9 ps, refill +40.6 / +3.5 ps.
 * The last clean `make signoff` (run r24) was made on the RTL before the
   repairs (commit b4bf108). Its figures are in the last table and describe
   that layout only. There `wqu_bank`, `wqu_refill` and `wqu_bank_b0` gave
@@ -56,8 +63,45 @@ Function, on this commit's RTL:
 | uniform (`bench_uniform_claims_per_kcycle`): every port offers a claim of 1 in every cycle, to a queue drawn uniformly from all 512 | at least 3,980 a kcycle | 4,026 (3,974 to 4,056 over 16 seeds) | 4,026 | r25 |
 | claim latency without contention (`bench_claim_latency_cycles`): worst of one claim at a time on every port and bank, 120 back to back from one port from A = 600 and from A = 240, and 60 between publishes from A = 40 | at most 12 cycles | 11 | 11 | r25 |
 | four ports claiming and a fifth publishing, from A = 60,000 and from A = 200 | every response in the same cycle | 0 of 504 answers in another cycle | 0 of 504 | r25 |
-| line and branch coverage, top | 90% | 99.24 / 97.77% | MUT_B0COV | r25 |
-MUTANT_ROWS
+| line and branch coverage, top | 90% | 99.24 / 97.77% | not run on this RTL | r25 |
+| mutants caught, all / control: top, bank, refill draws | 26 of 30 / 14 of 20 | 26 / 19, 26 / 20, 23 / 14 | not run on this RTL | r26 |
+
+Layout of this RTL, partitions only (run r26; the top and revision b0 are
+not laid out on it yet):
+
+| target | limit | `wqu_bank` | `wqu_refill` | run |
+|---|---|---|---|---|
+| sign-off verdict | SIGNOFF PASS | FAIL: mutants (24 of 30 with that run's tests) and record (run r24's figures); 27 checks pass | FAIL: mutants (23 of 30) and record; 27 checks pass | r26 |
+| sign-off setup / hold slack (estimates: both worst setup paths and the refill's worst hold path end at SRAM pins) | at least 0 | +9.0 / +13.6 ps | +40.6 / +3.5 ps | r26 |
+| cursor loop setup slack at SS, routed (flow's report) | 100 ps (design plan) | +140.9 ps | \- | r26 |
+| power on the workload | recorded | 34.47 mW | 28.05 mW | r26 |
+
+Last clean sign-off, run r24, on the RTL before the repairs (commit b4bf108).
+These figures describe that layout only. The top's timing rests on the
+partitions' timing views and abstracts, and every slack whose path ends at an
+SRAM pin rests on SRAM models with a typical view only, derated 10% at every
+corner, so both are estimates.
+
+| target | limit | a0 | b0 | run |
+|---|---|---|---|---|
+| sign-off verdict, `wqu_bank` / `wqu_refill` | SIGNOFF PASS | PASS / PASS, and with `--release` | PASS / refill as a0, and with `--release` | r24 |
+| sign-off setup / hold slack, `wqu_bank` | at least 0 | +15.0 / +7.7 ps | +15.7 / +7.9 ps | r24 |
+| sign-off setup / hold slack, `wqu_refill` | at least 0 | +49.7 / +11.6 ps (+17.9 / +12.7 ps with the 35 fF budget, timing checks only, r24b) | as a0 | r24 |
+| ECO size, `wqu_bank` | at most 150 gates, 2% of instances added or moved | \- | 135 cells added (4 flops), 0 moved, 83 removed | r24 |
+| static IR drop, DRC and LVS, partitions | 1%, clean | pass, pass | 0.97%, pass, pass | r14, r22 |
+| partition utilization after routing | at most 70% | bank 62.9%, refill 62.1% | bank 63.1% | r24 |
+| outline (`die_area_um2`) | 81,630 / 11,665 / 6,369 um2 | 81,629 / 11,664 / 6,368.5 um2 | same | r24 |
+| sign-off verdict, `wqu` | SIGNOFF PASS | FAIL: electrical alone (2 pins over the slew limit at SS, on the refill's output `fill_wr_data[44]`); 28 checks pass | FAIL: the same item alone; 29 checks pass, frozen included | r24 |
+| sign-off setup / hold slack, `wqu` | at least 0 | +25.2 / +7.2 ps | +25.2 / +7.2 ps | r24 |
+| static IR drop, `wqu` / the top's own cells | at most 2% | 1.20% VDD, 1.65% VSS / 0.36%, 1.01% | 1.20% VDD, 1.65% VSS / 0.36%, 1.01% | r24 |
+| DRC, LVS and router violations, `wqu` | clean | pass, pass, 0 | pass, pass, 0 | r24 |
+| slew and ports, `wqu` | Liberty limits, a buffer at each port | 2 pins at SS (`u_refill/fill_wr_data[44]` 0.3235 ns, its channel repeater 0.3281 ns); every port buffered | the same pins | r24 |
+| power on the workload, `wqu` | recorded | 173.54 mW | 173.58 mW | r24 |
+| scan shift, four-state reset | every chain, no unknown | 89 of 89, 22 of 22 | 89 of 89, 22 of 22 | r24 |
+| SLVT share, whole block | at most 32% | 12.9% | 12.8% | r24 |
+| flat timing, setup / hold | at least 0 | +18.6 ps (SS) / +7.2 ps (FF) | +19.3 ps (SS) / +7.2 ps (FF) | r24 |
+| clock insertion delay / core-domain skew, flat | at most 600 / 100 ps | 500.7 / 77.6 ps | 500.7 / 77.6 ps | r24 |
+
 ## Tools
 
 The project needs these installed tools: `signoff` (the project's sign-off
