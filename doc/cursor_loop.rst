@@ -82,37 +82,34 @@ write is never right behind or right ahead of a group in the loop, and it
 takes its operands from B2. B3 forms A after a write of C and A after a write
 of P side by side, and the written word selects one of them at the end.
 
-The worst path of the loop at placement starts at ``d1_a_step_q``, goes through
-the compare of the step with a margin, the grant chain and the buffer tree of
-the grant, and ends at ``d1_a_step_q``. The flow measures the loop at the D
-pins of ``d1_c*`` and ``d1_a*`` (``cursor_loop_pins`` in
-``flow/wqu_bank/settings.tcl``). Synthesis builds the ten-bit compares as
-ripple adders of MAJ cells (about 250 ps), and writing them as carry trees
-changed nothing, since ABC maps them back. The figures below are the flow's own
-reports at placement (SS, ideal clocks), for the loop without the replay and,
-on the same flow, for the one before it, which held a group one cycle in B3
-behind its own queue's update unless that update left A at 256 or more.
+The flow measures the loop at the D pins of ``d1_c*`` and ``d1_a*``
+(``cursor_loop_pins`` in ``flow/wqu_bank/settings.tcl``), and its setup repair
+holds those paths to 150 ps (``loop_margin``): the 100 ps above, about 28 ps
+that the loop loses from placement to sign-off and 22 ps for the b0 ECO.
+Without that bound the repair stops at the 10 ps setup margin, and the loop
+kept 82 ps after the clock tree (run r26). Synthesis builds the ten-bit
+compares as ripple adders of MAJ cells (about 250 ps), so the worst recursive
+path starts at ``d1_a_step_q``, goes through the compare of the step with a
+margin, the grant and its buffer tree, and ends at the step select.
 
-=================================== ============ ============== ========= ==============================
-endpoint, placement                 with replay  without, a0    b0        a0 path from       
-=================================== ============ ============== ========= ==============================
-loop, ``d1_c*`` and ``d1_a*``       +198.4 ps    +155.4 ps      +151.4 ps ``d1_a_step_q``
-``d1_a_step_q``                     +217.4 ps    +155.4 ps      +169.7 ps ``d1_a_step_q``
-``d1_c_step_q``                     +208.9 ps    +185.0 ps      +190.7 ps ``d1_a_step_q``
-``d1_a_base_q``                     +293.4 ps    +178.8 ps      +151.4 ps ``u_cfg/wdata_q``
-``d1_c_base_q``                     +404.9 ps    +317.4 ps      +282.5 ps ``d1_c_step_q``
-``d1_published_q`` (read by B4)     +164.8 ps    +137.9 ps      +142.1 ps ``u_cfg/wdata_q``
-``g2_margin_q`` (B2)                \-           +119.1 ps      +75.3 ps  ``u_window/g1_queue``
-``g2_space_q`` (B2)                 \-           +141.3 ps      +86.3 ps  cursor SRAM read data
-=================================== ============ ============== ========= ==============================
+The routed bank of run r26 gives these slacks at SS, with the extracted
+parasitics on the final database:
 
-In sign-off run r14 the loop with the replay kept +170.4 ps at SS, 28 ps less
-than at placement, and the b0 ECO of run r22 took a further 22.1 ps (below).
-Taken alike, the loop without the replay comes to about +127 ps in a0, with
-neither revision routed yet. The b0 column is a synthesis of the patched
-sources placed on the same flow, not the ECO (below). The worst loop path of
-b0 is the cursor write, whose logic b0 does not touch, and its claim paths
-keep more slack than a0's because the grant chain is gone.
+=================================== ========== ==============================
+endpoint                            slack      path from
+=================================== ========== ==============================
+``d1_a_base_q`` (cursor write)      +140.9 ps  ``u_cfg/wdata``
+``d1_a_step_q``                     +205.8 ps  ``d1_a_step_q``
+``d1_c_step_q``                     +220.0 ps  ``d1_a_step_q``
+``d1_c_base_q``                     +291.5 ps  ``d1_c_step_q``
+=================================== ========== ==============================
+
+These slacks are estimates. The loop starts and ends at flops, but the bank's
+timing runs on SRAM models with a typical view only, derated 10% at every
+corner, and the clock arrival at the loop's registers comes from the same
+tree as the SRAM clock pins. The cursor SRAM's read data (registered in B2)
+and its write data and address (from the resolved register) end or start at
+SRAM pins and lie outside the loop.
 
 The b0 change
 -------------
@@ -193,98 +190,19 @@ count, so a claim granted 0 counts in neither, with or without ``g3_grant``.
 Gates and flops
 ~~~~~~~~~~~~~~~
 
-The counts below are those of run r22, made on the bank with the replay. The
-cones of the loop without it are listed at the end of this note.
-
-We counted the new logic as the ECO adds it to the a0 netlist: each cone takes
-a0's nets as inputs and drives the D pins named above. We mapped the cones by
-hand to ASAP7 LVT cells, one AO22 for each bit of a 2:1 select and a ripple
-subtract of XNOR2 and MAJ cells, and Yosys proved each mapped cone equivalent
-to the same cone in RTL. The same
-cones mapped by ABC in area mode (``abc -liberty`` on the LVT SS Liberty) come
-out larger, because ABC builds each select bit from an AND2 and an AO21.
-
-================================================ =========== =========== ===========
-cone                                             by hand     ABC         built, r22
-================================================ =========== =========== ===========
-prefix fits (replaces the grant chain)           5           5           9
-cut prefix sums, 32 bits                         36          68          48
-granted counts (three 6-bit subtracts), partial  79          90          51
-B4 status bit 0 and refusal events               8           8           7
-drivers of the four grant nets                   \-          \-          4
-hold buffers of the four partial flags           \-          \-          4
-total                                            128         171         123
-================================================ =========== =========== ===========
-
-The change adds 4 flops (``g3_partial``) and deletes the grant chain, 36 cells
-in the routed a0 bank. Before the cells are mapped, the patched bank holds
-exactly those 4 flop bits more than a0 (Yosys ``proc``, ``flatten`` and
-``stat -width`` on both). The review rows B1 to B6 (Aracari-WQU design review)
-needed no change to the RTL. Whole-module syntheses of a0 and b0 move by more
-than the change itself, since the flow's timing-driven ABC maps each module
-anew (an unchanged module moved by up to 250 cells between runs), so they are
-no measure of the ECO. Run r19 took its patch from them and added 533 cells.
-
-The cones as built (``eco/b0/cones.v``, run r22) differ from the count where
-the routed netlist asked for it:
-
-* The step select reads the sums of masks 7 and 15 inverted, at a NAND2 on
-  the register's QN net, so those two masks also get their cut in the other
-  polarity (16 AO22). The true cuts are AOI22 cells on the QN nets of
-  ``g2_sums_q`` and ``g2_a_q``, so they need no inverter.
-* The select needs both polarities of each fit: one AND4 of the bypass, big
-  and kind flags, then a NAND2 and an AND2 for each prefix.
-* Each subtract is a ripple of full adders (FAx1) whose borrow alternates in
-  polarity, ten cells and three operand inverters. The partial flag of a
-  claim is two AND3 and an AOI211.
-* The grant nets keep their a0 loads and buffers, and each takes an inverter
-  from the QN of ``g2_slots_q``. The register's true net lies behind two hold
-  buffers, which cost the first layout of run r19 164 ps on the loop.
-* Each partial flag passes an HB4xp67 on its way to ``g3_partial``. Its
-  count and slot registers are clocked through a clock gate, ahead of the
-  free leaf of the new flops, and the first layout of run r22 missed hold
-  there by 0.4 ps at FF.
-
-With the 4 flops and the 8 BUFx2 that the ECO stage put on scan paths whose
-load the patch removed, run r22 adds 135 cells and removes 83: the grant chain (36),
-the ``avail_big`` gate, the inverters of the eleven compares that are no
-longer read, and the inverters and hold buffers that took ``g2_count_q`` to
-``g3_count``. That is within the requirements' 150 gates and a few flops
-(154 in the sign-off configuration) and the 770 cells of 2% of run r14's
-38,510.
-
-Loop timing of b0
-~~~~~~~~~~~~~~~~~
-
-On the loop with the replay, the ECO of run r22 kept +148.3 ps on the loop at
-SS after routing, 22.1 ps below run r14's a0. Its fit gate read the QN net of
-``g2_bypass_q`` ahead of the buffer tree and its cuts read the QN nets of
-``g2_a_q`` with no buffer, and about 19 ps of the loss lay on the QN net of
-``g2_bypass_q``, which went from 1.9 to 4.2 fF.
-
-On the loop without the replay, the trim sits on the loop. The cut reads
-``avail_low[7:0]``, which B3 forms from the cursor register through the
-11-bit add and the bypass select, and the prefix fits come from the B3
-compares of the margins with the step. The placed synthesis of the patched
-sources (table above) keeps +151.4 ps on the loop and +169.7 ps on the steps,
-against +155.4 ps and +155.4 ps in a0. The ECO adds its cones to the routed a0
-netlist instead, so its figure will differ. The same rules hold for it: the
-cut's new loads on ``avail_low`` go behind a buffer, the kind term reads
-``g2_kind_q`` and nothing on the bypass tree, and the B3 region keeps its
-lower placement density (Aracari-WQU design plan, Floorplan).
-
-The cones of the loop without the replay
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-We mapped the cones again on the a0 bank of this loop and proved them on its
-routed database. Against run r22 they change as follows.
+We mapped the change by hand to ASAP7 LVT cells, as cones that take a0's nets
+as inputs and drive the D pins named above (``eco/b0/cones.v``), and
+``flow/eco_b0_cones.py`` proves them equal to the b0 netlist on the routed a0
+database before the ECO stage lays them in. Whole-module syntheses of a0 and
+b0 move by more than the change itself, since the flow's timing-driven ABC
+maps each module anew, so they are no measure of the ECO.
 
 * The cut's operand is ``avail_low[7:0]``, which a0 holds at the D pins of
   ``g3_a``, since ``cur_a`` and ``avail_low`` share their low bits. The cones
   read it there, so they need no port for a net without a register. Four of
   the eight nets come from a repair buffer, and four straight from the
-  inverter at the output of the bypass select, so the rule above holds for
-  half of them.
+  inverter at the output of the bypass select, so the new loads sit behind a
+  buffer on half of them.
 * The fits read the B3 compares of the prefix margins by their RTL names
   (``exceeds[1]``, ``[3]``, ``[7]`` and ``[15]``), because no register holds
   them and a 10-bit compare each would be needed to make them again. The kind
@@ -339,12 +257,12 @@ total                                            115
 
 Each cut bit is an AO22 or an AOI22 of the fit, the register's true net, the
 cut and ``g3_a``'s D net, made in the polarities that its readers in the step
-select and the subtracts want. Claims 1 and 3 subtract as in run r22. Claim 2
-starts with an inverted borrow, so that it reads the inverted sums that the
-step select needs anyway.
+select and the subtracts want. Each subtract is a ripple of full adders
+whose borrow alternates in polarity. Claim 2 starts with an inverted borrow,
+so that it reads the inverted sums that the step select needs anyway.
 
-On the routed a0 bank the proof finds all 6,390 registers, SRAM pins and
-outputs equal to the b0 netlist. With the 4 flops the patch adds 119 cells,
+On the routed a0 bank of run r26 the proof finds all 6,390 registers, SRAM
+pins and outputs equal to the b0 netlist (run r26b). With the 4 flops the patch adds 119 cells,
 against 154 in the sign-off configuration, and removes 37. The placed trial
 of the ECO stage found no new path under its 15 ps of hold, so it added no
 hold buffers, and it kept +176.5 ps on the loop (placement parasitics), where
