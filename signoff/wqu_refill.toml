@@ -131,3 +131,10 @@ input_ns = [0.0, 0.5]
 [[timing.port]]
 name = "scan_out*"
 output_ns = [0.0, 0.5]
+
+# The partition alone, driven at its own ports, so that the dropped-line path,
+# the sweep and the configuration port are reached
+[[extra_bench]]
+top = "wqu_refill_tb"
+files = ["tb/refill/wqu_refill_tb.sv"]
+plusargs = ["+seed=1", "+seed=2", "+seed=3", "+seed=4"]
