@@ -130,6 +130,7 @@ module wqu_refill_tb;
   longint cycle = 0;
   bit failed = 1'b0;
   int reset_edges = 0;
+  int reset_hold = 0;
   int since_release = 0;
   bit init_seen = 1'b0;
   bit traffic_on = 1'b0;
@@ -371,7 +372,14 @@ module wqu_refill_tb;
     logic [11:0]      cfg_addr_d;
     logic [31:0]      cfg_wdata_d;
 
+    // rst_n is driven here with the other inputs, so that it never races the edge
     cycle++;
+    if (reset_hold > 0) begin
+      reset_hold--;
+      rst_n <= 1'b0;
+    end else begin
+      rst_n <= 1'b1;
+    end
     if (cycle > WATCHDOG_CYCLES) begin
       fail($sformatf("watchdog: still running after %0d cycles, %s", WATCHDOG_CYCLES, outstanding()));
     end
@@ -647,11 +655,9 @@ module wqu_refill_tb;
 
   // sequence of epochs
   task automatic hold_reset(int length);
+    reset_hold = length;
     @(posedge clk);
-    rst_n <= 1'b0;
-    repeat (length) @(posedge clk);
-    rst_n <= 1'b1;
-    @(posedge clk);
+    while (reset_hold > 0 || !rst_n) @(posedge clk);
   endtask
 
   task automatic wait_init();
@@ -709,6 +715,7 @@ module wqu_refill_tb;
       stale_valid[q] = 1'b0;
     end
     clear_state();
+    reset_hold = urange(3, 20);
     $display("refill bench, seed %0d, clk %0.3f ns", seed, period_ns);
 
     fork
@@ -724,8 +731,7 @@ module wqu_refill_tb;
       end
     join_none
 
-    repeat (urange(3, 20)) @(posedge clk);
-    rst_n <= 1'b1;
+    while (reset_hold > 0 || !rst_n) @(posedge clk);
     for (int epoch = 0; epoch < EPOCHS; epoch++) begin
       if (epoch > 0) begin
         hold_reset(urange(3, 20));
