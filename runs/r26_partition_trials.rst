@@ -82,8 +82,12 @@ ports no longer reach: the dropped completion, which the restart bit leaves
 without a cause, the fetch cursor sweep, which a queue's first request after a
 reset skips because its depth write sets the restart bit, the configuration
 port's write, which the station answers itself, and the fill bus's order
-between banks, which no document fixes. Only a testbench at the refill's own
-ports can reach them.
+between banks, which no document fixes. A testbench at the refill's own
+ports (``tb/refill``, an extra bench of the refill's configuration) reaches
+them, and the refill's draw then catches 29 of 30 and 19 of 20. The two left
+change the fill bus's order between banks and between lines and dropped
+completions, which the design plan does not state. A release counts only the
+main testbench, and there the refill's draw stays at 23 of 30.
 
 Not run
 -------
