@@ -51,7 +51,10 @@ No layout of this RTL has been signed off yet.
   on the refill's outputs that cross the south channel, is in the constraints,
   and the item is on its rows in `signoff/pending`.
 * The b0 ECO of run r24 (the hand-mapped cones of the loop with the replay)
-  runs at commit 8949fbf. NEXT_B0
+  runs at commit 8949fbf. The cones of this commit are mapped on the new
+  loop and proved equal to the b0 netlist on run r26's routed bank: the patch
+  adds 119 cells (4 flops) and removes 37, within 150 gates (run r26b). Its
+  routed ECO and the b0 sign-off have not been run.
 * Next: the b0 cones on the new bank, then the clean `make signoff`, then
   `make release`.
 
