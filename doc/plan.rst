@@ -92,7 +92,7 @@ Refill (``wqu_refill``)
 port                  dir   bits   meaning
 ===================== ===== ====== ===========================================================
 ``clk``               in    1      core clock
-``rst_n``             in    1      synchronous reset
+``rst_n``             in    1      reset (synchronous, asynchronous for the AXI handshake flops)
 ``scan_en``           in    1      scan shift enable
 ``scan_in``           in    8      scan chain inputs
 ``scan_out``          out   8      scan chain outputs
@@ -364,7 +364,11 @@ clock edge. The core reset then passes through two more pipeline flops to each
 partition's ``rst_n``, which partitions use as a synchronous reset. The
 pipeline flops are reset by the pin as the synchronizer is, so a partition's
 reset is held from the first clock edge whatever state the pipeline powered up
-in. They have asynchronous resets and so stay off the scan chains. In scan test
+in. The flops behind the block's handshake outputs (each port's ``req_ready``
+and ``rsp_valid``, and the refill's ``axi_arvalid`` and ``axi_rready``) reset
+asynchronously from the core reset, so no transfer completes at the first edge
+of a reset that falls just ahead of it. These 18 flops and the reset flops have
+asynchronous resets and so stay off the scan chains. In scan test
 (``test_mode`` at 1) the synchronizers are bypassed so that the reset pins
 control the flops directly.
 
@@ -383,14 +387,16 @@ Before placement a script swaps each flop for its scan twin and ties the test
 enable of every clock gate to ``scan_en``, so placed timing includes both. After
 global placement the chains are stitched by location, each within one clock
 domain and at most 600 flops long, onto the level's own ``scan_in`` and
-``scan_out`` ports. The reset synchronizer flops stay off the chains. ASAP7's
+``scan_out`` ports. The reset flops and the handshake output flops, whose
+resets are asynchronous, stay off the chains (Clocks and resets). ASAP7's
 scan flop has only an inverted output, so a chain may invert between two
 flops, and the shift simulation allows for it.
 
 The top's chains are numbered as in the interface document (Scan). A bank has
 about 5,400 flops after the first synthesis, so it has twelve chains (room for
 7,200 at 600 a chain). The refill engine has about 2,200 flops on eight chains,
-and the top about 6,200 on twelve core chains plus one ring-side chain.
+and the top about 6,950 on twelve core chains (559 to 563 a chain on the west
+edge and 593 to 596 on the east, run r26) plus one ring-side chain.
 
 Floorplan
 ---------
