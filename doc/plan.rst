@@ -110,8 +110,10 @@ port                  dir   bits   meaning
 ``init_done``         out   1      the fetch cursor sweep has finished
 ===================== ===== ====== ===========================================================
 
-The refill engine has one configuration region, region 2, which holds the
-counters at index [1:0]. Every other address answers error.
+The refill engine has one configuration region, region 2, which holds its
+three counters (reads, AXI errors, dropped) at indices 0 to 2. Index 3, every
+other address and every write answer error with read data 0. An access is
+answered two cycles after it is taken.
 
 Top (``wqu``)
 ~~~~~~~~~~~~~
