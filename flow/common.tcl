@@ -611,6 +611,7 @@ proc split_wide_clock_leaves {reach} {
     }
   }
   set added 0
+  set serial 0
   set widest 0
   while {[llength $pending]} {
     set net [lindex $pending 0]
@@ -648,7 +649,13 @@ proc split_wide_clock_leaves {reach} {
     }
     set inst [$driver getInst]
     set input_net [[$inst findITerm A] getNet]
-    set name clksplit_$added
+    # an earlier stage's twins keep their names (run r26: a second split at
+    # global route met clksplit_0 from the clock tree stage)
+    while {[$block findInst clksplit_$serial] ne "NULL" || [$block findNet clksplit_${serial}_net] ne "NULL"} {
+      incr serial
+    }
+    set name clksplit_$serial
+    incr serial
     set twin [odb::dbInst_create $block [$inst getMaster] $name]
     set out [odb::dbNet_create $block ${name}_net]
     $out setSigType CLOCK

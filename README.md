@@ -68,7 +68,7 @@ Function, on this commit's RTL:
 | uniform (`bench_uniform_claims_per_kcycle`): every port offers a claim of 1 in every cycle, to a queue drawn uniformly from all 512 | at least 3,980 a kcycle | 4,026 (3,974 to 4,056 over 16 seeds) | 4,026 | r25 |
 | claim latency without contention (`bench_claim_latency_cycles`): worst of one claim at a time on every port and bank, 120 back to back from one port from A = 600 and from A = 240, and 60 between publishes from A = 40 | at most 12 cycles | 11 | 11 | r25 |
 | four ports claiming and a fifth publishing, from A = 60,000 and from A = 200 | every response in the same cycle | 0 of 504 answers in another cycle | 0 of 504 | r25 |
-| line and branch coverage, top | 90% | 99.24 / 97.77% | not run on this RTL | r25 |
+| line and branch coverage, top | 90% | 99.24 / 97.77% | 99.25 / 97.79% | r25 |
 | mutants caught, all / control: top, bank, refill draws | 26 of 30 / 14 of 20 | 26 / 19, 26 / 20, 29 / 19 (23 / 14 without the refill's own testbench) | not run on this RTL | r26 |
 
 Layout of this RTL, partitions only (run r26; the top and revision b0 are
