@@ -89,11 +89,50 @@ change the fill bus's order between banks and between lines and dropped
 completions, which the design plan does not state. A release counts only the
 main testbench, and there the refill's draw stays at 23 of 30.
 
+The top, a trial
+----------------
+
+The top was built on these partitions' views up to global route (``make
+top-grt``), to see whether the six-entry request pools and the asynchronous
+port flops close before the clean run. The make also rebuilt the refill,
+whose stage inputs had changed with the loop bound in ``flow/common.tcl``
+(the proc is not used there).
+
+========== ================ ================ =================
+stage      func, setup      shift, setup     hold
+========== ================ ================ =================
+placement  +103.7 ps        +106.4 ps        \-6.6 ps (before repair)
+clock tree +23.7 ps         +87.4 ps         +10.0 ps
+GRT_ROW
+========== ================ ================ =================
+
+The worst paths with no mode held start at ``test_mode``, which both sign-off
+modes hold constant. The recovery paths from the core reset to the ports'
+handshake flops keep +312 ps after the tree. The top's twelve core chains hold
+559 to 596 flops, against 600.
+
+The global route first stopped in the flow's clock leaf split: a second split
+at that stage named its twin ``clksplit_0``, which the clock tree stage had
+already used, and ``odb::dbNet_create`` returned nothing. The split now takes
+the first free serial. Since ``flow/common.tcl`` is an input of every stage,
+the global route was run by hand on the same database (``LEVEL=wqu
+ROUTE_THREADS=8 openroad -exit -no_init -threads 4 flow/grt.tcl``) rather than
+rebuilding every level.
+
+Revision b0
+-----------
+
+The b0 cones were mapped on this bank and proved equal to the b0 netlist by
+the flow's own check (run r26b): the patch adds 119 cells (115 gates and the 4
+flops of ``g3_partial``), moves none and removes 37. Its placed trial kept
++176.5 ps on the loop. The ECO's detailed route had not finished at the end
+of the session, so neither its routed figures nor its sign-off exist. The
+b0 bank's mutant draw catches 27 of 30 and 20 of 20.
+
 Not run
 -------
 
-* The top was not laid out on these partitions in this run, and neither was
-  revision b0's ECO.
+* The top's detailed route, its sign-off and revision b0's top.
 * The record check compares each level with its figures in
   ``runs/signoff.csv``, which hold run r24's layout, so it fails until the
   clean run records the new ones.

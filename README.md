@@ -55,7 +55,16 @@ No layout of this RTL has been signed off yet.
   loop and proved equal to the b0 netlist on run r26's routed bank: the patch
   adds 119 cells (4 flops) and removes 37, within 150 gates (run r26b). Its
   routed ECO and the b0 sign-off have not been run.
-* Next: the b0 cones on the new bank, then the clean `make signoff`, then
+* A trial top on run r26's partitions reached global route (run r26, with
+  func-mode setup at +23.7 ps after the clock tree), TOP_GRT. Its detailed route
+  and sign-off have not been run.
+* Open weaknesses: a release counts only the top-level testbench, where the
+  refill's draw is 23 of 30; the design plan states no order on the fill bus
+  between banks or between lines and dropped completions (the refill's two
+  survivors left); the time from `rst_n` falling to the handshake outputs runs
+  through asynchronous clear arcs that sign-off does not time; the top's east
+  scan chains hold up to 596 of 600 flops.
+* Next: the clean `make signoff` of every level, the b0 ECO included, then
   `make release`.
 
 ## Targets and results
@@ -69,7 +78,7 @@ Function, on this commit's RTL:
 | claim latency without contention (`bench_claim_latency_cycles`): worst of one claim at a time on every port and bank, 120 back to back from one port from A = 600 and from A = 240, and 60 between publishes from A = 40 | at most 12 cycles | 11 | 11 | r25 |
 | four ports claiming and a fifth publishing, from A = 60,000 and from A = 200 | every response in the same cycle | 0 of 504 answers in another cycle | 0 of 504 | r25 |
 | line and branch coverage, top | 90% | 99.24 / 97.77% | 99.25 / 97.79% | r25 |
-| mutants caught, all / control: top, bank, refill draws | 26 of 30 / 14 of 20 | 26 / 19, 26 / 20, 29 / 19 (23 / 14 without the refill's own testbench) | not run on this RTL | r26 |
+| mutants caught, all / control: top, bank, refill draws | 26 of 30 / 14 of 20 | 26 / 19, 26 / 20, 29 / 19 (23 / 14 without the refill's own testbench) | bank 27 / 20 | r26 |
 
 Layout of this RTL, partitions only (run r26; the top and revision b0 are
 not laid out on it yet):
