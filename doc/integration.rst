@@ -254,7 +254,8 @@ reset          minimum low           after release
 ============== ===================== =============================================================
 ``rst_n``      16 ``clk`` cycles     ``req_ready`` stays low until the banks and the refill engine
                                      have cleared their memories, at most 300 cycles, and ring
-                                     accesses answer status 1 until then
+                                     accesses answer status 1 until then and for up to three
+                                     ``ring_clk`` cycles after
 ``ring_rst_n`` 4 ``ring_clk`` cycles the first flit starts a packet
 ============== ===================== =============================================================
 

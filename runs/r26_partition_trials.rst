@@ -71,6 +71,9 @@ mutants, all / control          24 of 30 / 19 of 20                 23 of 30 / 1
 record                          fails: figures of run r24           fails: figures of run r24
 =============================== =================================== ===================================
 
+The routed partitions are pictured in ``runs/pictures/wqu_bank_final.png``
+and ``runs/pictures/wqu_refill_final.png``.
+
 Every setup and hold figure that ends at an SRAM pin rests on a typical-only
 SRAM model, derated 10% at every corner, and is an estimate.
 
@@ -103,8 +106,26 @@ stage      func, setup      shift, setup     hold
 ========== ================ ================ =================
 placement  +103.7 ps        +106.4 ps        \-6.6 ps (before repair)
 clock tree +23.7 ps         +87.4 ps         +10.0 ps
-GRT_ROW
 ========== ================ ================ =================
+
+The global route ends with 219 overflows (208 on M6, 7 on M4 and 4 on M5,
+all horizontal), where run r24's top routed with none:
+
+::
+
+   M4   843037   307761   36.51%   1 / 0 /   7
+   M5   814481   213536   26.22%   1 / 0 /   4
+   M6   600746   170968   28.46%   4 / 0 / 208
+   Total                            6 / 0 / 219
+
+The congestion report puts 86 of its 95 regions between x = 100 and 140 um
+and y = 100 and 160 um, on the refill's fill bus and line request nets
+(``refill_fill_wr_data``, ``refill_fill_req_data``, their channel repeaters)
+in global cells of no horizontal capacity. That is where the fill request
+buses, now 81 bits a bank, meet the refill's north pins. The next top run
+starts from that region: the refill's pin order with the four new pins, and
+the channel's blockages. The route's repair and timing had not finished at
+the end of the session.
 
 The worst paths with no mode held start at ``test_mode``, which both sign-off
 modes hold constant. The recovery paths from the core reset to the ports'

@@ -129,6 +129,7 @@ r26   ``wqu_bank``                 routed        +9.0        0        +13.6    0
 r26   ``wqu_bank``                 sign-off      +9.0        0        +13.6    0        0       11,664 die   r26_partition_trials.rst
 r26   ``wqu`` (trial)              placement     +3.9        0        \-6.6    not run  not run 80,374 core  r26_partition_trials.rst
 r26   ``wqu`` (trial)              clock tree    \-12.3      \-43.1   +10.0    not run  not run 80,374 core  r26_partition_trials.rst
+r26   ``wqu`` (trial)              global route  not run     \-       \-       219      not run 80,374 core  r26_partition_trials.rst
 ===== ============================ ============= =========== ======== ======== ======== ======= ============ ===========================
 
 Run r24 is the clean ``make signoff RUN=r24`` from a fresh clone of commit

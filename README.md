@@ -56,8 +56,11 @@ No layout of this RTL has been signed off yet.
   adds 119 cells (4 flops) and removes 37, within 150 gates (run r26b). Its
   routed ECO and the b0 sign-off have not been run.
 * A trial top on run r26's partitions reached global route (run r26, with
-  func-mode setup at +23.7 ps after the clock tree), TOP_GRT. Its detailed route
-  and sign-off have not been run.
+  func-mode setup at +23.7 ps after the clock tree), where it ends with 219
+  overflows on horizontal layers around the refill's north pins, on the fill
+  request and fill bus nets (run r24's top had none). That region is the next
+  top run's first fix. The trial's detailed route and sign-off have not been
+  run.
 * Open weaknesses: a release counts only the top-level testbench, where the
   refill's draw is 23 of 30; the design plan states no order on the fill bus
   between banks or between lines and dropped completions (the refill's two
