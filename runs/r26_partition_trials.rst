@@ -124,8 +124,11 @@ and y = 100 and 160 um, on the refill's fill bus and line request nets
 in global cells of no horizontal capacity. That is where the fill request
 buses, now 81 bits a bank, meet the refill's north pins. The next top run
 starts from that region: the refill's pin order with the four new pins, and
-the channel's blockages. The route's repair and timing had not finished at
-the end of the session.
+the channel's blockages. The stage's setup repair then left 25 endpoints at
+up to -84.1 ps with no mode held, the worst from ``test_mode`` into
+``u_station_ring``, and its hold repair found 1,976 endpoints to mend (worst
+-42.3 ps, in ``g_rsp_lanes[1].u_lanes``). The hold repair and the stage's
+report in each mode had not finished at the end of the session.
 
 The worst paths with no mode held start at ``test_mode``, which both sign-off
 modes hold constant. The recovery paths from the core reset to the ports'
