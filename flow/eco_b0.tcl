@@ -476,15 +476,36 @@ stage_done global_route
 # patch did not touch (DRT-1231): that net's wires go too, and it runs again.
 detailed_routing_layers
 set attempts 0
-while {[catch {detailed_route -output_drc $build/reports/eco_b0_drc.rpt -droute_end_iter 64 -verbose 1} message]} {
+# The error that reaches Tcl is the message's number alone, so the router's
+# output is kept to read the pin or net that it names.
+while 1 {
+  utl::teeStringBegin
+  set failed [catch {detailed_route -output_drc $build/reports/eco_b0_drc.rpt -droute_end_iter 64 -verbose 1} message]
+  set output [utl::teeStringEnd]
+  if {!$failed} break
   incr attempts
-  set nets [regexp -all -inline {net\s+(\S+)} $message]
+  set output [join [lsearch -all -inline [split $output \n] {*DRT-1231*}] \n]
+  set nets [regexp -all -inline {net\s+(\S+)} $output]
   if {$attempts > 3 || ![string match *DRT-1231* $message]} {
     error "eco_b0: detailed route failed: $message"
   }
   set names {}
   foreach {- name} $nets {
     lappend names $name
+  }
+  # The message may name the pin alone ("Pin INST/TERM does not have access
+  # point"): its net goes. Run r26b's ECO routed again with no net named.
+  foreach {- pin} [regexp -all -inline {Pin\s+(\S+)\s+does not have access point} $output] {
+    set cut [string last / $pin]
+    set inst [[ord::get_db_block] findInst [string range $pin 0 [expr {$cut - 1}]]]
+    if {$inst eq "NULL" || [set iterm [$inst findITerm [string range $pin [expr {$cut + 1}] end]]] eq "NULL"
+        || [$iterm getNet] eq "NULL"} {
+      error "eco_b0: DRT-1231 names pin $pin, which has no net in the database"
+    }
+    lappend names [[$iterm getNet] getName]
+  }
+  if {![llength $names]} {
+    error "eco_b0: DRT-1231 names no net or pin: $output"
   }
   puts "eco_b0: DRT-1231 on [llength $names] nets, routed again: $names"
   lappend touched {*}$names
