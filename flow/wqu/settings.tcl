@@ -59,14 +59,18 @@ set place_only_blockages {
 # but its overflow rose (831 against 531) and its detailed route stalled at
 # 179 violations: whether the closure pays is still open.
 set repair_blockages {
-  {110.16 69.12 122.04 96.12}
-  {110.16 143.64 122.04 177.12}
+  {110.16 69.12 122.04 177.12}
 }
-# The nets between the refill's fill pins and the band get one repeater each
-# in the middle of the south channel (place.tcl), in an exclusive region
-# between the two repair blockages above. The refill's clock branch puts its
-# buffers at 88.4 and 148.4 um (cts.tcl), outside it.
-set channel_repeaters {u_refill {fill_*} {112.32 96.12 119.88 143.64} BUFx4_ASAP7_75t_L}
+# No net gets a repeater in the south channel (place.tcl's channel_repeaters
+# is not set). A net with its repeater there climbs the whole channel, since
+# M2 to M6 over the banks leave no way in from the side, and with one on
+# each of the refill's 605 fill nets the global route overflowed 219 gcells
+# at the channel's edges; with repeaters on its 273 outputs alone, 109 (run
+# r26's top and run r27's trials). Without them the nets cross the bank row
+# on M7. The refill's outputs drive a 35 fF budget, which covers the bank
+# row's 120 um of M7 (about 20 fF); run r24 read 0.32 ns at SS on one of
+# them, driven for a 3 fF budget. Repair buffers them in the band or in the
+# strip above the refill, as the channel is closed to it.
 # The global placer stops at 10% overflow, and with those blockages alone it
 # still left 132 registers over the banks and south of them, which the
 # legalizer then put in the strip under the bank row (run r12). Every register
@@ -224,7 +228,15 @@ set clock_ndr_trunk_only 1
 # 0.05 and M7 0.01 the same placement's first global route ended with no
 # overflow, in 7.8 minutes against 10.8 (run r16 trial). An adjustment of 0
 # on M7 is not used: the router then counted M7 at 4.5 times its tracks.
-set routing_adjustment {M2 0.2 M3 0.2 M4 0.10 M5 0.15 M6 0.05 M7 0.01}
+# With the six-entry request pools the band grew again, and the nets that
+# leave the south channel's mouth turned east inside u_bank1's corner once
+# more: 63 overflow on M6 at x = 121.4 to 122.6 um, y = 174 to 177 um and
+# at the north channel's mouth (run r27 trial, no channel repeaters). M2 at
+# 0.1, M4 at 0.05 and M6 at 0.02 gave the band's horizontal layers the
+# room, and the same placement routed with no overflow after 5 extra
+# iterations; M4 alone at 0.05 left 100 (run r27 trials). The band's cells fill about 29% of it, so its
+# M2 is not needed for pin access at 0.2.
+set routing_adjustment {M2 0.1 M3 0.2 M4 0.05 M5 0.15 M6 0.02 M7 0.01}
 # After ten iterations the top's global route kept 332 overflow (302 on M6),
 # in gcells at u_bank1's corner by the channel where the partition blocks
 # every layer up to M6, and each further iteration took over a minute (run
