@@ -445,24 +445,24 @@ channels' mouths was one track short on its horizontal layers, so the turns
 were pushed into the banks' corners, where M2 to M6 are blocked. With the
 global route's adjustments lowered on the layers that carry no cell pins there
 (M4 0.10, M6 0.05, M7 0.01), the same placement routed globally with no
-overflow (run r16), and the channel stays closed to repair: opened to it again,
+overflow (run r16). The request pools of run r25 filled the band further, and
+the turns went into the corners again (63 overflow without channel
+repeaters, run r27 trial); with M2 at 0.1, M4 at 0.05 and M6 at 0.02 the same
+placement routed with none, and the channel stays closed to repair: opened to it again,
 with the same adjustments, the first global route had 409 overflow, 406 of it
 on M6 (run r16 trial). Its cost was on the nets that cross the bank row: repair
 could put no buffer between the strip and the band, and 120 of the 210 pins
 over the slew limit at sign-off lay on them (run r16).
 
-Those nets now get their repeaters by plan (run r17). Before the placement
-stage's repair, every net between the refill's fill pins and the band loses
-the buffers that the global placer's timing repair put on it over the banks,
-and gets one repeater (BUFx4) in an exclusive region down the middle of the
-south channel, x 112.32 to 119.88 um and y 96.12 to 143.64 um, between the
-banks' halos. Only those repeaters belong to the region's group, so repair
-and clock buffers stay out of it, and the legalizer keeps them in it. The
-channel above and below the region stays closed to the legalizer until
-global route. The refill's clock branch has its buffers at 88.4 and 148.4 um,
-outside the region. A repeater splits a net of up to 170 um (from the far end
-of the refill's fill pins, up the channel and across the band) into two of
-about 60 to 110 um.
+Those nets have no repeaters in the channel. With a repeater there, a net
+climbs the whole channel, since M2 to M6 over the banks leave no way in from
+the side: with one on each of the refill's 605 fill nets (runs r17 to r26)
+the channel's edges overflowed 219 gcells at global route once the request
+pools had grown (run r26), and 109 with repeaters on the refill's 273 outputs
+alone (run r27 trial). The nets cross the bank row on M7 instead, the whole
+south channel stays closed to repair, and the refill's outputs drive a 35 fF
+budget, which covers the bank row's 120 um of M7. The refill's clock branch
+keeps its buffers at 88.4 and 148.4 um in the channel.
 
 The GPC pins take M4 and M6 on the west and east edges between 180 and
 237 um, 588 a side. Pins on one layer stand at least two tracks apart
