@@ -13,8 +13,11 @@ No layout of the current RTL has been handed off. The last clean sign-off
 (run r24) was made on the RTL before the port repairs: there both partitions
 and the b0 bank gave SIGNOFF PASS, and both tops failed on the slew of one
 refill output (README, Status). The figures in these notes come from the
-runs that each table names, all on that earlier RTL, and they are brought to
-the layout that is handed off when it is signed off.
+runs that each table names. Those of run r27 are from the current RTL: the
+partitions, which passed their sign-off in that run, and the top's pins and
+scan chains, whose layout was still being built. The others were made on that
+earlier RTL, and they are brought to the layout that is handed off when it is
+signed off.
 
 Hand-off views
 --------------
@@ -128,9 +131,10 @@ sign-off run's own SS figure within 0.1 ps.
 Pins
 ----
 
-The top's pins were counted on run r17's final database, with the range of
-their centres along the edge (y on the west and east edges, x on the north and
-south edges). The die is 233.28 x 349.92 um.
+The top's pins were counted on run r27's database after the clock tree
+stage (pins are placed in the floorplan and do not move after it), with the
+range of their centres along the edge (y on the west and east edges, x on the
+north and south edges). The die is 233.28 x 349.92 um.
 
 ===== ===== ==== ================ ===================================
 edge  layer pins range (um)       signals
@@ -156,7 +160,7 @@ chains                         edge  layer  pins range (um)
 24 to 35 (``u_bank2``)         west  M4     24   238.67 to 240.88
 12 to 23 (``u_bank1``)         east  M4     24   175.98 to 178.19
 36 to 47 (``u_bank3``)         east  M4     24   238.67 to 240.88
-48 to 55 (``u_refill``)        east  M4     16   59.05 to 60.49
+48 to 55 (``u_refill``)        east  M4     16   60.78 to 62.22
 56 to 58 (top)                 west  M4, M6 6    174.86 to 178.96
 59 to 61 (top)                 west  M4     6    238.09 to 251.92
 62 to 64 (top)                 east  M4     6    166.09 to 175.02
@@ -170,10 +174,10 @@ with the scan pins the west edge has 648 and the east 664. Pins on one layer
 of an edge are at least two tracks apart (0.096 um on M4 and M5, 0.128 um on
 M6 and M7).
 
-The partitions' pins are all on M5, counted on run r14's final databases in
-the master's own orientation. A bank has its 766 pins on its north edge
-(x = 21.52 to 105.90 um of 108 um). The refill has 702 on its north edge
-(x = 28.33 to 106.00 um) and its 336 AXI pins on its south edge (x = 28.04 to
+The partitions' pins are all on M5, counted on run r27's final databases in
+the master's own orientation. A bank has its 767 pins on its north edge
+(x = 21.42 to 105.90 um of 108 um). The refill has 706 on its north edge
+(x = 27.95 to 106.00 um) and its 336 AXI pins on its south edge (x = 28.04 to
 71.92 um of 113.4 um).
 
 Clocks
@@ -196,8 +200,8 @@ core-domain skew (flat)                              70.5           r17
 ``ring_clk`` insertion delay (flat)                  199.9 to 215.1 r17
 ``u_bank0`` to ``u_bank3`` clock pins, early to late 194.0 to 230.2 r17
 ``u_refill`` clock pin, early to late                208.4 to 238.3 r17
-mean latency inside a bank, from its pin             239.9          r14
-mean latency inside the refill, from its pin         231.6          r14
+mean latency inside a bank, from its pin             230.8          r27
+mean latency inside the refill, from its pin         234.7          r27
 ==================================================== ============== ===
 
 The flat figures are those of ``make check-clock-tree`` on the final netlists
@@ -213,8 +217,8 @@ A partition's timing view models its tree as a clock tree path from its
 ============== ============== ============== ============== ===
 view           SS (ps)        TT (ps)        FF (ps)        run
 ============== ============== ============== ============== ===
-``wqu_bank``   182.3 to 238.6 138.3 to 181.5 113.1 to 149.4 r14
-``wqu_refill`` 173.1 to 236.5 131.8 to 179.5 108.1 to 147.4 r14
+``wqu_bank``   179.9 to 224.3 136.2 to 168.1 111.5 to 138.8 r27
+``wqu_refill`` 183.3 to 243.2 138.4 to 183.2 113.0 to 149.0 r27
 ============== ============== ============== ============== ===
 
 Port budgets
@@ -286,16 +290,16 @@ flow's chain records (``build/LEVEL/scan_chains.txt``).
 ======== ============================== ============ ==================== ===
 pins     chains                         clock        flops                run
 ======== ============================== ============ ==================== ===
-0 to 47  bank b, chain k at pin 12b + k ``clk``      459, 456 on chain 11 r14
-48 to 55 refill, chains 0 to 7          ``clk``      276                  r14
-56 to 61 the top's west chains          ``clk``      487, 483 on chain 59 r17
-62 to 67 the top's east chains          ``clk``      504, 502 on chain 67 r17
-68       the ring-side chain            ``ring_clk`` 234                  r17
+0 to 47  bank b, chain k at pin 12b + k ``clk``      473, 465 on chain 11 r27
+48 to 55 refill, chains 0 to 7          ``clk``      277, 272 on chain 7  r27
+56 to 61 the top's west chains          ``clk``      563, 559 on chain 59 r27
+62 to 67 the top's east chains          ``clk``      596, 593 on chain 67 r27
+68       the ring-side chain            ``ring_clk`` 234                  r27
 ======== ============================== ============ ==================== ===
 
 ASAP7's scan flop has only an inverted output, so a chain of odd length comes
-out inverted (chains 0 to 10 of each bank and the top's chains 56 to 61, for
-example). ``make check-scan-shift`` shifts a pattern through 89 chains (a
+out inverted (all twelve chains of each bank and the top's chains 56 to 61,
+for example). ``make check-scan-shift`` shifts a pattern through 89 chains (a
 bank's 12 and the refill's 8 alone, then all 69 of the top with its
 partitions) and passes on the final netlists (run r17). The pins of every
 chain are listed under Pins.
@@ -326,19 +330,19 @@ to the top and 1% to each partition, since their drops add.
 ============== ===== =============== =============== ===
 level          limit VDD             VSS             run
 ============== ===== =============== =============== ===
-``wqu_bank``   1%    0.85% (5.97 mV) 0.97% (6.76 mV) r14
-``wqu_refill`` 1%    0.42% (2.92 mV) 0.40% (2.79 mV) r14
+``wqu_bank``   1%    0.85% (5.96 mV) 0.93% (6.51 mV) r27
+``wqu_refill`` 1%    0.42% (2.92 mV) 0.40% (2.79 mV) r27
 ``wqu``        2%    1.20% (8.37 mV) 1.65% (11.6 mV) r21
 ============== ===== =============== =============== ===
 
 The drops are against 0.7 V. The top's worst points are partition
 terminals, ``u_bank2`` on VDD and ``u_refill`` on VSS, where the solver draws
 each partition's current at the centres of its supply pins. Added to the
-partitions' own drops, the worst rail sums are 2.05% on VDD and 2.39% on VSS
-(``u_bank3``), within the 3%. The top's own cells alone read 0.36% on VDD and
-1.01% on VSS (``make check-ir-top``, run r21). Power on the workload is
-35.0 mW for a bank and 28.3 mW for the refill (run r14), and 173.45 mW for the
-whole block (run r21).
+partitions' own drops of run r14, the worst rail sums are 2.05% on VDD and
+2.39% on VSS (``u_bank3``, run r21), within the 3%. The top's own cells alone
+read 0.36% on VDD and 1.01% on VSS (``make check-ir-top``, run r21). Power on
+the workload is 34.5 mW for a bank and 28.1 mW for the refill (run r27), and
+173.45 mW for the whole block (run r21).
 
 Revisions a0 and b0
 -------------------
