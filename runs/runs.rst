@@ -130,7 +130,22 @@ r26   ``wqu_bank``                 sign-off      +9.0        0        +13.6    0
 r26   ``wqu`` (trial)              placement     +3.9        0        \-6.6    not run  not run 80,374 core  r26_partition_trials.rst
 r26   ``wqu`` (trial)              clock tree    \-12.3      \-43.1   +10.0    not run  not run 80,374 core  r26_partition_trials.rst
 r26   ``wqu`` (trial)              global route  not run     \-       \-       219      not run 80,374 core  r26_partition_trials.rst
+r27t  ``wqu`` (trials)             global route  \-          \-       \-       0 to 219 not run 80,374 core  r27_clean_signoff.rst
+r27   ``wqu_refill``               sign-off      +40.6       0        +3.5     0        0       6,368 die    r27_clean_signoff.rst
+r27   ``wqu_bank``                 sign-off      +9.0        0        +13.6    0        0       11,664 die   r27_clean_signoff.rst
+r27   ``wqu_bank_b0``              sign-off      +8.9        0        +12.1    0        0       11,664 die   r27_clean_signoff.rst
+r27   ``wqu``                      placement     +103.7      0        \-6.6    not run  not run 80,374 core  r27_clean_signoff.rst
+r27   ``wqu``                      clock tree    +23.7       0        +10.0    not run  not run 80,374 core  r27_clean_signoff.rst
+r27   ``wqu``                      global route  \-24.5      \-       +9.8     0        not run 80,374 core  r27_clean_signoff.rst
+r27   ``wqu``                      route top-up  +30.6       0        +10.0    \-       not run 80,374 core  r27_clean_signoff.rst
 ===== ============================ ============= =========== ======== ======== ======== ======= ============ ===========================
+
+Run r27 is the clean ``make signoff RUN=r27`` in a fresh clone of commit
+ac497c0 with an empty build folder; its partitions were built by the same
+make targets from commit 0a1e889, whose partition inputs are the same. The
+partitions' rows equal run r26's. Its top rows are func mode (scan_en and
+test_mode held at 0). Run r27t is the top's global route trials on run
+r26's placement, from 219 overflows to none (record).
 
 Run r24 is the clean ``make signoff RUN=r24`` from a fresh clone of commit
 b4bf108 with an empty build folder (5 h 38 min). Its top rows are func

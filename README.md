@@ -22,53 +22,42 @@ review. Run records and the runs table are in `runs/`.
 
 The design is not signed off, and release 1.0 has not been made.
 
-The RTL of this commit carries five repairs at the block's ports (run r25):
-the handshake outputs are low at the first clock edge of a core reset, each
-port holds six requests with a head for each bank, the bank's response buffer
-no longer holds back a response beside one that is leaving, the cursor loop
-decides every group in one cycle whatever A is, and a cursor write's fetch
-cursor invalidation keeps the order of the queue's line requests. The bench
-passes on both revisions and meets every throughput and latency goal on the
+The RTL carries five repairs at the block's ports (run r25): the handshake
+outputs are low at the first clock edge of a core reset, each port holds six
+requests with a head for each bank, the bank's response buffer no longer holds
+back a response beside one that is leaving, the cursor loop decides every
+group in one cycle whatever A is, and a cursor write's fetch cursor
+invalidation keeps the order of the queue's line requests. The bench passes on
+both revisions and meets every throughput and latency goal on the
 requirements' workloads.
 
-No layout of this RTL has been signed off yet.
+Run r27 is the clean `make signoff` of this RTL (commit ac497c0 and the
+records after it, in a fresh clone with an empty build folder).
 
-* Both partitions were laid out from this RTL and judged by the sign-off
-  command (run r26). Every check passes but two on each: `mutants` and
-  `record`. The record check compares with run r24's figures until the clean
-  run records new ones. With this commit's tests the bank's mutant draw
-  reaches 26 of 30, and the refill's 29 of 30 with its own testbench at its
-  ports (`tb/refill`). That testbench is an extra bench, which a release does
-  not count, and the top-level testbench alone catches 23 of 30 in the
-  refill, whose survivors sit in logic that the block's ports no longer reach
-  (run r26 record). Setup and hold: bank +9.0 / +13.6 ps with the cursor loop at
-  140.9 ps, refill +40.6 / +3.5 ps.
-* The last clean `make signoff` (run r24) was made on the RTL before the
-  repairs (commit b4bf108). Its figures are in the last table and describe
-  that layout only. There `wqu_bank`, `wqu_refill` and `wqu_bank_b0` gave
-  SIGNOFF PASS, and both tops failed `electrical` alone on the refill's output
-  `fill_wr_data[44]` (323.5 ps at SS against 320 ps). The fix, a 35 fF budget
-  on the refill's outputs that cross the south channel, is in the constraints,
-  and the item is on its rows in `signoff/pending`.
-* The b0 ECO of run r24 (the hand-mapped cones of the loop with the replay)
-  runs at commit 8949fbf. The cones of this commit are mapped on the new
-  loop and proved equal to the b0 netlist on run r26's routed bank: the patch
-  adds 119 cells (4 flops) and removes 37, within 150 gates (run r26b). Its
-  routed ECO and the b0 sign-off have not been run.
-* A trial top on run r26's partitions reached global route (run r26, with
-  func-mode setup at +23.7 ps after the clock tree), where it ends with 219
-  overflows on horizontal layers around the refill's north pins, on the fill
-  request and fill bus nets (run r24's top had none). That region is the next
-  top run's first fix. The trial's detailed route and sign-off have not been
-  run.
-* Open weaknesses: a release counts only the top-level testbench, where the
-  refill's draw is 23 of 30; the design plan states no order on the fill bus
-  between banks or between lines and dropped completions (the refill's two
-  survivors left); the time from `rst_n` falling to the handshake outputs runs
-  through asynchronous clear arcs that sign-off does not time; the top's east
-  scan chains hold up to 596 of 600 flops.
-* Next: the clean `make signoff` of every level, the b0 ECO included, then
-  `make release`.
+* `wqu_bank`, `wqu_refill` and revision b0's bank `wqu_bank_b0` gave SIGNOFF
+  PASS, every check included (run r27).
+* The top is built with the south channel's fix: run r26's trial top had
+  ended its global route with 219 overflows, and with no repeaters in the
+  channel and the band's adjustments lowered this run's top routed globally
+  with none (run r27 record). Its routed ECO stage was still mending 45
+  router markers at the time of this commit, so the top's sign-off, revision
+  b0's top and the own checks on the tops have not been run.
+* The refill's mutant draw passes sign-off with its own testbench at its
+  ports (`tb/refill`), but a release counts the top-level testbench alone,
+  which catches 23 of 30: `signoff run --release` on `wqu_refill` would fail
+  `mutants` (run r27).
+* Open weaknesses: the design plan states no order on the fill bus between
+  banks or between lines and dropped completions (the refill's two survivors
+  left); the time from `rst_n` falling to the handshake outputs runs through
+  asynchronous clear arcs that sign-off does not time; the top's east scan
+  chains hold up to 596 of 600 flops; the b0 ECO's router ended with 1,212
+  markers that the sign-off's routing, DRC and LVS checks do not find, for a
+  reason not yet known (run r27 record).
+* South channel repeaters (`channel_repeaters` in `flow/place.tcl`) are no
+  longer set for the top. That code ran at commit 0a1e889 (runs r17 to r26)
+  and stays for reference.
+* Next: the top's routed ECO, then the sign-off of both tops and the own
+  checks, then `make release`.
 
 ## Targets and results
 
@@ -81,17 +70,23 @@ Function, on this commit's RTL:
 | claim latency without contention (`bench_claim_latency_cycles`): worst of one claim at a time on every port and bank, 120 back to back from one port from A = 600 and from A = 240, and 60 between publishes from A = 40 | at most 12 cycles | 11 | 11 | r25 |
 | four ports claiming and a fifth publishing, from A = 60,000 and from A = 200 | every response in the same cycle | 0 of 504 answers in another cycle | 0 of 504 | r25 |
 | line and branch coverage, top | 90% | 99.24 / 97.77% | 99.25 / 97.79% | r25 |
-| mutants caught, all / control: top, bank, refill draws | 26 of 30 / 14 of 20 | 26 / 19, 26 / 20, 29 / 19 (23 / 14 without the refill's own testbench) | bank 27 / 20 | r26 |
+| mutants caught, all / control: top, bank, refill draws | 26 of 30 / 14 of 20 | 26 / 19, 26 / 20, 29 / 19 (23 / 14 without the refill's own testbench) | bank 27 / 20 | top: CI of commit 2fe3809; bank, refill, b0 bank: r27 |
 
-Layout of this RTL, partitions only (run r26; the top and revision b0 are
-not laid out on it yet):
+Layout of this RTL, partitions (run r27; the top's sign-off has not been
+run). Every slack whose path ends at an SRAM pin rests on SRAM models with a
+typical view only, derated 10% at every corner, and is an estimate; the
+worst setup paths of both partitions and the refill's worst hold path end at
+SRAM pins.
 
-| target | limit | `wqu_bank` | `wqu_refill` | run |
-|---|---|---|---|---|
-| sign-off verdict | SIGNOFF PASS | FAIL: mutants (24 of 30 with that run's tests) and record (run r24's figures); 27 checks pass | FAIL: mutants (23 of 30) and record; 27 checks pass | r26 |
-| sign-off setup / hold slack (estimates: both worst setup paths and the refill's worst hold path end at SRAM pins) | at least 0 | +9.0 / +13.6 ps | +40.6 / +3.5 ps | r26 |
-| cursor loop setup slack at SS, routed (flow's report) | 100 ps (design plan) | +140.9 ps | \- | r26 |
-| power on the workload | recorded | 34.47 mW | 28.05 mW | r26 |
+| target | limit | `wqu_bank` | `wqu_refill` | `wqu_bank_b0` | run |
+|---|---|---|---|---|---|
+| sign-off verdict | SIGNOFF PASS | PASS (28 checks) | PASS (28 checks) | PASS (29 checks, frozen included) | r27 |
+| sign-off setup / hold slack | at least 0 | +9.0 / +13.6 ps | +40.6 / +3.5 ps | +8.9 / +12.1 ps | r27 |
+| cursor loop setup slack at SS, routed (flow's report) | 100 ps (design plan) | +140.9 ps | \- | +141.0 ps | r27 |
+| mutants caught, all / control | 85% / 70% | 26 of 30 / 20 of 20 | 29 of 30 / 19 of 20 (23 / 14 by the main testbench alone) | 27 of 30 / 20 of 20 | r27 |
+| ECO size | at most 150 gates, 2% of instances added or moved | \- | \- | 119 cells added (4 flops), 0 moved, 37 removed | r27 |
+| power on the workload | recorded | 34.47 mW | 28.05 mW | 34.47 mW | r27 |
+| static IR drop, VDD / VSS | 1% | 0.85% / 0.93% | 0.42% / 0.40% | 0.85% / 0.93% | r27 |
 
 Last clean sign-off, run r24, on the RTL before the repairs (commit b4bf108).
 These figures describe that layout only. The top's timing rests on the
