@@ -33,47 +33,47 @@ wqu_b0,timed_endpoints,31362
 wqu_b0,wire_length_um,718325
 wqu_bank,bench_claim_latency_cycles,11
 wqu_bank,bench_hot_claims_per_kcycle,2000
-wqu_bank,bench_uniform_claims_per_kcycle,4883
-wqu_bank,cell_area_um2,5322.82
+wqu_bank,bench_uniform_claims_per_kcycle,4026
+wqu_bank,cell_area_um2,5497.51
 wqu_bank,core_area_um2,11202.1
 wqu_bank,die_area_um2,11664
 wqu_bank,excepted_endpoints,0
 wqu_bank,exceptions,2
-wqu_bank,hold_slack_ns,0.007738
+wqu_bank,hold_slack_ns,0.013649
 wqu_bank,period_ns,1.111
-wqu_bank,power_mw,34.9844
-wqu_bank,setup_slack_ns,0.015012
-wqu_bank,synth_cells,34436
-wqu_bank,timed_endpoints,23646
-wqu_bank,wire_length_um,231167
+wqu_bank,power_mw,34.4657
+wqu_bank,setup_slack_ns,0.009012
+wqu_bank,synth_cells,35864
+wqu_bank,timed_endpoints,24296
+wqu_bank,wire_length_um,242008
 wqu_bank_b0,bench_claim_latency_cycles,11
 wqu_bank_b0,bench_hot_claims_per_kcycle,2000
-wqu_bank_b0,bench_uniform_claims_per_kcycle,4883
-wqu_bank_b0,cell_area_um2,5333.74
+wqu_bank_b0,bench_uniform_claims_per_kcycle,4026
+wqu_bank_b0,cell_area_um2,5510.34
 wqu_bank_b0,core_area_um2,11202.1
 wqu_bank_b0,die_area_um2,11664
-wqu_bank_b0,eco_cells,135
+wqu_bank_b0,eco_cells,119
 wqu_bank_b0,excepted_endpoints,0
 wqu_bank_b0,exceptions,2
-wqu_bank_b0,hold_slack_ns,0.007948
+wqu_bank_b0,hold_slack_ns,0.012068
 wqu_bank_b0,period_ns,1.111
-wqu_bank_b0,power_mw,34.9949
-wqu_bank_b0,setup_slack_ns,0.015675
-wqu_bank_b0,synth_cells,34166
-wqu_bank_b0,timed_endpoints,23662
-wqu_bank_b0,wire_length_um,233495
+wqu_bank_b0,power_mw,34.4726
+wqu_bank_b0,setup_slack_ns,0.008876
+wqu_bank_b0,synth_cells,35874
+wqu_bank_b0,timed_endpoints,24312
+wqu_bank_b0,wire_length_um,243302
 wqu_refill,bench_claim_latency_cycles,11
 wqu_refill,bench_hot_claims_per_kcycle,2000
-wqu_refill,bench_uniform_claims_per_kcycle,4883
-wqu_refill,cell_area_um2,1714.13
+wqu_refill,bench_uniform_claims_per_kcycle,4026
+wqu_refill,cell_area_um2,1778.76
 wqu_refill,core_area_um2,6006.96
 wqu_refill,die_area_um2,6368.54
 wqu_refill,excepted_endpoints,0
 wqu_refill,exceptions,2
-wqu_refill,hold_slack_ns,0.011645
+wqu_refill,hold_slack_ns,0.003539
 wqu_refill,period_ns,1.111
-wqu_refill,power_mw,28.2553
-wqu_refill,setup_slack_ns,0.049707
-wqu_refill,synth_cells,7967
-wqu_refill,timed_endpoints,10490
-wqu_refill,wire_length_um,93157.1
+wqu_refill,power_mw,28.0506
+wqu_refill,setup_slack_ns,0.040572
+wqu_refill,synth_cells,8487
+wqu_refill,timed_endpoints,10510
+wqu_refill,wire_length_um,96763.5
