@@ -462,7 +462,11 @@ pools had grown (run r26), and 109 with repeaters on the refill's 273 outputs
 alone (run r27 trial). The nets cross the bank row on M7 instead, the whole
 south channel stays closed to repair, and the refill's outputs drive a 35 fF
 budget, which covers the bank row's 120 um of M7. The refill's clock branch
-keeps its buffers at 88.4 and 148.4 um in the channel.
+keeps its buffers at 88.4 and 148.4 um in the channel. The fill request nets,
+from the band to the refill's inputs, are not covered yet: routed, 58 of
+their pins broke the slew limit, and the routed ECO stage's buffers on them
+turned into ``u_bank1``'s corner (run r27). They need repeaters of their own
+outside the channel.
 
 The GPC pins take M4 and M6 on the west and east edges between 180 and
 237 um, 588 a side. Pins on one layer stand at least two tracks apart

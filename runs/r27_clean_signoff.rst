@@ -65,9 +65,8 @@ The run was started at 01:36 as ``make signoff``. To fit the session, its
 later steps were started by hand in the order that ``make signoff`` gives
 them, each as soon as its inputs were written: the top-level make was
 stopped at 04:00 while its children (the top's build and the b0 bank's ECO)
-ran on, and a driver script then ran the Makefile's own commands. The two
-top-level sign-off runs ran side by side at 3 jobs each, not 6, so that together they stay within the memory in which one run at 6
-jobs passed (two at 6 ran out of it in run r24).
+ran on, and a driver script then ran the Makefile's own commands. The top's
+build was stopped in its routed ECO stage (below).
 
 ====================================== ========= ====================================
 step                                   wall time note
@@ -77,6 +76,7 @@ partitions, synthesis to views and GDS 59.9 min  before the top's trials were se
 ``wqu_bank`` sign-off                  22.8 min  beside the top's build
 b0 bank ECO and views                  164.2 min detailed route 156.7 min (below)
 ``wqu_bank_b0`` sign-off               27.4 min  started by hand at 04:21
+top, synthesis to the routed ECO       284.5 min stopped at 06:21 in the ECO's second mend
 ====================================== ========= ====================================
 
 Partitions
@@ -182,4 +182,32 @@ was lowered to 0.02. The ECO stage's own route left 45 markers, all shorts
 of that net and of five nets of its new buffers (``net17898`` to
 ``net17947``) into ``u_bank1``'s pins and obstructions at x = 123.12 um,
 y = 173.4 to 173.6 um, near the bank's north-west corner. The stage's mend
-rounds route the marked nets again.
+rounds routed the marked nets again, and the markers rose to 95 after the
+first and stood between 114 and 148 in the second; the top's build was
+stopped at 06:21 in that round (284.5 minutes after it started), so the top
+has no final database, GDS or sign-off in this run.
+
+The five nets are those of buffers that the ECO stage's ``repair_design``
+put on the fill request nets (74 slew and 18 capacitance misses, 88 buffers
+on 92 nets). Those nets run from the fill slices in the band, and for the
+upper banks from the north channel, across the bank row to the refill's
+inputs, and without repeaters the global route stage's repair left them
+long. Read on the routed database with its own extraction at SS (func), 58
+pins broke the 320 ps slew limit before the ECO stage, the worst at the
+refill's inputs (``u_refill/fill_req3_data[17]`` 403.2 ps,
+``fill_req2_data[47]`` 372.8 ps) and at the band's buffers on the same nets.
+The refill's own outputs had repair buffers beside them and met the limit
+(``fill_wr_data[153]`` 63 ps, against 369 ps before the global route stage's
+repair). So the channel's fix moved the long fill request nets' slew from
+the channel's repeaters to the routed ECO stage, whose buffers then turned
+into the banks' corners. The next top run needs repeaters for those nets
+that keep out of the channel (in the strip above the refill, at each pin),
+and a global route that keeps out of the gcells along the banks' edges.
+
+
+Not run
+-------
+
+* The top's final stage, GDS and sign-off, revision b0's top and its
+  sign-off, the own checks on both revisions and the hand-off views.
+* ``signoff run --release`` on any configuration.

@@ -138,13 +138,15 @@ r27   ``wqu``                      placement     +103.7      0        \-6.6    n
 r27   ``wqu``                      clock tree    +23.7       0        +10.0    not run  not run 80,374 core  r27_clean_signoff.rst
 r27   ``wqu``                      global route  \-24.5      \-       +9.8     0        not run 80,374 core  r27_clean_signoff.rst
 r27   ``wqu``                      route top-up  +30.6       0        +10.0    \-       not run 80,374 core  r27_clean_signoff.rst
+r27   ``wqu``                      routed ECO    +16.9       0        +5.1     \-       114     80,374 core  r27_clean_signoff.rst
 ===== ============================ ============= =========== ======== ======== ======== ======= ============ ===========================
 
 Run r27 is the clean ``make signoff RUN=r27`` in a fresh clone of commit
 ac497c0 with an empty build folder; its partitions were built by the same
 make targets from commit 0a1e889, whose partition inputs are the same. The
 partitions' rows equal run r26's. Its top rows are func mode (scan_en and
-test_mode held at 0). Run r27t is the top's global route trials on run
+test_mode held at 0); the routed ECO row's DRC column is the router's
+markers when the build was stopped in the stage's second mend round. Run r27t is the top's global route trials on run
 r26's placement, from 219 overflows to none (record).
 
 Run r24 is the clean ``make signoff RUN=r24`` from a fresh clone of commit

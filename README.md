@@ -36,12 +36,16 @@ records after it, in a fresh clone with an empty build folder).
 
 * `wqu_bank`, `wqu_refill` and revision b0's bank `wqu_bank_b0` gave SIGNOFF
   PASS, every check included (run r27).
-* The top is built with the south channel's fix: run r26's trial top had
-  ended its global route with 219 overflows, and with no repeaters in the
-  channel and the band's adjustments lowered this run's top routed globally
-  with none (run r27 record). Its routed ECO stage was still mending 45
-  router markers at the time of this commit, so the top's sign-off, revision
-  b0's top and the own checks on the tops have not been run.
+* The top: run r26's trial top had ended its global route with 219
+  overflows in the south channel. With no repeaters in the channel and the
+  band's adjustments lowered, this run's top routed globally with none, and
+  its routed ECO stage met setup at +16.9 ps (func, 4 cells to SLVT) and hold
+  at +5.1 ps. But without repeaters the fill request nets from the band to
+  the refill's inputs kept 58 slew misses after the route (worst 403 ps), and
+  the ECO stage's buffers on them routed into `u_bank1`'s corner: its router
+  markers rose from 45 to between 114 and 148 over two mend rounds, and the
+  build was stopped there. The top's sign-off, revision b0's top and the own
+  checks on the tops have not been run (run r27 record).
 * The refill's mutant draw passes sign-off with its own testbench at its
   ports (`tb/refill`), but a release counts the top-level testbench alone,
   which catches 23 of 30: `signoff run --release` on `wqu_refill` would fail
@@ -56,8 +60,11 @@ records after it, in a fresh clone with an empty build folder).
 * South channel repeaters (`channel_repeaters` in `flow/place.tcl`) are no
   longer set for the top. That code ran at commit 0a1e889 (runs r17 to r26)
   and stays for reference.
-* Next: the top's routed ECO, then the sign-off of both tops and the own
-  checks, then `make release`.
+* Next: repeaters for the fill request nets outside the channel (in the
+  strip above the refill, at each pin) and a global route that keeps out of
+  the gcells along the banks' edges, judged at global route and on a routed
+  trial; then the top's build, the sign-off of both tops, the own checks and
+  `make release`.
 
 ## Targets and results
 
