@@ -15,7 +15,7 @@ and the b0 bank gave SIGNOFF PASS, and both tops failed on the slew of one
 refill output (README, Status). The figures in these notes come from the
 runs that each table names. Those of run r27 are from the current RTL: the
 partitions, which passed their sign-off in that run, and the top's pins and
-scan chains, whose layout was still being built. The others were made on that
+scan chains, whose layout was stopped before its sign-off. The others were made on that
 earlier RTL, and they are brought to the layout that is handed off when it is
 signed off.
 
@@ -380,34 +380,11 @@ These figures are estimates:
 What exists now
 ---------------
 
-``build/handoff/a0/`` holds every view of ``wqu_bank``, ``wqu_refill`` and
-``wqu``, from the databases of runs r14 and r17, and ``make handoff-a0``
-passes its read-back on all three levels (run r17). The partitions are signed
-off. The top is not, and its sign-off run leaves these items open (run r17):
-
-================ =====================================================================
-item             finding
-================ =====================================================================
-IR drop          4.78% on VDD and 5.15% on VSS against 2%, worst at ``u_refill``'s
-                 terminal (see Supply)
-slew             3 pins over 320 ps at SS (worst 416 ps, the D pin of
-                 ``u_station_ring/pin_data[5]``) and 1 pin at TT (326 ps)
-port buffers     405 ports meet a partition pin with no buffer between (318 AXI ports,
-                 which stand under ``u_refill`` inside its halo, and 87 scan ports
-                 beside the partitions). Three ``ring_in_data`` inputs meet logic
-                 directly.
-================ =====================================================================
-
-Sign-off's own timing passes, with setup at +12.2 ps at SS and hold at +4.6 ps
-at FF (run r17), and it times each partition through its timing view. Timed
-flat on the final netlists and SPEF of every level (``make
-check-flat-timing``, run r17), setup passes in both modes, but hold misses by
-7.4 ps at SS and 7.2 ps at FF, on paths from the banks' response registers
-(``u_bankN/u_rspbuf``) into the top's lane registers
-(``g_rsp_lanes[N].u_lanes``). The flat clock tree and the scan shift pass on
-the same netlists (run r17).
-
-Nothing of b0 exists yet. ``make handoff-b0`` stops at the first missing input:
-the b0 bank's database (``build/wqu_bank_b0/6_final.odb``), its views
-(``build/wqu_bank_b0/final/``), and the parasitics of the sign-off runs of
-``wqu_bank_b0`` and ``wqu_b0``.
+Run r27 built every level of the current RTL. ``wqu_bank``, ``wqu_refill``
+and the b0 bank passed their sign-off runs there, so their databases and
+timing views are the ones to hand off. The top's build was stopped in its
+routed ECO stage, with router markers left where buffers on the fill request
+nets turned into ``u_bank1``'s corner (README, Status), so no top of the
+current RTL has a final database, a sign-off run or hand-off views, and
+``make handoff`` has not been run on run r27. The tables above that name
+runs r14 to r24 describe the layout of the RTL before the port repairs.
