@@ -387,9 +387,9 @@ r28 with the same figures, so their databases and timing views are the ones
 to hand off. Neither run gave a top of the
 current RTL: run r27's build was stopped in its routed ECO stage, with
 router markers left where buffers on the fill request nets turned into
-``u_bank1``'s corner, and run r28's detailed route, with a repeater on each
-of the refill's fill inputs, was ended by the kernel for memory in its
-pass 13 (README, Status). So no top of the current RTL has a final
+``u_bank1``'s corner, and run r28's build, with a repeater on each of the
+refill's fill inputs, was stopped in its routed ECO stage with 6 router
+markers on two of that stage's new nets (README, Status). So no top of the current RTL has a final
 database, a sign-off run or hand-off views, and ``make handoff`` has not
 been run on it. The tables above that name runs r14 to r24 describe the
 layout of the RTL before the port repairs.

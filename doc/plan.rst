@@ -468,15 +468,16 @@ banks' fill slices: without repeaters, 58 of those pins broke the slew limit
 after the route, and the routed ECO stage's buffers on them turned into
 ``u_bank1``'s corner (run r27). Each of them has a repeater in a strip at
 the band's south edge, above its pin (x = 92.4 to 128.8 um, y = 179.3 to
-181.4 um), from which its net drops straight to the pin on M7. A fill
-slice's output inverter that the global placer left over the bank row moves
-into the band beside its repeater first (63 of them, run r28). The pins lie
-within 32 um of the refill's north edge, and the global route takes many of
-the repeaters' nets down the south channel on M3 and M5 rather than over the
-bank on M7 (250 ps at the worst pin on its estimate), where they crowd the
-channel's north mouth: the detailed route stood at 78 markers after 12
-passes, most of them on those nets (run r28). How those nets reach M7 is
-not settled.
+181.4 um), from which its net drops to the pin. A fill slice's output
+inverter that the global placer left over the bank row moves into the band
+beside its repeater first (63 of them, run r28). The pins lie within 32 um
+of the refill's north edge, and the global route takes many of the
+repeaters' nets down the south channel on M3 and M5 rather than over the
+bank on M7 (250 ps at the worst pin on its estimate). There they crowd the
+channel's north mouth at ``u_bank1``'s corner with the repair's long-wire
+nets from the refill: the detailed route needed its stubborn-tiles passes
+and ended at 7 markers there after its 34 passes (run r28). How fewer nets
+enter the channel at that corner is not settled.
 
 The GPC pins take M4 and M6 on the west and east edges between 180 and
 237 um, 588 a side. Pins on one layer stand at least two tracks apart

@@ -85,6 +85,8 @@ b0 bank ECO, to its routed database    214 min   09:01 to 12:35, beside the top'
 ``wqu_bank_b0`` sign-off               32.8 min  12:40 to 13:13
 top, synthesis to global route         73 min    placement from 09:34 (third attempt)
 top, route top-up and detailed route   116 min   10:36 to 12:32, ended by the kernel
+the same, again, alone                 186 min   14:04 to 17:09, same day
+top, routed ECO stage                  90 min    17:09 to 18:40, stopped
 ====================================== ========= ====================================
 
 The outer ``make signoff`` was stopped at 11:40, before its step that
@@ -135,6 +137,11 @@ global route     \-16.5    +10.0     0 overflow after 6 extra iterations,
 route top-up     +21.5     +10.0
 detailed route   \-        \-        78 violations after pass 12; ended by the
                                      kernel in pass 13
+detailed route,  \-        \-        7 violations after pass 34 (the end pass)
+again alone
+routed ECO       +0.3      +5.1      25 cells to SLVT, 62 repair and 23 hold
+                                     buffers, 238 port buffers; 6 router
+                                     markers; stopped in its first mend round
 ================ ========= ========= =============================================
 
 Slacks are in ps at SS (hold at both corners), func mode, from the flow's
@@ -157,10 +164,71 @@ router for memory (35.0 GB resident), while the b0 bank's ECO route (about
 database, and its ECO stage, GDS and sign-off, revision b0's top and the own
 checks did not run.
 
+The top's detailed route, alone
+-------------------------------
+
+The top's build was started again later that day as ``make
+signoff-top-build RUN=r28`` in the same clone (commit fdcd196), from its
+saved global route, with nothing large beside it (a testbench trial's
+mutant runs at 4 threads and read-only database scripts): the route stage's
+inputs were unchanged, so it began at its own start. The route top-up gave the
+same figures (+21.5 ps func, +10.0 ps hold), and the router repeated the
+first run's passes to the violation (the same 78 after pass 12). Pass 13,
+its first stubborn-tiles pass, peaked at 36.7 GB and left 30; the route then
+ran to the top's end pass (34) and ended at 7 markers, 2 h 57 min after
+its start:
+
+.. code-block:: text
+
+   36,427 14,216 13,090 2,205 718 396 216 163 145 142 90 78
+   78 30 30 30 24 24 14 13 13 8 8 8 8 8 8 7 7 7 7 7 7 7 7
+
+All 7 stand at ``u_bank1``'s north-west corner (x = 121.8 to 122.4 um,
+y = 177.0 to 177.4 um), the channel's north mouth: shorts on M2 to M5
+between two repeaters' nets (``fill_req0_data_59__repeated``,
+``fill_req0_data_19__repeated``) and the long-wire nets that the global
+route stage's repair drew from the strip above the refill up the channel to
+the band (``net16572``, driven from (128.0, 64.8) um into the band at
+(122.5, 182.3) um, and ``u_station_core/net16826``), four of them into the
+bank's obstruction.
+
+Routed ECO stage
+----------------
+
+============================== ============================================
+step                           result
+============================== ============================================
+Vt swap on the extracted route setup \-21.0 ps on 12 paths, 25 cells to SLVT,
+                               then +0.1 ps; hold \-2.6 ps
+port buffers                   238 outputs whose port buffer stood more than
+                               10 um from its pin (run r27's stage: 212)
+slew and load repair           67 slew and 23 load misses, 62 buffers on
+                               90 nets
+hold repair                    21 endpoints, 23 hold buffers; +0.3 ps setup
+                               and +5.1 ps hold on the routed parasitics
+legalization                   323 cells, at most 36.3 um
+route of the changed nets      973 nets on changed cells, 329 routed again
+                               with the route's 7 marked nets; 6 markers
+                               after 34 passes
+mend round 1                   the two marked nets routed again; stopped in
+                               its pass 0
+============================== ============================================
+
+The route's 7 markers at the channel's mouth went with their nets. The
+stage's own route left 6, all on two nets that the stage's repair made
+(``net18038`` and ``net18062``), shorts on M2 to M6 into ``u_bank3``'s
+obstruction at its west edge (x = 122.04 to 122.67 um, y = 267.1 and
+295.1 um). The first mend round took the whole layout through its pass 0
+again (16 minutes, back up to 112 markers), and the build was stopped
+there, since the round, a second one, the GDS and both tops' sign-off (about
+66 minutes) no longer fitted before the record was due. The stage's
+database was not saved, so the top has a routed database
+(``6_2_route.odb``) but no ECO, final database or GDS from this run.
+
 Not run
 -------
 
-* The top's detailed route to its end, its routed ECO stage, GDS and
+* The top's routed ECO stage to its end, its final database, GDS and
   sign-off; revision b0's top and its sign-off; the own checks on both
   revisions and the hand-off views.
 * ``signoff run --release`` on any configuration.
@@ -168,10 +236,16 @@ Not run
 Next
 ----
 
-* The top's detailed route with nothing large beside it: in ``make
-  signoff``, the b0 bank's ECO (13.5 GB) beside the top's route (up to 35
-  GB) exceeds the machine's 47 GB.
-* The repeaters' nets: the global route takes them down the south channel
-  on M3 and M5 instead of over the bank on M7, and they crowd the channel's
-  north mouth. Neither trial above moved them to M7; to judge at global
-  route next: repeaters spread along the band's edge away from the channel.
+* The cause of the ECO stage's two nets into ``u_bank3``'s obstruction: the
+  cells on them, where the legalizer put them, and the pins that they reach.
+* The top's ECO stage again from the saved route (about 90 minutes), then
+  the GDS, revision b0's top, both tops' sign-off, the own checks and the
+  hand-off views.
+* The mouth of the south channel: the router needed its stubborn-tiles
+  passes and 36.7 GB there. To judge at global route: fewer nets entering
+  the channel at ``u_bank1``'s corner (repeaters spread along the band's
+  edge, or the repair's long-wire buffers kept out of the channel).
+* The top's settings say that each repeater's net drops straight to its pin
+  on M7, which the global route does not do; that comment is to be put right
+  with the next change to the top's settings, since any change to that file
+  reruns the top from its global placement.

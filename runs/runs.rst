@@ -147,14 +147,21 @@ r28   ``wqu``                      clock tree    +24.9       0        +10.0    n
 r28   ``wqu``                      global route  \-16.5      \-       +10.0    0        not run 80,374 core  r28_clean_signoff.rst
 r28   ``wqu``                      route top-up  +21.5       0        +10.0    \-       not run 80,374 core  r28_clean_signoff.rst
 r28   ``wqu``                      routed (12)   \-          \-       \-       \-       78      80,374 core  r28_clean_signoff.rst
+r28   ``wqu``                      routed        \-21.0      \-       \-2.6    \-       7       80,374 core  r28_clean_signoff.rst
+r28   ``wqu``                      routed ECO    +0.3        \-       +5.1     \-       6       80,374 core  r28_clean_signoff.rst
 ===== ============================ ============= =========== ======== ======== ======== ======= ============ ===========================
 
 Run r28 is the clean ``make signoff RUN=r28`` in a fresh clone with an
 empty build folder, with band repeaters on the refill's fill inputs (commits
 f794b66 to fdcd196, record). Its partitions' rows equal run r27's. Its top
-rows are func mode; the routed row is the router's markers after its pass
-12, since the kernel ended the router for memory in pass 13, and the top has
-no routed database in this run.
+rows are func mode. The routed (12) row is the router's markers after its
+pass 12, when the kernel ended the router for memory in pass 13; the routed
+row is the same route run again alone to its end pass (34), with the slacks
+that the ECO stage read on its extracted parasitics before its Vt swap. The routed ECO
+row's slacks are the stage's own after its repair, on the extracted route
+with wire loads on the changed nets, and its DRC column is the markers of the
+stage's route, before its mend rounds; the stage was stopped in its first
+mend round, so the top has no final database in this run.
 
 Run r27 is the clean ``make signoff RUN=r27`` in a fresh clone of commit
 ac497c0 with an empty build folder; its partitions were built by the same

@@ -38,23 +38,37 @@ before it.
 * `wqu_bank`, `wqu_refill` and revision b0's bank `wqu_bank_b0` gave
   SIGNOFF PASS, every check included, in runs r27 and r28 with the same
   figures (run r28 record).
-* The top is not signed off. Run r27's top left 58 slew misses on the nets
-  from the band to the refill's fill inputs, and the routed ECO stage's
-  buffers on them shorted into `u_bank1`'s corner. In run r28 each of the
-  refill's 332 fill inputs has a repeater at the band's south edge above its
-  pin (`flow/band_repeaters.tcl`): the global route ended with no overflow
-  and 250 ps at the worst of those pins on its estimate, and the route
-  top-up at +21.5 ps (func) and +10.0 ps hold. But the global route takes
-  many of the repeaters' nets down the south channel on M3 and M5, and the
-  detailed route stood at 78 markers after 12 passes, most of them on those
-  nets at the channel's north mouth. In pass 13 the kernel ended the router
-  for memory (35.0 GB) while the b0 bank's ECO route (13.5 GB) ran beside
-  it. The top's routed ECO, sign-off, revision b0's top and the own checks
-  on the tops have not been run (run r28 record).
+* The top is not signed off. In run r28 each of the refill's 332 fill
+  inputs has a repeater at the band's south edge above its pin
+  (`flow/band_repeaters.tcl`, against run r27's 58 slew misses there): the
+  global route ended with no overflow and 250 ps at the worst of those pins
+  on its estimate, and the route top-up at +21.5 ps (func) and +10.0 ps
+  hold. Run alone, the detailed route ended at its end pass (34) with 7
+  markers, all at the south channel's north mouth by `u_bank1`'s corner,
+  where the repeaters' nets and the repair's long-wire nets from the refill
+  crowd in. The routed ECO stage (25 cells to SLVT, from -21.0 ps to +0.1 ps
+  on the extracted route, then 62 repair and 23 hold buffers) routed those
+  nets again without a marker, but left 6 on two of its own new nets, shorts
+  into `u_bank3`'s obstruction at its west edge. The build was stopped in
+  the stage's first mend round, so the top's final database, GDS and
+  sign-off, revision b0's top and the own checks on the tops have not been
+  run (run r28 record).
 * The refill's mutant draw passes sign-off with its own testbench at its
   ports (`tb/refill`), but a release counts the top-level testbench alone,
   which catches 23 of 30: `signoff run --release` on `wqu_refill` would fail
-  `mutants` (run r27).
+  `mutants` (run r27). By our reading of the RTL, the seven that it misses
+  can't be reached from the top's ports. The ring station answers a write
+  to the refill's counters itself, so the refill never sees one. Three sit
+  on the dropped-request path and one in a borrow of the fetch cursor
+  compare that only a drop uses, and a drop needs C to run 2^31 entries past
+  a fetch cursor between two line requests. After a core reset every queue
+  needs a depth write, whose restart bit hides the fetch cursors' clearing.
+  The last one changes the fill bus's order between banks, which is not
+  stated. Top-level cases written for them (lines
+  across C = 2^31, back-to-back returns to all four banks, a line read again
+  after a core reset, the refill's counters read under traffic) caught none
+  of the seven, and are not in this tree. A release of the refill needs the
+  partition testbench as its main bench.
 * Open weaknesses: the design plan states no order on the fill bus between
   banks or between lines and dropped completions (the refill's two survivors
   left); the time from `rst_n` falling to the handshake outputs runs through
@@ -67,11 +81,11 @@ before it.
 * South channel repeaters (`channel_repeaters`, in `flow/place.tcl` up to
   commit f794b66) ran at commit 0a1e889 (runs r17 to r26); the band
   repeaters took their place.
-* Next: the repeaters' nets over the bank on M7 rather than down the
-  channel, judged at global route (closing the channel's M3 and M5 overflowed
-  M6, and the resistance-aware route changed nothing, run r28 trials), the
-  top's detailed route with nothing large beside it, then the top's build,
-  the sign-off of both tops, the own checks and `make release`.
+* Next: the cause of the ECO stage's two nets into `u_bank3`, then the top's
+  ECO stage again from run r28's saved route, the sign-off of both tops, the
+  own checks and `make release`; fewer nets into the south channel's north
+  mouth, judged at global route, where the router needed its stubborn-tiles
+  passes and 36.7 GB.
 
 ## Targets and results
 
