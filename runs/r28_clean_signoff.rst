@@ -225,6 +225,15 @@ there, since the round, a second one, the GDS and both tops' sign-off (about
 database was not saved, so the top has a routed database
 (``6_2_route.odb``) but no ECO, final database or GDS from this run.
 
+A scratch replay of the stage up to its legalization, on the same route and
+extracted parasitics, gave the same swaps, buffers and slacks, but its nets
+``net18038`` and ``net18062`` are others (net numbers differ between the
+two sessions), so the two nets are not yet known. In that replay
+``u_bank3`` (x = 122.04 to 230.04 um) has no signal pin on its west edge
+between y = 260 and 300 um, and no top cell stands within 1 um of that
+edge in the north channel, so those wires ran into the bank's edge without a
+pin there to reach.
+
 Not run
 -------
 
@@ -237,7 +246,8 @@ Next
 ----
 
 * The cause of the ECO stage's two nets into ``u_bank3``'s obstruction: the
-  cells on them, where the legalizer put them, and the pins that they reach.
+  nets themselves, read from the stage's own session, and their global route
+  guides at the bank's edge.
 * The top's ECO stage again from the saved route (about 90 minutes), then
   the GDS, revision b0's top, both tops' sign-off, the own checks and the
   hand-off views.
