@@ -43,6 +43,9 @@ ROUTE_THREADS_wqu_refill := 5
 ROUTE_THREADS_wqu := 8
 # Scripts that only some levels source in their placement stage
 PLACE_HOOKS_wqu := $(FLOW_DIR)/band_repeaters.tcl
+# A level whose ECO stage runs a script of its own, which then runs
+# flow/eco.tcl (flow/wqu/eco.tcl says why the top does)
+ECO_WRAPPER_wqu := wqu/eco
 
 # $(1) level, $(2) script, $(3) result
 define openroad_stage
@@ -129,10 +132,10 @@ $(BUILD)/$(2)/6_2_route.odb: $(BUILD)/$(2)/.route.inputs
 
 $(BUILD)/$(2)/.eco.inputs: $(BUILD)/$(2)/6_2_route.odb FORCE
 	@$(STAMP) $$@ $$< $(COMMON_TCL) $(FLOW_DIR)/corners.tcl $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/eco_mend.tcl $(FLOW_DIR)/extract.tcl $(FLOW_DIR)/$(2)/settings.tcl \
-	  $(wildcard $(WQU_ROOT)/constraints/$(2)/*.sdc)
+	  $(wildcard $(WQU_ROOT)/constraints/$(2)/*.sdc) $(if $(ECO_WRAPPER_$(2)),$(FLOW_DIR)/$(ECO_WRAPPER_$(2)).tcl)
 
 $(BUILD)/$(2)/6_3_eco.odb: $(BUILD)/$(2)/.eco.inputs
-	$(call openroad_stage,$(2),eco,6_3_eco)
+	$(call openroad_stage,$(2),$(or $(ECO_WRAPPER_$(2)),eco),6_3_eco)
 
 $(BUILD)/$(2)/.final.inputs: $(BUILD)/$(2)/6_3_eco.odb FORCE
 	@$(STAMP) $$@ $$< $(COMMON_TCL) $(FLOW_DIR)/corners.tcl $(FLOW_DIR)/final.tcl $(FLOW_DIR)/report.tcl \
