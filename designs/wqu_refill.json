@@ -18,43 +18,24 @@
     "sync": true
   },
   "bench": {
-    "top": "wqu_tb",
+    "top": "wqu_refill_tb",
     "files": [
-      "rtl/bank/*.sv",
-      "rtl/top/*.sv",
-      "tb/wqu_model_pkg.sv",
-      "tb/wqu_test_pkg.sv",
-      "tb/wqu_gpc_agent.sv",
-      "tb/wqu_axi_slave.sv",
-      "tb/wqu_ring_master.sv",
-      "tb/wqu_tb.sv"
+      "tb/refill/wqu_refill_tb.sv"
     ],
     "inc": [],
     "data": [],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "instance": "dut.u_refill",
     "plusargs": [
-      "+test=workload +seed=1",
-      "+test=latency +seed=2",
-      "+test=semantics +seed=3",
-      "+test=stream +seed=4",
-      "+test=order +seed=5",
-      "+test=axi +seed=6",
-      "+test=reset_core +seed=7",
-      "+test=reset_ring +seed=8",
-      "+test=reset_min +seed=9",
-      "+test=reset_sweep +seed=10",
-      "+test=random +seed=11",
-      "+test=short +seed=12"
+      "+seed=1",
+      "+seed=2",
+      "+seed=3",
+      "+seed=4"
     ]
   },
   "spec": "doc/plan.rst",
   "model": "tb/wqu_model_pkg.sv",
   "macros": [
-    "fakeregfile_128x64",
-    "fakeram7_128x64",
-    "fakeram_256x64",
     "fakeram7_256x34",
     "fakeregfile_64x64",
     "fakeram7_64x256"

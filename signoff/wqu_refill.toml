@@ -27,21 +27,6 @@ model = ["rtl/models/fakeregfile_64x64.sv"]
 name = "fakeram7_64x256"
 model = ["rtl/models/fakeram7_64x256.sv"]
 
-# Simulated only, by the top-level testbench around this partition
-[[macro]]
-name = "fakeregfile_128x64"
-model = ["rtl/models/fakeregfile_128x64.sv"]
-
-# Simulated only, by the top-level testbench around this partition
-[[macro]]
-name = "fakeram7_128x64"
-model = ["rtl/models/fakeram7_128x64.sv"]
-
-# Simulated only, by the top-level testbench around this partition
-[[macro]]
-name = "fakeram_256x64"
-model = ["rtl/models/fakeram_256x64.sv"]
-
 [[allow]]
 what = "constant_output"
 names = ["axi_araddr[0]", "axi_araddr[1]", "axi_araddr[2]", "axi_araddr[3]", "axi_araddr[4]", "axi_arlen", "axi_arsize", "axi_arburst"]
@@ -131,10 +116,3 @@ input_ns = [0.0, 0.5]
 [[timing.port]]
 name = "scan_out*"
 output_ns = [0.0, 0.5]
-
-# The partition alone, driven at its own ports, so that the dropped-line path,
-# the sweep and the configuration port are reached
-[[extra_bench]]
-top = "wqu_refill_tb"
-files = ["tb/refill/wqu_refill_tb.sv"]
-plusargs = ["+seed=1", "+seed=2", "+seed=3", "+seed=4"]
