@@ -8,6 +8,8 @@ module wqu_refill_tb;
   localparam int DRAIN_CYCLES = 20000;
   localparam int CFG_CYCLES = 1000;
   localparam longint WATCHDOG_CYCLES = 200000;
+  localparam int BURST_SETTLE = 8;
+  localparam int BURST_CYCLES = 32;
   localparam logic [1:0] LINE = 2'd0;
   localparam logic [1:0] AXI_ERROR = 2'd1;
   localparam logic [1:0] DROPPED = 2'd2;
@@ -146,6 +148,12 @@ module wqu_refill_tb;
   int stall_pct = 1;
   int credit_delay_max = 8;
   int cfg_pct = 3;
+  bit fresh_lines = 1'b0;
+
+  // intake rate burst
+  bit burst_on = 1'b0;
+  int burst_cycle = -1;
+  int burst_bank = -1;
 
   // reference fetch cursors, and the cursors that a reset must clear
   bit          cursor_valid [512];
@@ -252,7 +260,7 @@ module wqu_refill_tb;
       end else begin
         line = 30'($urandom);
       end
-    end else if (pick < 35) begin
+    end else if (fresh_lines || pick < 35) begin
       line = cursor_next[queue] + 30'(urange(0, 2));
     end else if (pick < 55) begin
       line = cursor_next[queue] - 30'd1;
@@ -497,6 +505,25 @@ module wqu_refill_tb;
         end
       end
 
+      // intake rate in the burst
+      if (burst_on) begin
+        logic [3:0] taken;
+        taken = fill_req_valid & fill_req_ready;
+        if (burst_cycle >= 0 || taken != '0) begin
+          burst_cycle++;
+        end
+        if (burst_cycle > BURST_SETTLE && burst_cycle <= BURST_SETTLE + BURST_CYCLES) begin
+          if ($countones(taken) != 1) begin
+            fail($sformatf("intake took %0d requests (banks %b) in cycle %0d of the burst, expected one a cycle",
+                           $countones(taken), taken, burst_cycle));
+          end else if (burst_bank >= 0 && taken != 4'(1 << ((burst_bank + 1) % 4))) begin
+            fail($sformatf("intake took bank %0d after bank %0d with all four banks waiting",
+                           $clog2(int'(taken)), burst_bank));
+          end
+          burst_bank = $clog2(int'(taken));
+        end
+      end
+
       // AXI read address
       if (ar_waiting && (!axi_arvalid || axi_araddr != ar_address_held || axi_arid != ar_id_held)) begin
         fail("AR changed or withdrawn before axi_arready");
@@ -693,6 +720,32 @@ module wqu_refill_tb;
     while (cfg_todo.size() != 0 || cfg_state != 0) @(posedge clk);
   endtask
 
+  // The intake takes one request per cycle from the four banks by round robin
+  // (the design plan, Refill engine). In the burst every bank always offers a
+  // line that will not be dropped and AR is always ready. The burst starts idle
+  // and takes about 50 requests, so the 64 IDs never run out (the interface,
+  // AXI4 read master) and nothing behind the intake can hold it back. Once the
+  // intake registers have filled, exactly one bank must be taken every cycle,
+  // each the one after the bank taken before.
+  task automatic check_intake_rate();
+    request_pct = 100;
+    arready_pct = 100;
+    error_pct = 0;
+    stall_pct = 0;
+    credit_delay_max = 0;
+    cfg_pct = 0;
+    fresh_lines = 1'b1;
+    burst_cycle = -1;
+    burst_bank = -1;
+    burst_on = 1'b1;
+    traffic_on = 1'b1;
+    while (burst_cycle <= BURST_SETTLE + BURST_CYCLES) @(posedge clk);
+    burst_on = 1'b0;
+    fresh_lines = 1'b0;
+    drain();
+    check_counters();
+  endtask
+
   task automatic draw_settings();
     request_pct = urange(5, 90);
     restart_pct = urange(0, 30);
@@ -756,6 +809,7 @@ module wqu_refill_tb;
       drain();
       check_counters();
     end
+    check_intake_rate();
 
     $display("%0d requests (%0d dropped, %0d with the restart bit), %0d lines, %0d AXI errors, %0d cfg accesses, %0d resets, %0d cycles",
              total_requests, total_drops, total_restarts, lines_sent, total_errors, total_accesses, resets, cycle);
