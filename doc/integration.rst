@@ -388,8 +388,10 @@ to hand off. Neither run gave a top of the
 current RTL: run r27's build was stopped in its routed ECO stage, with
 router markers left where buffers on the fill request nets turned into
 ``u_bank1``'s corner, and run r28's build, with a repeater on each of the
-refill's fill inputs, was stopped in its routed ECO stage with 6 router
-markers on two of that stage's new nets (README, Status). So no top of the current RTL has a final
+refill's fill inputs, ran its routed ECO stage three times without a top
+to sign off: router markers into a closed strip, then no marker but setup
+and slew broken by detoured nets, then markers at ``u_bank1``'s north-west
+corner that its mend rounds did not clear (README, Status). So no top of the current RTL has a final
 database, a sign-off run or hand-off views, and ``make handoff`` has not
 been run on it. The tables above that name runs r14 to r24 describe the
 layout of the RTL before the port repairs.

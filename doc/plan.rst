@@ -479,6 +479,16 @@ nets from the refill: the detailed route needed its stubborn-tiles passes
 and ended at 7 markers there after its 34 passes (run r28). How fewer nets
 enter the channel at that corner is not settled.
 
+The top's routed ECO stage routes its changed nets globally without the
+layer adjustments and with the south channel closed below M7. Ahead of its
+repair, each long fill net that breaks the slew limit is routed again that
+way, so that it crosses the bank row on M7, and a band repeater or fill bus
+inverter that drives one is sized up. Left to repair_design, those nets got
+BUFx2 repeaters halfway, which the legalizer put in the channel, and the
+repeaters' nets to the band were routed around ``u_bank1`` by the core's
+east edge (run r28). That global route also has no M7 over the partitions'
+closed edge strips, since no via below M7 can stand there.
+
 The GPC pins take M4 and M6 on the west and east edges between 180 and
 237 um, 588 a side. Pins on one layer stand at least two tracks apart
 (0.096 um on M4, 0.128 um on M6), which leaves room for the router's via to

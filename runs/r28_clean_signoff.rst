@@ -87,6 +87,10 @@ top, synthesis to global route         73 min    placement from 09:34 (third att
 top, route top-up and detailed route   116 min   10:36 to 12:32, ended by the kernel
 the same, again, alone                 186 min   14:04 to 17:09, same day
 top, routed ECO stage                  90 min    17:09 to 18:40, stopped
+``wqu_refill`` sign-off, own bench     9.9 min   20:47 to 20:57; again 21:21 to 21:28
+top, ECO (strips closed) to GDS        65.7 min  20:25 to 21:31
+revision b0's top, GDS                 2.7 min   not signed off
+top, ECO a third time                  112 min   22:12 to 00:04, stopped in mend round 2
 ====================================== ========= ====================================
 
 The outer ``make signoff`` was stopped at 11:40, before its step that
@@ -225,36 +229,232 @@ there, since the round, a second one, the GDS and both tops' sign-off (about
 database was not saved, so the top has a routed database
 (``6_2_route.odb``) but no ECO, final database or GDS from this run.
 
-A scratch replay of the stage up to its legalization, on the same route and
-extracted parasitics, gave the same swaps, buffers and slacks, but its nets
-``net18038`` and ``net18062`` are others (net numbers differ between the
-two sessions), so the two nets are not yet known. In that replay
-``u_bank3`` (x = 122.04 to 230.04 um) has no signal pin on its west edge
-between y = 260 and 300 um, and no top cell stands within 1 um of that
-edge in the north channel, so those wires ran into the bank's edge without a
-pin there to reach.
+The cause of the two nets' shorts
+---------------------------------
+
+A replay of the stage in a scratch folder, run as the stage runs (the same
+script, thread counts and saved route) up to the end of its incremental
+global route, gave the same swaps, buffers and slacks, and the same two net
+names. An earlier replay, stopped at the legalization, had been read as
+giving other nets, since neither net has a pin near the markers. The nets and
+their global route, from that replay:
+
+=============== ====================================== ======================
+net             pins                                   global route
+=============== ====================================== ======================
+``net18062``    the slew repair's buffer ``wire18063`` up the north channel on
+                in the south channel (x = 119.5,       M7 in the gcell column
+                y = 91.5 um) to ``place9031`` in the   x = 122.55 to
+                band (y = 180.4 um)                    123.12 um to
+                                                       y = 296.4 um, down to
+                                                       M6 and M5 there
+``net18038``    the repair's buffer ``wire18039`` to   the same column on M7
+                five response arbiters' AO32 inputs,   to y = 266.2 um, then
+                all in the band (y = 217 to 220 um)    west on M6
+=============== ====================================== ======================
+
+The gcells are 0.57 um square. The column x = 122.55 to 123.12 um lies
+inside ``u_bank3``'s west strip (x = 122.04 to 123.12 um), which the
+floorplan closes to routing on M1 to M6. The global router counts the M7
+tracks over the strip as capacity, but a turn from M7 to a lower layer in that
+column needs a via that no route can place outside the strip: the detailed
+router's way down ran through it, and its 34 passes kept the shorts. Both
+are detours: ``net18062``'s guides reach 116 um north of its northern pin,
+``net18038``'s 46 um. Why the incremental route took them was not traced; it
+ends with congestion left (GRT-0115), as the route stage's global route
+does.
+
+A second replay, with M7 closed to the global router over the 10 strips along
+the partitions' east and west edges (``set_global_routing_region_adjustment``
+of 1.0 on M7), routed the same 329 nets. No rerouted net had a guide below
+M7 inside a strip (3 nets had in the first replay: ``net18038``,
+``net18060`` and ``net18062``), and the two nets' guides stayed south of
+y = 241 um. The top's ECO stage now runs that closure first (the top's own
+ECO script, which then runs the common one); the partitions' ECO stage is
+unchanged. The closure is the global router's alone: nets already routed keep
+their M7 wires over the strips, and the detailed router sees every track.
+
+The routed ECO stage again, with M7 closed over the strips
+----------------------------------------------------------
+
+The stage ran again from the saved route at commit 01735dc, 20:25 to 21:25
+the same day: the same swaps, buffers and slacks, 973 nets on changed cells
+and 329 routed again. Its detailed route ended with no marker after 7 passes
+(9,365, 771, 434, 30, 11, 11 and 0 violations, 44 minutes, 24.5 GB at
+most), so no mend round ran. The final stage read the extracted layout:
+
+=============================== =========================================
+figure                          final stage (SS, func)
+=============================== =========================================
+setup                           \-1,677.1 ps (TNS \-8,892.5 ps)
+hold                            +4.9 ps
+router markers                  0
+worst slew                      4,635.7 ps at ``wire18057/A`` (limit 320)
+=============================== =========================================
+
+The slew misses lie on the stage's own nets, and their guides are long
+detours. ``bank_fill_wr_data[60]``, whose three pins lie within 20 um of
+each other at the band's south-west edge, has guides from x = 1.1 to
+231.4 um and down to y = 67 um. The replay without the closure has the same
+guides, so the closure did not cause them: there, 131 of the 652 rerouted
+nets have a guide box more than 20 um beyond their pins' box. The worst are
+the nets from repair_design's BUFx2 repeaters, which the legalizer put in
+the south channel (x = 119.5 um, y = 90 to 111 um) halfway along nets from
+the refill to the band. Their nets to the band found no room at the
+channel's north mouth and were routed down to y = 64 um and around
+``u_bank1`` by the core's east edge. The build was stopped after the GDS
+and revision b0's top, before their sign-off.
+
+On the extracted route before the stage, 46 pins break the slew limit at SS
+(322 to 381 ps). They lie on 46 nets: 30 from the refill's outputs to the
+band, 15 from band repeaters to the refill's inputs, and one from a fill bus
+inverter along the band to ``u_bank0``. The route stage's guides take the
+first two kinds up the south channel on M3 and M5, not across the bank row
+on M7.
+
+Replays up to the global route, judged by the rerouted nets whose guide box
+reaches more than 20 um beyond their pins' box:
+
+=========================================================== ====== ========
+replay                                                      nets   detours
+=========================================================== ====== ========
+as the stage ran                                            652    131
+no layer adjustments                                        652    56
+no layer adjustments, M7 closed over the strips             652    52
+and a BUFx12f at the refill's pin on each long net          708    57
+instead, the long nets routed again across the bank row,    670    24
+with the south channel closed below M7; drivers sized up
+=========================================================== ====== ========
+
+With a BUFx12f at the refill's pin, the new nets to the band were routed
+around ``u_bank1`` instead (up to 158 um beyond their pins' box). The last
+replay is what the stage now does (commit b05d0ee, the top's own ECO script):
+the incremental route runs without layer adjustments, with M7 closed over
+the strips and M2 to M6 closed in the south channel; ahead of repair_design,
+each net over the slew limit less repair_design's margin (67 nets) that a
+partition drives is routed again, and held from repair_design, and a top
+buffer or inverter that drives one is sized up to BUFx12f or INVx11 (38 nets
+routed again and 29 drivers sized up). repair_design then found 8 slew and
+23 load misses, and inserted 23 buffers. The global route's own estimate of
+that replay reads 10 pins over the slew limit, up to 604 ps on a fill slice
+flop's net with a hold buffer (``u_fill_bus/g_req[3].u_slice/_143_``) and
+555 ps at ``u_bank0/fill_wr_data[60]``; the estimate is not the extracted
+route's figure, which the stage's run gives below.
+
+The routed ECO stage a third time
+---------------------------------
+
+The stage ran again at commit b05d0ee, from 22:12 the same day. Its repair steps:
+
+============================== ============================================
+step                           result
+============================== ============================================
+Vt swap                        as before: 25 cells to SLVT, +0.1 ps
+port buffers                   238, as before
+long fill nets                 67 over 304 ps (the limit less 5%): 38
+                               driven by the refill routed again, 29
+                               drivers sized up
+slew and load repair           3 slew and 23 load misses, 23 buffers on 26
+                               nets
+hold repair                    21 endpoints, 23 hold buffers; +0.3 ps setup
+                               and +5.1 ps hold on the routed parasitics
+legalization                   285 cells, at most 36.3 um
+route of the changed nets      914 nets on changed cells, 348 routed again
+============================== ============================================
+
+Its detailed route took 61 minutes (25.6 GB at most): 6,254 violations in
+pass 0, 38 after pass 5, 11 after pass 11, and 6 from pass 17 to its end
+pass (34). All 6 lie at ``u_bank1``'s north-west corner (x = 121.93 to
+122.05 um, y = 177.01 to 177.17 um), the south channel's north mouth, where
+the route stage's 7 had been: shorts and spacing on M3 to M6 against the
+bank's closed strip and the M3 keep-out beside it, on
+``fill_req0_data_59__repeated11391`` (a band repeater's net, also marked by
+the route stage), ``net16528`` and ``net16539`` (nets of the global route
+stage's BUFx10 and BUFx12f long-wire repeaters at the channel's south end,
+y = 67 um, to the band) and ``refill_fill_wr_data[65]`` (one of the
+long fill nets routed again). The stage's first mend round routed those 4
+nets again from 23:18 and ended at 00:02 with 11 markers, all at the same
+corner (x = 121.75 to 122.05 um, y = 176.88 to 177.43 um), on 9 nets: the
+same four, two more band repeaters' nets, two more long-wire repeaters'
+nets and ``refill_fill_wr_data[163]``. The second mend round, on those 9,
+was stopped in its first passes, since the round, the final stage and both
+tops' sign-off (about 90 minutes in all) no longer fitted before this record
+was due. No ECO database of this stage was saved.
+
+So each of the stage's routes ends with its last markers at that corner,
+where the route stage's did too, and the mend rounds make them no fewer.
+The corner takes the band repeaters' nets down the channel, the long-wire
+repeaters' nets up it from the refill's end, and now the long fill nets
+that the stage routes again across the bank row, which enter the band
+beside the bank's edge. That needs fewer nets through the mouth from the
+route stage's global route on, not a further change to the ECO stage.
+
+The refill's sign-off on its own testbench
+-------------------------------------------
+
+A release counts the main bench alone, and the refill's main bench was the
+top-level testbench around the partition, which catches 23 of its 30
+mutants (14 of 20 in control; run r27). The refill's testbench at its own
+ports (``tb/refill``, four seeds), which had run beside it, is now the main
+bench, and the top-level testbench no longer runs in the refill's sign-off
+(an extra bench can't name an instance inside its top); it still runs in
+the top's. On its own it caught 28 of 30 (commit ef554fb). One survivor,
+the room bound ``issue_count <= 3'd2`` in ``wqu_refill`` with its constant
+lowered to 0, halves the intake's rate. Each run now ends with a burst in
+which every bank always offers a line that is not dropped and AR is always
+ready: after 8 cycles, the intake must take exactly one request a cycle for
+32 cycles, the banks in round-robin order (the design plan, Refill engine).
+The burst takes 48 requests, under the 64 IDs. All four seeds fail on that
+mutant at the burst's cycle 9, and an intake with fixed priority in place of
+the round robin failed the order check on two seeds (a scratch copy of the
+RTL). ``make signoff-run-wqu_refill SIGNOFF_RECORD=--record RUN=r28`` on
+run r28's refill layout, in the release clone at commit 93a865b:
+
+============================== ============================================
+check                          result
+============================== ============================================
+verdict                        SIGNOFF PASS, 28 checks
+mutants                        29 of 30 caught, 19 of 20 in control
+                               (survivors: ``u_send.last_bank_q[0]`` stuck
+                               at 0, and ``u_send.last_drop_q``'s reset
+                               value)
+coverage                       99.2% of lines (240 of 242), 99.1% of
+                               branches (108 of 109); the two lines and the
+                               branch are in ``wqu_refill_counter``
+gatesim                        8 of 8 items
+power on the workload          29.10 mW on the run ``seed=1`` (28.05 mW on
+                               the top-level testbench's workload before)
+setup / hold                   +40.6 / +3.5 ps, as before
+============================== ============================================
+
+The two survivors change only the order in which the fill bus sender serves
+the banks, and lines against dropped completions. Neither the design plan
+nor the interface states that order, so no test is written for them. The
+record now holds no bench figures for the refill: its testbench prints none
+of the top's throughput and latency figures, which the top's record keeps.
 
 Not run
 -------
 
-* The top's routed ECO stage to its end, its final database, GDS and
-  sign-off; revision b0's top and its sign-off; the own checks on both
-  revisions and the hand-off views.
+* The top's final database, GDS and sign-off on a route without markers;
+  revision b0's top and its sign-off; the own checks on both tops and the
+  hand-off views. The GDS and revision b0's top were built once, from the
+  second ECO run, whose slew and setup were broken, and were not signed off.
 * ``signoff run --release`` on any configuration.
 
 Next
 ----
 
-* The cause of the ECO stage's two nets into ``u_bank3``'s obstruction: the
-  nets themselves, read from the stage's own session, and their global route
-  guides at the bank's edge.
-* The top's ECO stage again from the saved route (about 90 minutes), then
-  the GDS, revision b0's top, both tops' sign-off, the own checks and the
-  hand-off views.
-* The mouth of the south channel: the router needed its stubborn-tiles
-  passes and 36.7 GB there. To judge at global route: fewer nets entering
-  the channel at ``u_bank1``'s corner (repeaters spread along the band's
-  edge, or the repair's long-wire buffers kept out of the channel).
+* Fewer nets through the south channel's north mouth at ``u_bank1``'s
+  north-west corner, judged at global route: the long fill nets across the
+  bank row on M7 from the route stage on (the route stage's global route
+  takes them up the channel on M3 and M5, and 46 of them miss the slew limit
+  once extracted), and M7 closed over the partitions' closed edge strips in
+  every global route, as the top's ECO stage now does. The ECO changes then
+  belong in ``flow/eco.tcl`` and the route stage's scripts, with a rebuild
+  of every level.
+* Then the top's ECO, final stage and GDS, revision b0's top, both tops'
+  sign-off, the own checks and the hand-off views.
 * The top's settings say that each repeater's net drops straight to its pin
   on M7, which the global route does not do; that comment is to be put right
   with the next change to the top's settings, since any change to that file

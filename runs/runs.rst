@@ -149,6 +149,9 @@ r28   ``wqu``                      route top-up  +21.5       0        +10.0    \
 r28   ``wqu``                      routed (12)   \-          \-       \-       \-       78      80,374 core  r28_clean_signoff.rst
 r28   ``wqu``                      routed        \-21.0      \-       \-2.6    \-       7       80,374 core  r28_clean_signoff.rst
 r28   ``wqu``                      routed ECO    +0.3        \-       +5.1     \-       6       80,374 core  r28_clean_signoff.rst
+r28   ``wqu_refill``               sign-off      +40.6       0        +3.5     0        0       6,368 die    r28_clean_signoff.rst
+r28   ``wqu``                      ECO, final    \-1,677.1   \-8892.5 +4.9     \-       0       80,374 core  r28_clean_signoff.rst
+r28   ``wqu``                      routed ECO 3  +0.3        \-       +5.1     \-       6       80,374 core  r28_clean_signoff.rst
 ===== ============================ ============= =========== ======== ======== ======== ======= ============ ===========================
 
 Run r28 is the clean ``make signoff RUN=r28`` in a fresh clone with an
@@ -161,7 +164,14 @@ that the ECO stage read on its extracted parasitics before its Vt swap. The rout
 row's slacks are the stage's own after its repair, on the extracted route
 with wire loads on the changed nets, and its DRC column is the markers of the
 stage's route, before its mend rounds; the stage was stopped in its first
-mend round, so the top has no final database in this run.
+mend round. The second ``wqu_refill`` sign-off row is the refill's own
+testbench as its main bench, on the same layout. The ECO, final row is the
+ECO stage run again with M7 closed to the global router over the partitions'
+closed edge strips, and the final stage's report on its extracted layout:
+the detours of the stage's own nets broke setup and slew there.
+The routed ECO 3 row is the stage as the top's own ECO script now runs it,
+with the stage's own slacks and its route's markers; its first mend round
+left 11 and the second was stopped.
 
 Run r27 is the clean ``make signoff RUN=r27`` in a fresh clone of commit
 ac497c0 with an empty build folder; its partitions were built by the same

@@ -62,9 +62,6 @@ wqu_bank_b0,setup_slack_ns,0.008876
 wqu_bank_b0,synth_cells,35874
 wqu_bank_b0,timed_endpoints,24312
 wqu_bank_b0,wire_length_um,243302
-wqu_refill,bench_claim_latency_cycles,11
-wqu_refill,bench_hot_claims_per_kcycle,2000
-wqu_refill,bench_uniform_claims_per_kcycle,4026
 wqu_refill,cell_area_um2,1778.76
 wqu_refill,core_area_um2,6006.96
 wqu_refill,die_area_um2,6368.54
@@ -72,7 +69,7 @@ wqu_refill,excepted_endpoints,0
 wqu_refill,exceptions,2
 wqu_refill,hold_slack_ns,0.003539
 wqu_refill,period_ns,1.111
-wqu_refill,power_mw,28.0506
+wqu_refill,power_mw,29.098
 wqu_refill,setup_slack_ns,0.040572
 wqu_refill,synth_cells,8487
 wqu_refill,timed_endpoints,10510

@@ -33,42 +33,50 @@ requirements' workloads.
 
 Run r28 is the clean `make signoff` of this RTL (commits f794b66 to
 fdcd196, in a fresh clone with an empty build folder); run r27 was the one
-before it.
+before it. In the same build, the refill's sign-off ran again at commits
+ef554fb and 93a865b (its own testbench as the main bench), and the top's
+routed ECO stage at commits 01735dc and b05d0ee.
 
 * `wqu_bank`, `wqu_refill` and revision b0's bank `wqu_bank_b0` gave
   SIGNOFF PASS, every check included, in runs r27 and r28 with the same
   figures (run r28 record).
 * The top is not signed off. In run r28 each of the refill's 332 fill
   inputs has a repeater at the band's south edge above its pin
-  (`flow/band_repeaters.tcl`, against run r27's 58 slew misses there): the
-  global route ended with no overflow and 250 ps at the worst of those pins
-  on its estimate, and the route top-up at +21.5 ps (func) and +10.0 ps
-  hold. Run alone, the detailed route ended at its end pass (34) with 7
-  markers, all at the south channel's north mouth by `u_bank1`'s corner,
-  where the repeaters' nets and the repair's long-wire nets from the refill
-  crowd in. The routed ECO stage (25 cells to SLVT, from -21.0 ps to +0.1 ps
-  on the extracted route, then 62 repair and 23 hold buffers) routed those
-  nets again without a marker, but left 6 on two of its own new nets, shorts
-  into `u_bank3`'s obstruction at its west edge. The build was stopped in
-  the stage's first mend round, so the top's final database, GDS and
-  sign-off, revision b0's top and the own checks on the tops have not been
-  run (run r28 record).
-* The refill's mutant draw passes sign-off with its own testbench at its
-  ports (`tb/refill`), but a release counts the top-level testbench alone,
-  which catches 23 of 30: `signoff run --release` on `wqu_refill` would fail
-  `mutants` (run r27). By our reading of the RTL, the seven that it misses
-  can't be reached from the top's ports. The ring station answers a write
-  to the refill's counters itself, so the refill never sees one. Three sit
-  on the dropped-request path and one in a borrow of the fetch cursor
-  compare that only a drop uses, and a drop needs C to run 2^31 entries past
-  a fetch cursor between two line requests. After a core reset every queue
-  needs a depth write, whose restart bit hides the fetch cursors' clearing.
-  The last one changes the fill bus's order between banks, which is not
-  stated. Top-level cases written for them (lines
-  across C = 2^31, back-to-back returns to all four banks, a line read again
-  after a core reset, the refill's counters read under traffic) caught none
-  of the seven, and are not in this tree. A release of the refill needs the
-  partition testbench as its main bench.
+  (`flow/band_repeaters.tcl`): the global route ended with no overflow and
+  the route top-up at +21.5 ps (func) and +10.0 ps hold. The detailed route
+  ended at its end pass (34) with 7 markers, all at the south channel's
+  north mouth by `u_bank1`'s north-west corner. The routed ECO stage was
+  run three times on that route (run r28 record):
+  * as before: 6 markers on two of its own nets, shorts into `u_bank3`'s
+    closed west strip, where the global route had turned them from M7 to
+    M6 and M5;
+  * with M7 closed to the global router over the partitions' closed edge
+    strips: no marker, but the final stage read -1,677 ps and 4.6 ns of slew,
+    since 131 of the 652 nets that the stage routed again were routed
+    globally around the banks (among them the nets of repair_design's
+    repeaters in the south channel, from the refill to the band);
+  * as the top's own ECO script now runs it (`flow/wqu/eco.tcl`): without
+    layer adjustments, with the south channel closed below M7 to the global
+    router, and with the 67 long fill nets over the slew limit less the
+    margin routed again across the bank row on M7, or their top-level
+    drivers sized up, ahead of repair_design. In a replay up to the global
+    route 24 of 670 rerouted nets detoured more than 20 um. Its detailed
+    route ended at pass 34 with 6 markers, all at `u_bank1`'s north-west
+    corner again, and its first mend round left 11 there; the second was
+    stopped.
+
+  So the top's final database, GDS and sign-off, revision b0's top and the
+  own checks on the tops have not been run on a routed top without markers.
+* The refill's sign-off runs its own testbench at its ports (`tb/refill`)
+  as the main bench, which is the one that a release counts: SIGNOFF PASS
+  with 29 of 30 mutants caught, 19 of 20 in control (run r28 record, "The
+  refill's sign-off on its own testbench"). The top-level testbench around
+  the partition, its main bench before, caught 23 of 30 (run r27). By our
+  reading of the RTL, most of what it misses can't be reached from the
+  top's ports: the ring station answers a write to the refill's counters
+  itself, a drop needs C to run 2^31 entries past a fetch cursor, and after
+  a core reset the depth write's restart bit hides the fetch cursors'
+  clearing.
 * Open weaknesses: the design plan states no order on the fill bus between
   banks or between lines and dropped completions (the refill's two survivors
   left); the time from `rst_n` falling to the handshake outputs runs through
@@ -77,15 +85,23 @@ before it.
   markers that the sign-off's routing, DRC and LVS checks do not find, for a
   reason not yet known (runs r27 and r28); `make signoff` runs the b0
   bank's ECO beside the top's detailed route, and together they outgrew the
-  machine's 47 GB in run r28.
+  machine's 47 GB in run r28. The top's own ECO script (`flow/wqu/eco.tcl`) makes its changes
+  through Tcl execution traces on the first `global_route` and
+  `repair_design` calls of `flow/eco.tcl`, so that the partitions' ECO
+  stage and its inputs stay as they were signed off; with the next rebuild
+  of every level they belong in `flow/eco.tcl` itself.
 * South channel repeaters (`channel_repeaters`, in `flow/place.tcl` up to
   commit f794b66) ran at commit 0a1e889 (runs r17 to r26); the band
   repeaters took their place.
-* Next: the cause of the ECO stage's two nets into `u_bank3`, then the top's
-  ECO stage again from run r28's saved route, the sign-off of both tops, the
-  own checks and `make release`; fewer nets into the south channel's north
-  mouth, judged at global route, where the router needed its stubborn-tiles
-  passes and 36.7 GB.
+* Next: fewer nets through the south channel's north mouth, judged at
+  global route, since both the route stage and the ECO stage end with their
+  last markers at `u_bank1`'s north-west corner (the route stage needed its
+  stubborn-tiles passes and 36.7 GB there). The long fill nets climb the
+  channel on M3 and M5 in the route stage's global route: with them across
+  the bank row on M7 from the start, and M7 closed over the closed edge
+  strips in every global route, the ECO stage would start from a route
+  without the slew misses that it now mends. Then the sign-off of both tops,
+  the own checks and `make release`.
 
 ## Targets and results
 
@@ -98,7 +114,7 @@ Function, on this commit's RTL:
 | claim latency without contention (`bench_claim_latency_cycles`): worst of one claim at a time on every port and bank, 120 back to back from one port from A = 600 and from A = 240, and 60 between publishes from A = 40 | at most 12 cycles | 11 | 11 | r25 |
 | four ports claiming and a fifth publishing, from A = 60,000 and from A = 200 | every response in the same cycle | 0 of 504 answers in another cycle | 0 of 504 | r25 |
 | line and branch coverage, top | 90% | 99.24 / 97.77% | 99.25 / 97.79% | r25 |
-| mutants caught, all / control: top, bank, refill draws | 26 of 30 / 14 of 20 | 26 / 19, 26 / 20, 29 / 19 (23 / 14 without the refill's own testbench) | bank 27 / 20 | top: CI of commit 2fe3809; bank, refill, b0 bank: r27 |
+| mutants caught, all / control: top, bank, refill draws | 26 of 30 / 14 of 20 | 26 / 19, 26 / 20, 29 / 19 (the refill's own testbench) | bank 27 / 20 | top: CI of commit 2fe3809; bank, b0 bank: r27; refill: r28 |
 
 Layout of this RTL, partitions (run r27; run r28 gave the same figures for
 all three; the top's sign-off has not been run). Every slack whose path ends at an SRAM pin rests on SRAM models with a
@@ -111,9 +127,9 @@ SRAM pins.
 | sign-off verdict | SIGNOFF PASS | PASS (28 checks) | PASS (28 checks) | PASS (29 checks, frozen included) | r27 |
 | sign-off setup / hold slack | at least 0 | +9.0 / +13.6 ps | +40.6 / +3.5 ps | +8.9 / +12.1 ps | r27 |
 | cursor loop setup slack at SS, routed (flow's report) | 100 ps (design plan) | +140.9 ps | \- | +141.0 ps | r27 |
-| mutants caught, all / control | 85% / 70% | 26 of 30 / 20 of 20 | 29 of 30 / 19 of 20 (23 / 14 by the main testbench alone) | 27 of 30 / 20 of 20 | r27 |
+| mutants caught, all / control | 85% / 70% | 26 of 30 / 20 of 20 | 29 of 30 / 19 of 20 (r28, its own testbench as the main bench) | 27 of 30 / 20 of 20 | r27 |
 | ECO size | at most 150 gates, 2% of instances added or moved | \- | \- | 119 cells added (4 flops), 0 moved, 37 removed | r27 |
-| power on the workload | recorded | 34.47 mW | 28.05 mW | 34.47 mW | r27 |
+| power on the workload | recorded | 34.47 mW | 29.10 mW (r28, its own testbench's run `seed=1`) | 34.47 mW | r27 |
 | static IR drop, VDD / VSS | 1% | 0.85% / 0.93% | 0.42% / 0.40% | 0.85% / 0.93% | r27 |
 
 Last clean sign-off, run r24, on the RTL before the repairs (commit b4bf108).
