@@ -39,7 +39,8 @@ routed ECO stage at commits 01735dc and b05d0ee.
 
 * `wqu_bank`, `wqu_refill` and revision b0's bank `wqu_bank_b0` gave
   SIGNOFF PASS, every check included, in runs r27 and r28 with the same
-  figures (run r28 record).
+  layout figures (run r28 record); the refill's mutant and power figures
+  changed with its main bench.
 * The top is not signed off. In run r28 each of the refill's 332 fill
   inputs has a repeater at the band's south edge above its pin
   (`flow/band_repeaters.tcl`): the global route ended with no overflow and
