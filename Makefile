@@ -55,12 +55,20 @@ test: check-function check-coverage check-mutants check-flow check-early check-f
 # Every level of both revisions to GDS, the sign-off command on each
 # configuration, the own checks on both revisions and the hand-off views.
 # The partitions build side by side (their detailed routes pinned at 10 and
-# 5 threads). The top's build then runs beside the partitions' sign-off runs
-# and revision b0's bank, whose sign-off follows it; then the sign-off runs
-# of both tops go side by side, and the own checks of both revisions and the
-# hand-off views after them. A sign-off verdict short of SIGNOFF PASS lets
-# the run go on, and the run then ends with an error. Each step's wall time
-# goes to build/signoff/times.txt.
+# 5 threads). Revision b0's bank ECO then runs beside the top's synthesis to
+# global route and the partitions' sign-off runs, and the top's detailed
+# route only after it: the two routes side by side need more than the
+# machine's 47 GB (the top's router held 35.0 GB and the b0 bank's 13.5 GB
+# when the kernel ended the top's, run r28). The top's route, routed ECO,
+# final stage and GDS go beside the b0 bank's sign-off run; then revision
+# b0's top, the sign-off runs of both tops side by side, and the own checks
+# of both revisions and the hand-off views after them. A failed partition
+# build stops the run. After it, a failed step or a verdict short of SIGNOFF
+# PASS lets the run go on, so that every configuration that can be judged
+# is, and the run then ends with an error, listing each verdict.
+# Each step's wall time goes to build/signoff/times.txt. RUN (flow/handoff.mk)
+# names the run in the hand-off views: RUN=rNN for a run that the records
+# name, else the checkout's commit.
 SIGNOFF_CONFIGS := wqu_bank wqu_refill wqu wqu_bank_b0 wqu_b0
 SIGNOFF_JOBS_wqu_bank := 4
 SIGNOFF_JOBS_wqu_refill := 4
@@ -80,17 +88,18 @@ OWN_CHECKS := check-flat-timing check-clock-tree check-vt-share check-utilizatio
 timed = start=$$(date +%s); $(2); status=$$?; \
   echo "$(1) $$(( $$(date +%s) - start )) s, exit $$status" >> build/signoff/times.txt; [ $$status -eq 0 ]
 
-.PHONY: signoff-top-build signoff-b0-bank signoff-own-a0 signoff-own-b0 signoff-handoff
+.PHONY: signoff-top-grt signoff-top-build signoff-b0-bank signoff-own-a0 signoff-own-b0 signoff-handoff
 # SIGNOFF_RECORD=--record has each run write its figures to runs/signoff.csv
 SIGNOFF_RECORD ?=
 signoff-run-%:
 	@$(call timed,signoff-$*,signoff run signoff/$*.toml -j $(SIGNOFF_JOBS_$*) $(SIGNOFF_RECORD) --out build/signoff/$* > build/signoff/$*.log 2>&1)
 	@tail -1 build/signoff/$*.log
+signoff-top-grt:
+	@$(call timed,top-grt,$(MAKE) top-grt)
 signoff-top-build:
 	@$(call timed,top,$(MAKE) top-gds)
 signoff-b0-bank:
 	@$(call timed,b0-bank,$(MAKE) b0-bank b0-bank-abstract)
-	@$(MAKE) signoff-run-wqu_bank_b0
 signoff-own-a0:
 	@$(call timed,own-a0,$(MAKE) -k $(OWN_CHECKS) > build/signoff/own-a0.log 2>&1)
 signoff-own-b0:
@@ -99,11 +108,12 @@ signoff-handoff:
 	@$(call timed,handoff,$(MAKE) handoff-a0 handoff-b0 > build/signoff/handoff.log 2>&1)
 
 signoff:
-	@[ -n "$(RUN)" ] || { echo "make signoff: name the run for the records and the hand-off views (RUN=rNN)"; exit 1; }
+	@echo "make signoff: run $(RUN)"
 	@mkdir -p build/signoff && : > build/signoff/times.txt
 	@$(call timed,partitions,$(MAKE) -j2 bank-abstract refill-abstract bank-gds refill-gds)
-	-@$(MAKE) -k -j4 signoff-top-build signoff-run-wqu_bank signoff-run-wqu_refill signoff-b0-bank
-	@$(call timed,b0-top,$(MAKE) b0-top-gds)
+	-@$(MAKE) -k -j4 signoff-top-grt signoff-run-wqu_bank signoff-run-wqu_refill signoff-b0-bank
+	-@$(MAKE) -k -j2 signoff-top-build signoff-run-wqu_bank_b0
+	-@$(call timed,b0-top,$(MAKE) b0-top-gds)
 	-@$(MAKE) -k -j2 signoff-run-wqu signoff-run-wqu_b0
 	-@$(MAKE) -k -j3 signoff-own-a0 signoff-own-b0 signoff-handoff
 	@cat build/signoff/times.txt

@@ -3,8 +3,12 @@
 HANDOFF ?= $(BUILD)/handoff
 HANDOFF_LOGS = $(HANDOFF)/logs
 HANDOFF_THREADS ?= 2
-# The run whose sign-off made the views (RUN=rNN), named in each view's header
-RUN ?=
+# The run whose sign-off made the views, named in each view's header: RUN=rNN
+# for a run that the records name, and otherwise the commit of the checkout
+# (git describe, marked -dirty when tracked files differ from it)
+ifeq ($(origin RUN),undefined)
+RUN := $(or $(shell git -C $(WQU_ROOT) describe --always --dirty 2>/dev/null),unnamed)
+endif
 
 HANDOFF_LEVELS_a0 := wqu_bank wqu_refill wqu
 HANDOFF_LEVELS_b0 := wqu_bank_b0 wqu_b0
@@ -121,7 +125,7 @@ $(HANDOFF_TARGETS):
 	@$(call handoff_require,$(foreach c,SS TT FF,$(call handoff_spef,$(level),$(c))),its sign-off run (signoff run signoff/$(level).toml --out build/signoff/$(level)))
 	@$(call handoff_fresh,$(call handoff_layout,$(level)) $(call handoff_views,$(level)) $(foreach c,SS TT FF,$(call handoff_spef,$(level),$(c))))
 	@if [ -z "$(HANDOFF_RUN_$(level))" ]; then \
-	  echo "hand-off $(revision) $(level): name the sign-off run of these views (RUN=rNN)"; exit 1; \
+	  echo "hand-off $(revision) $(level): RUN is empty; name the sign-off run of these views (RUN=rNN)"; exit 1; \
 	fi
 
 	@rm -rf $(out) $(out_log)

@@ -84,9 +84,7 @@ routed ECO stage at commits 01735dc and b05d0ee.
   asynchronous clear arcs that sign-off does not time; the top's east scan
   chains hold up to 596 of 600 flops; the b0 ECO's router ended with 1,212
   markers that the sign-off's routing, DRC and LVS checks do not find, for a
-  reason not yet known (runs r27 and r28); `make signoff` runs the b0
-  bank's ECO beside the top's detailed route, and together they outgrew the
-  machine's 47 GB in run r28. The top's own ECO script (`flow/wqu/eco.tcl`) makes its changes
+  reason not yet known (runs r27 and r28). The top's own ECO script (`flow/wqu/eco.tcl`) makes its changes
   through Tcl execution traces on the first `global_route` and
   `repair_design` calls of `flow/eco.tcl`, so that the partitions' ECO
   stage and its inputs stay as they were signed off; with the next rebuild
@@ -187,7 +185,7 @@ CI runs it through `.ci/run`.
 | `make bank-cts`, `-grt`, `-route`, `-final`, `-gds` (and `refill-`, `top-`) | one level through its clock tree, global route, detailed route, the routed ECO, fill and extraction, and GDS |
 | `make bank-abstract`, `refill-abstract` | the routed partition's LEF and Liberty views, one corner a session |
 | `make b0-sources`, `b0-bank`, `b0-bank-abstract` | revision b0: the patched sources in `build/b0/`, the bank's ECO on its routed database, and its views |
-| `make signoff RUN=rNN` | every level of both revisions to GDS, `signoff run` on all five configurations, the own checks on both revisions and the hand-off views (hours) |
+| `make signoff` | every level of both revisions to GDS, `signoff run` on all five configurations, the own checks on both revisions and the hand-off views (hours); it lists each configuration's verdict at its end, and exits with an error unless all five are SIGNOFF PASS. `RUN=rNN` names the run in the hand-off views (the checkout's commit if not given), and `SIGNOFF_RECORD=--record` writes each run's figures to `runs/signoff.csv` |
 | `make release` | the release bars on every configuration, after `make signoff` |
 | `make handoff` | GDS, netlist, DEF, SPEF per corner, flat SDC per mode, LEF and Liberty of every level of both revisions in `build/handoff/` |
 | `make check-scan-shift`, `check-four-state` | shift through every scan chain, and a four-state reset simulation, on the final netlists |
