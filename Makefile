@@ -55,27 +55,27 @@ test: check-function check-coverage check-mutants check-flow check-early check-f
 # Every level of both revisions to GDS, the sign-off command on each
 # configuration, the own checks on both revisions and the hand-off views.
 # The partitions build side by side (their detailed routes pinned at 10 and
-# 5 threads). Revision b0's bank ECO then runs beside the top's synthesis to
-# global route and the partitions' sign-off runs, and the top's detailed
-# route only after it: the two routes side by side need more than the
-# machine's 47 GB (the top's router held 35.0 GB and the b0 bank's 13.5 GB
-# when the kernel ended the top's, run r28). The top's route, routed ECO,
-# final stage and GDS go beside the b0 bank's sign-off run; then revision
-# b0's top, the sign-off runs of both tops side by side, and the own checks
-# of both revisions and the hand-off views after them. A failed partition
-# build stops the run. After it, a failed step or a verdict short of SIGNOFF
-# PASS lets the run go on, so that every configuration that can be judged
-# is, and the run then ends with an error, listing each verdict.
-# Each step's wall time goes to build/signoff/times.txt. RUN (flow/handoff.mk)
-# names the run in the hand-off views: RUN=rNN for a run that the records
-# name, else the checkout's commit.
+# 5 threads). The top's detailed route holds up to 36.7 GB and the b0 bank's
+# ECO route about 13.5 GB (run r28), together more than the machine's 47 GB:
+# revision b0's bank ECO runs beside the top's synthesis to global route and
+# the partitions' sign-off runs, and the top's route after it. The top's
+# route, routed ECO, final stage and GDS go beside the b0 bank's sign-off
+# run; then revision b0's top, the sign-off runs of both tops side by side,
+# and the own checks of both revisions and the hand-off views after them.
+# A failed partition build stops the run. After it, a failed step or a
+# verdict short of SIGNOFF PASS lets the run go on, so that every
+# configuration that can be judged is, and the run then ends with an error,
+# listing each verdict. Each step's wall time goes to
+# build/signoff/times.txt. RUN (flow/handoff.mk) names the run in the
+# hand-off views: RUN=rNN for a run that the records name, else the
+# checkout's commit.
 SIGNOFF_CONFIGS := wqu_bank wqu_refill wqu wqu_bank_b0 wqu_b0
 SIGNOFF_JOBS_wqu_bank := 4
 SIGNOFF_JOBS_wqu_refill := 4
 SIGNOFF_JOBS_wqu_bank_b0 := 4
-# Both tops' sign-off runs at 7 jobs each, with the own checks' flat timing
-# beside them, ran out of the machine's 47 GB and the kernel ended the wqu
-# run (run r23): they now run at 6 each, and the own checks after them.
+# Both tops' sign-off runs take 6 jobs each, and the own checks come after
+# them: at 7 each, with the own checks' flat timing beside them, they needed
+# more than the machine's 47 GB (run r23).
 SIGNOFF_JOBS_wqu := 6
 SIGNOFF_JOBS_wqu_b0 := 6
 B0_CHECKS := STA_NETLIST_wqu_bank=build/wqu_bank_b0/6_final.v \
