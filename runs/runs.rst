@@ -152,7 +152,19 @@ r28   ``wqu``                      routed ECO    +0.3        \-       +5.1     \
 r28   ``wqu_refill``               sign-off      +40.6       0        +3.5     0        0       6,368 die    r28_clean_signoff.rst
 r28   ``wqu``                      ECO, final    \-1,677.1   \-8892.5 +4.9     \-       0       80,374 core  r28_clean_signoff.rst
 r28   ``wqu``                      routed ECO 3  +0.3        \-       +5.1     \-       6       80,374 core  r28_clean_signoff.rst
+r29   ``wqu_refill``               sign-off      +40.6       0        +3.5     0        0       6,368 die    r29_make_signoff.rst
+r29   ``wqu_bank``                 sign-off      +9.0        0        +13.6    0        0       11,664 die   r29_make_signoff.rst
+r29   ``wqu_bank_b0``              sign-off      +8.9        0        +12.1    0        0       11,664 die   r29_make_signoff.rst
+r29   ``wqu``                      placement     +103.7      0        \-6.6    not run  not run 80,374 core  r29_make_signoff.rst
+r29   ``wqu``                      clock tree    +24.9       0        +10.0    not run  not run 80,374 core  r29_make_signoff.rst
+r29   ``wqu``                      global route  \-16.5      \-       +10.0    0        not run 80,374 core  r29_make_signoff.rst
+r29   ``wqu``                      route top-up  +21.5       0        +10.0    \-       not run 80,374 core  r29_make_signoff.rst
 ===== ============================ ============= =========== ======== ======== ======== ======= ============ ===========================
+
+Run r29 is ``make signoff`` with no variable in a fresh clone of commit
+ae17b68 with an empty build folder (record). Its rows equal run r28's; its
+top rows are func mode. Its later steps had not ended when it was last
+recorded.
 
 Run r28 is the clean ``make signoff RUN=r28`` in a fresh clone with an
 empty build folder, with band repeaters on the refill's fill inputs (commits

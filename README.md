@@ -31,16 +31,26 @@ invalidation keeps the order of the queue's line requests. The bench passes on
 both revisions and meets every throughput and latency goal on the
 requirements' workloads.
 
-Run r28 is the clean `make signoff` of this RTL (commits f794b66 to
-fdcd196, in a fresh clone with an empty build folder); run r27 was the one
-before it. In the same build, the refill's sign-off ran again at commits
+Run r29 is `make signoff` as given, with no variable, in a fresh clone of
+commit ae17b68 with an empty build folder (run r29 record); at the time of
+this commit it had given SIGNOFF PASS on `wqu_bank`, `wqu_refill` and
+`wqu_bank_b0`, and the top's detailed route was running (below). Run r28 was the clean
+`make signoff RUN=r28` of this RTL before it (commits f794b66 to fdcd196);
+run r27 was the one before that. In run r28's build, the refill's sign-off ran again at commits
 ef554fb and 93a865b (its own testbench as the main bench), and the top's
 routed ECO stage at commits 01735dc and b05d0ee.
 
 * `wqu_bank`, `wqu_refill` and revision b0's bank `wqu_bank_b0` gave
   SIGNOFF PASS, every check included, in runs r27 and r28 with the same
   layout figures (run r28 record); the refill's mutant and power figures
-  changed with its main bench.
+  changed with its main bench. All three gave SIGNOFF PASS again in run r29,
+  with the same figures.
+* `runs/signoff.csv` holds the figures of each configuration's last
+  recorded sign-off run, with which a run's `record` item compares its own:
+  the partitions' and the b0 bank's from run r27 (the refill's power and bench figures from
+  run r28) and both tops' from run r24, whose layout is of the RTL before
+  the repairs and whose verdicts were SIGNOFF FAIL (table below). No top of
+  this RTL has a sign-off verdict yet.
 * The top is not signed off. In run r28 each of the refill's 332 fill
   inputs has a repeater at the band's south edge above its pin
   (`flow/band_repeaters.tcl`): the global route ended with no overflow and
@@ -115,8 +125,8 @@ Function, on this commit's RTL:
 | line and branch coverage, top | 90% | 99.24 / 97.77% | 99.25 / 97.79% | r25 |
 | mutants caught, all / control: top, bank, refill draws | 26 of 30 / 14 of 20 | 26 / 19, 26 / 20, 29 / 19 (the refill's own testbench) | bank 27 / 20 | top: CI of commit 2fe3809; bank, b0 bank: r27; refill: r28 |
 
-Layout of this RTL, partitions (run r27; run r28 gave the same figures for
-all three; the top's sign-off has not been run). Every slack whose path ends at an SRAM pin rests on SRAM models with a
+Layout of this RTL, partitions (run r27; runs r28 and r29 gave the same
+figures for all three; the top's sign-off has not been run). Every slack whose path ends at an SRAM pin rests on SRAM models with a
 typical view only, derated 10% at every corner, and is an estimate; the
 worst setup paths of both partitions and the refill's worst hold path end at
 SRAM pins.
