@@ -159,12 +159,14 @@ r29   ``wqu``                      placement     +103.7      0        \-6.6    n
 r29   ``wqu``                      clock tree    +24.9       0        +10.0    not run  not run 80,374 core  r29_make_signoff.rst
 r29   ``wqu``                      global route  \-16.5      \-       +10.0    0        not run 80,374 core  r29_make_signoff.rst
 r29   ``wqu``                      route top-up  +21.5       0        +10.0    \-       not run 80,374 core  r29_make_signoff.rst
+r29   ``wqu``                      routed        \-          \-       \-       \-       7       80,374 core  r29_make_signoff.rst
 ===== ============================ ============= =========== ======== ======== ======== ======= ============ ===========================
 
 Run r29 is ``make signoff`` with no variable in a fresh clone of commit
 ae17b68 with an empty build folder (record). Its rows equal run r28's; its
-top rows are func mode. Its later steps had not ended when it was last
-recorded.
+top rows are func mode, and the routed row is the router's markers after
+its end pass (34). The session's stop ended it in the top's routed ECO
+stage.
 
 Run r28 is the clean ``make signoff RUN=r28`` in a fresh clone with an
 empty build folder, with band repeaters on the refill's fill inputs (commits

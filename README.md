@@ -32,9 +32,11 @@ both revisions and meets every throughput and latency goal on the
 requirements' workloads.
 
 Run r29 is `make signoff` as given, with no variable, in a fresh clone of
-commit ae17b68 with an empty build folder (run r29 record); at the time of
-this commit it had given SIGNOFF PASS on `wqu_bank`, `wqu_refill` and
-`wqu_bank_b0`, and the top's detailed route was running (below). Run r28 was the clean
+commit ae17b68 with an empty build folder (run r29 record). It
+gave SIGNOFF PASS on `wqu_bank`, `wqu_refill` and `wqu_bank_b0`, and the
+top's route stage ended with run r28's 7 markers at the same corner (below);
+the session's stop ended it in the top's routed ECO stage, so neither top
+has a sign-off verdict from it. Run r28 was the clean
 `make signoff RUN=r28` of this RTL before it (commits f794b66 to fdcd196);
 run r27 was the one before that. In run r28's build, the refill's sign-off ran again at commits
 ef554fb and 93a865b (its own testbench as the main bench), and the top's
