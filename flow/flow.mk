@@ -43,9 +43,16 @@ ROUTE_THREADS_wqu_refill := 5
 ROUTE_THREADS_wqu := 8
 # Scripts that only some levels source in their placement stage
 PLACE_HOOKS_wqu := $(FLOW_DIR)/band_repeaters.tcl
-# A level whose ECO stage runs a script of its own, which then runs
-# flow/eco.tcl (flow/wqu/eco.tcl says why the top does)
+# A level whose global route, route or ECO stage runs a script of its own,
+# which then runs the common one (grt.tcl, route.tcl, eco.tcl), with the
+# files that those scripts source: the top's closures to the global router
+# (flow/wqu/routes.tcl says why)
+GRT_WRAPPER_wqu := wqu/grt
+ROUTE_WRAPPER_wqu := wqu/route
 ECO_WRAPPER_wqu := wqu/eco
+WRAPPER_SOURCES_wqu := $(FLOW_DIR)/wqu/routes.tcl
+# $(1) stage, $(2) level: the wrapper and its sources, if the level has one
+wrapper_inputs = $(if $($(1)_WRAPPER_$(2)),$(FLOW_DIR)/$($(1)_WRAPPER_$(2)).tcl $(WRAPPER_SOURCES_$(2)))
 
 # $(1) level, $(2) script, $(3) result
 define openroad_stage
@@ -118,21 +125,22 @@ $(BUILD)/$(2)/5_cts.odb: $(BUILD)/$(2)/.cts_repair.inputs
 
 $(BUILD)/$(2)/.grt.inputs: $(BUILD)/$(2)/5_cts.odb FORCE
 	@$(STAMP) $$@ $$< $(COMMON_TCL) $(FLOW_DIR)/corners.tcl $(FLOW_DIR)/grt.tcl $(FLOW_DIR)/report.tcl \
-	  $(FLOW_DIR)/$(2)/settings.tcl $(wildcard $(WQU_ROOT)/constraints/$(2)/*.sdc)
+	  $(FLOW_DIR)/$(2)/settings.tcl $(wildcard $(WQU_ROOT)/constraints/$(2)/*.sdc) $(call wrapper_inputs,GRT,$(2))
 
 $(BUILD)/$(2)/6_1_grt.odb: $(BUILD)/$(2)/.grt.inputs
-	$(call openroad_stage,$(2),grt,6_1_grt)
+	$(call openroad_stage,$(2),$(or $(GRT_WRAPPER_$(2)),grt),6_1_grt)
 	@cat $(BUILD)/$(2)/reports/grt_timing.txt
 
 $(BUILD)/$(2)/.route.inputs: $(BUILD)/$(2)/6_1_grt.odb FORCE
-	@$(STAMP) $$@ $$< $(COMMON_TCL) $(FLOW_DIR)/corners.tcl $(FLOW_DIR)/route.tcl $(FLOW_DIR)/$(2)/settings.tcl
+	@$(STAMP) $$@ $$< $(COMMON_TCL) $(FLOW_DIR)/corners.tcl $(FLOW_DIR)/route.tcl $(FLOW_DIR)/$(2)/settings.tcl \
+	  $(call wrapper_inputs,ROUTE,$(2))
 
 $(BUILD)/$(2)/6_2_route.odb: $(BUILD)/$(2)/.route.inputs
-	$(call openroad_stage,$(2),route,6_2_route)
+	$(call openroad_stage,$(2),$(or $(ROUTE_WRAPPER_$(2)),route),6_2_route)
 
 $(BUILD)/$(2)/.eco.inputs: $(BUILD)/$(2)/6_2_route.odb FORCE
 	@$(STAMP) $$@ $$< $(COMMON_TCL) $(FLOW_DIR)/corners.tcl $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/eco_mend.tcl $(FLOW_DIR)/extract.tcl $(FLOW_DIR)/$(2)/settings.tcl \
-	  $(wildcard $(WQU_ROOT)/constraints/$(2)/*.sdc) $(if $(ECO_WRAPPER_$(2)),$(FLOW_DIR)/$(ECO_WRAPPER_$(2)).tcl)
+	  $(wildcard $(WQU_ROOT)/constraints/$(2)/*.sdc) $(call wrapper_inputs,ECO,$(2))
 
 $(BUILD)/$(2)/6_3_eco.odb: $(BUILD)/$(2)/.eco.inputs
 	$(call openroad_stage,$(2),$(or $(ECO_WRAPPER_$(2)),eco),6_3_eco)
