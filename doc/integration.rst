@@ -27,7 +27,9 @@ Hand-off views
 ``build/handoff/REVISION/LEVEL/``, each file named after the cell that it
 describes. It rebuilds nothing. A view that is missing, or older than its
 level's database, stops it with the file's name and the stage that makes it.
-``make handoff-a0`` and ``make handoff-b0 B0_RUN=rNN`` do one revision each.
+``make handoff-a0`` and ``make handoff-b0`` do one revision each. Each view's
+header names the run that made it: ``RUN=rNN`` for a run that the records
+name, else the checkout's commit.
 The logs of the SDC generation and read-back are in ``build/handoff/logs/``.
 
 ==================================================== ==================================================

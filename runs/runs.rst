@@ -160,7 +160,15 @@ r29   ``wqu``                      clock tree    +24.9       0        +10.0    n
 r29   ``wqu``                      global route  \-16.5      \-       +10.0    0        not run 80,374 core  r29_make_signoff.rst
 r29   ``wqu``                      route top-up  +21.5       0        +10.0    \-       not run 80,374 core  r29_make_signoff.rst
 r29   ``wqu``                      routed        \-          \-       \-       \-       7       80,374 core  r29_make_signoff.rst
+r30   ``wqu``                      global route  \-16.5      \-       +10.0    0        not run 80,374 core  r30_strip_closure.rst
+r30   ``wqu`` (M7 strip closure)   global route  \-18.5      \-       +9.3     0        not run 80,374 core  r30_strip_closure.rst
 ===== ============================ ============= =========== ======== ======== ======== ======= ============ ===========================
+
+Run r30 is a fresh clone of commit 07c45c0 on a slower machine, its steps
+started by hand (record). Its top rows are func mode: the global route of
+07c45c0, and the global route stage run again at commit bc305b3, which
+closes M7 over the partitions' closed edge strips in every global route of
+the top. No detailed route or sign-off run was made in it.
 
 Run r29 is ``make signoff`` with no variable in a fresh clone of commit
 ae17b68 with an empty build folder (record). Its rows equal run r28's; its

@@ -40,7 +40,14 @@ has a sign-off verdict from it. Run r28 was the clean
 `make signoff RUN=r28` of this RTL before it (commits f794b66 to fdcd196);
 run r27 was the one before that. In run r28's build, the refill's sign-off ran again at commits
 ef554fb and 93a865b (its own testbench as the main bench), and the top's
-routed ECO stage at commits 01735dc and b05d0ee.
+routed ECO stage at commits 01735dc and b05d0ee. Run r30 (run r30 record),
+on a slower machine whose partition step took 121 minutes against run
+r29's 50, ran the partitions and the top to its global route by the
+Makefile's own targets, and the top's global route stage again with the
+change below; it made no detailed route of the top and no sign-off run.
+Each stage of `make signoff` is saved and stamped by its inputs' content,
+so the command run again in the same clone and build folder goes on from
+the first stage whose inputs changed.
 
 * `wqu_bank`, `wqu_refill` and revision b0's bank `wqu_bank_b0` gave
   SIGNOFF PASS, every check included, in runs r27 and r28 with the same
@@ -53,33 +60,32 @@ routed ECO stage at commits 01735dc and b05d0ee.
   run r28) and both tops' from run r24, whose layout is of the RTL before
   the repairs and whose verdicts were SIGNOFF FAIL (table below). No top of
   this RTL has a sign-off verdict yet.
-* The top is not signed off. In run r28 each of the refill's 332 fill
-  inputs has a repeater at the band's south edge above its pin
-  (`flow/band_repeaters.tcl`): the global route ended with no overflow and
-  the route top-up at +21.5 ps (func) and +10.0 ps hold. The detailed route
-  ended at its end pass (34) with 7 markers, all at the south channel's
-  north mouth by `u_bank1`'s north-west corner. The routed ECO stage was
-  run three times on that route (run r28 record):
-  * as before: 6 markers on two of its own nets, shorts into `u_bank3`'s
-    closed west strip, where the global route had turned them from M7 to
-    M6 and M5;
-  * with M7 closed to the global router over the partitions' closed edge
-    strips: no marker, but the final stage read -1,677 ps and 4.6 ns of slew,
-    since 131 of the 652 nets that the stage routed again were routed
-    globally around the banks (among them the nets of repair_design's
-    repeaters in the south channel, from the refill to the band);
-  * as the top's own ECO script now runs it (`flow/wqu/eco.tcl`): without
-    layer adjustments, with the south channel closed below M7 to the global
-    router, and with the 67 long fill nets over the slew limit less the
-    margin routed again across the bank row on M7, or their top-level
-    drivers sized up, ahead of repair_design. In a replay up to the global
-    route 24 of 670 rerouted nets detoured more than 20 um. Its detailed
-    route ended at pass 34 with 6 markers, all at `u_bank1`'s north-west
-    corner again, and its first mend round left 11 there; the second was
-    stopped.
-
-  So the top's final database, GDS and sign-off, revision b0's top and the
-  own checks on the tops have not been run on a routed top without markers.
+* The top is not signed off, and no top of this RTL has been routed without
+  markers. The detailed routes of runs r28 and r29 ended at their end pass
+  (34) with 7 markers, all at the south channel's north mouth by
+  `u_bank1`'s north-west corner, and the routed ECO stage, run three times
+  on run r28's route, ended each of its routes with its last markers there
+  or at `u_bank3`'s west strip (run r28 record).
+* The cause, from run r30's global route (run r30 record): the floorplan
+  closes a strip along each partition's east and west edges on M1 to M6,
+  but the global router counted the M7 tracks over it as capacity. 12 nets
+  of the top's global route change layer from M7 in a gcell over a strip,
+  6 of them at `u_bank1`'s north-west corner, where no via below M7 can
+  stand; two of those six are nets of run r28's and run r29's markers.
+  Every global route of the top now closes M7 over the strips
+  (`flow/wqu/routes.tcl`, commit bc305b3). On run r30's clock tree the first global route then ended
+  with no overflow after its 15 iterations and 4 such nets (98 overflow
+  and 12 nets without the closure), and the global route stage ended with
+  no overflow at -18.5 ps (func) and +9.3 ps hold. Its repair buffers'
+  incremental routes still left 6 such nets at the corner, five of them in
+  the gcell column x = 121.98 to 122.55 um, which straddles the bank's
+  edge and which the closure does not reach; widened by 0.108 um it did
+  not reach it either. A detailed route of the corner's nets alone (a
+  window of the layout) ended without a marker on the global route before
+  the closure too, so it cannot judge the change. The top's detailed
+  route, routed ECO stage, final stage and GDS, revision b0's top, both
+  tops' sign-off, the own checks on the tops and the hand-off views have
+  not run on this RTL.
 * The refill's sign-off runs its own testbench at its ports (`tb/refill`)
   as the main bench, which is the one that a release counts: SIGNOFF PASS
   with 29 of 30 mutants caught, 19 of 20 in control (run r28 record, "The
@@ -96,23 +102,19 @@ routed ECO stage at commits 01735dc and b05d0ee.
   asynchronous clear arcs that sign-off does not time; the top's east scan
   chains hold up to 596 of 600 flops; the b0 ECO's router ended with 1,212
   markers that the sign-off's routing, DRC and LVS checks do not find, for a
-  reason not yet known (runs r27 and r28). The top's own ECO script (`flow/wqu/eco.tcl`) makes its changes
-  through Tcl execution traces on the first `global_route` and
-  `repair_design` calls of `flow/eco.tcl`, so that the partitions' ECO
-  stage and its inputs stay as they were signed off; with the next rebuild
-  of every level they belong in `flow/eco.tcl` itself.
+  reason not yet known (runs r27 and r28). The top's own global route, route and ECO scripts
+  (`flow/wqu/grt.tcl`, `route.tcl`, `eco.tcl`) make their changes through
+  Tcl execution traces on the first `global_route` (and, in the ECO stage,
+  `repair_design`) calls of the common stage scripts, so that the
+  partitions' stages and their inputs stay as they were signed off; with
+  the next rebuild of every level they belong in the common scripts.
 * South channel repeaters (`channel_repeaters`, in `flow/place.tcl` up to
   commit f794b66) ran at commit 0a1e889 (runs r17 to r26); the band
   repeaters took their place.
-* Next: fewer nets through the south channel's north mouth, judged at
-  global route, since both the route stage and the ECO stage end with their
-  last markers at `u_bank1`'s north-west corner (the route stage needed its
-  stubborn-tiles passes and 36.7 GB there). The long fill nets climb the
-  channel on M3 and M5 in the route stage's global route: with them across
-  the bank row on M7 from the start, and M7 closed over the closed edge
-  strips in every global route, the ECO stage would start from a route
-  without the slew misses that it now mends. Then the sign-off of both tops,
-  the own checks and `make release`.
+* Next: close the straddling gcell columns to M7 as well, judged at the
+  global route stage's end (no net changing layer from M7 over a strip),
+  then the top's detailed route, its routed ECO stage and `make signoff`
+  to all five verdicts.
 
 ## Targets and results
 
