@@ -82,6 +82,8 @@ M7 closed over the strips, and M2 to M6 closed  150      898,980 um   23
 within 1.2 um of each channel mouth's corner
 M7 closed over the strips widened by 0.108 um   0        868,869 um   9
 beyond the partitions' edges
+M7 closed over the strips widened by 0.6 um     124      883,697 um   10
+beyond the partitions' edges
 =============================================== ======== ============ ==========================
 
 Closing the mouths' corners pushed the nets into gcells of no capacity (65
@@ -90,9 +92,12 @@ taken. With M7 closed over the strips the first route ended without
 overflow, and the 4 nets left all change layer in the column
 x = 121.98 to 122.55 um. Widening the closure by the M3 keep-out's 0.108 um
 beyond each edge did not close that column either (4 of its 9 nets change
-layer there, at y = 68.97 to 69.54 and 176.7 um); how the router maps a
-region adjustment onto a gcell that the region only partly covers was not
-traced, so the widened closure was not taken.
+layer there, at y = 68.97 to 69.54 and 176.7 um), nor did widening it by
+0.6 um, which covers the column whole and left 124 overflow on M5 and M6
+and 6 nets changing layer in that column. How the router maps a region
+adjustment onto the gcells, and whether a guide on M7 in that column marks
+a via there or only the guide's own extent, was not traced; neither
+widened closure was taken.
 
 The global route stage with the closure
 ---------------------------------------

@@ -79,8 +79,8 @@ the first stage whose inputs changed.
   no overflow at -18.5 ps (func) and +9.3 ps hold. Its repair buffers'
   incremental routes still left 6 such nets at the corner, five of them in
   the gcell column x = 121.98 to 122.55 um, which straddles the bank's
-  edge and which the closure does not reach; widened by 0.108 um it did
-  not reach it either. A detailed route of the corner's nets alone (a
+  edge and which the closure does not reach; widened by 0.108 or 0.6 um
+  it did not reach it either, and at 0.6 um the first route overflowed. A detailed route of the corner's nets alone (a
   window of the layout) ended without a marker on the global route before
   the closure too, so it cannot judge the change. The top's detailed
   route, routed ECO stage, final stage and GDS, revision b0's top, both
@@ -111,10 +111,11 @@ the first stage whose inputs changed.
 * South channel repeaters (`channel_repeaters`, in `flow/place.tcl` up to
   commit f794b66) ran at commit 0a1e889 (runs r17 to r26); the band
   repeaters took their place.
-* Next: close the straddling gcell columns to M7 as well, judged at the
-  global route stage's end (no net changing layer from M7 over a strip),
-  then the top's detailed route, its routed ECO stage and `make signoff`
-  to all five verdicts.
+* Next: trace how the global router maps a region adjustment onto the
+  gcell column that straddles a partition's edge, and keep layer changes
+  from M7 out of it (judged at the global route stage's end: no net
+  changing layer from M7 over a strip); then the top's detailed route, its
+  routed ECO stage and `make signoff` to all five verdicts.
 
 ## Targets and results
 
